@@ -1,0 +1,365 @@
+Hangzhou-DEM interface
+======================
+
+``soqpsk_demod`` takes complex baseband samples from the converter, recovers
+timing and carrier, equalizes, detects the bits and hands them to the frame
+synchronizer as bytes. Firmware reaches the loop settings, the equalizer taps,
+the preamble capture and the status over an AXI4-Lite slave. This page gives
+what is seen at the ports and registers. The internal arithmetic is in the
+plan (``doc/plan.rst``).
+
+Ports
+-----
+
+All ports are single-ended CMOS at the core supply. Buses are two's complement
+where they carry signed values. ``EQ_TAPS`` (default 8, 6 to 12) is the only
+parameter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - datapath clock, 137.5 MHz, southwest corner
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core domain reset, active low
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - ``core_clk`` divided by two outside the block, rising edges aligned
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - async
+     - AXI domain reset, active low
+   * - ``adc_dclk``
+     - in
+     - 1
+     -
+     - converter data clock, 64 MHz at most, asynchronous
+   * - ``adc_rst_n``
+     - in
+     - 1
+     - async
+     - converter domain reset, active low
+   * - ``adc_i``, ``adc_q``
+     - in
+     - 10 each
+     - ``adc_dclk``
+     - one complex sample on every rising edge
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - write address (byte address, bits 1:0 ignored)
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - write address handshake
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - ``axi_clk``
+     - write data and byte strobes
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - write data handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - write response (OKAY or SLVERR)
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - write response handshake
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - read address
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1
+     - ``axi_clk``
+     - read address handshake
+   * - ``s_axi_rdata``, ``s_axi_rresp``
+     - out
+     - 32, 2
+     - ``axi_clk``
+     - read data and response
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1
+     - ``axi_clk``
+     - read data handshake
+   * - ``fs_data``
+     - out
+     - 8
+     - ``core_clk``
+     - decoded byte, first bit in time in bit 7
+   * - ``fs_valid``, ``fs_ready``
+     - out, in
+     - 1
+     - ``core_clk``
+     - byte handshake
+   * - ``fs_timing_lock``, ``fs_carrier_lock``
+     - out
+     - 1
+     - ``core_clk``
+     - lock flags, as in ``STATUS``
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - scan shift clock, 25 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - 1 selects ``scan_clk`` on every root clock and bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``scan_clk``
+     - chain inputs and outputs
+
+In functional use ``scan_mode`` and ``scan_en`` are held low. The RTL ties
+``scan_out`` low; the chains are stitched into the netlist after placement.
+
+Converter input
+---------------
+
+A sample is taken on every rising edge of ``adc_dclk`` while the converter
+domain is out of reset. The input range is 2.0 to 4.0 samples per bit, set
+through the converter clock together with the bit rate. There is no decimator,
+so a higher ratio would fold converter noise onto the detector. For best
+results the signal envelope should sit near 400 LSB. Samples enter an 8-entry
+FIFO. When the FIFO is full, the new sample is dropped and ``FIFO_OVERFLOW``
+is set.
+
+Byte output
+-----------
+
+``fs_valid`` rises when a byte is available. ``fs_data`` holds its value while
+``fs_valid`` is high and ``fs_ready`` is low, and a byte is taken on each rising
+edge of ``core_clk`` that sees both high. Bytes carry the decoded bits in
+order, the earliest in bit 7. The detector releases a block of 256 bits (32
+bytes) at a time into one of two block buffers, and the bytes leave as
+``fs_ready`` allows. A frame synchronizer that accepts one byte every 32
+cycles on average keeps up at 34.4 Mbit/s. If a new block is decoded while
+both block buffers still hold unread bytes, the new block is dropped and
+``OUTPUT_OVERFLOW`` is set.
+
+The bit counter (``BIT_COUNT``) counts decoded bits in detection order. Bit
+``n`` of the stream is the bit whose on-time sample has capture-point index
+``2 * (n - DETECTOR_DELAY)``, where ``DETECTOR_DELAY`` is 2, so the first two
+bits after a core reset carry no data. Firmware uses this to program a capture at a known
+preamble position.
+
+AXI4-Lite slave
+---------------
+
+The slave takes one read and one write at a time. Address and data of a write
+may arrive in either order or together. No output depends combinationally on
+an input; every ready and valid comes from a register. Byte strobes apply to
+every writable register. Accesses to addresses that hold no register read zero
+and ignore writes, both with OKAY.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x44454D01
+     - design identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0
+     - bit 0 ``EQ_MODE`` (0 CMA, 1 MMSE); bit 1 ``EQ_FREEZE`` (1 holds the CMA taps)
+   * - 0x008
+     - ``COMMAND``
+     - WO, reads 0
+     - 0x0
+     - bit 0 ``TAP_LOAD``; bit 1 ``CAPTURE_ARM``; writing 1 issues the command once
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 0x0
+     - bit 0 ``TIMING_LOCK``; bit 1 ``CARRIER_LOCK``; bit 2 ``FIFO_OVERFLOW`` (sticky);
+       bit 3 ``OUTPUT_OVERFLOW`` (sticky); bit 4 ``CAPTURE_BUSY``; bit 5 ``CAPTURE_DONE``
+       (sticky); bit 6 ``TAP_LOAD_BUSY``
+   * - 0x010
+     - ``TIMING_STEP``
+     - RW
+     - 0x780000
+     - bits 23:0, interpolants per input sample, unsigned with 23 fraction bits
+       (two per bit: 0x780000 is 0.9375 for 30 Mbit/s at 64 MHz)
+   * - 0x014
+     - ``TIMING_STEP_INV``
+     - RW
+     - 0x4444
+     - bits 15:0, the reciprocal of ``TIMING_STEP``, unsigned with 14 fraction bits
+   * - 0x018
+     - ``TIMING_GAIN``
+     - RW
+     - plan
+     - bits 4:0 proportional shift, bits 12:8 integral shift
+   * - 0x01C
+     - ``CARRIER_GAIN``
+     - RW
+     - plan
+     - bits 4:0 proportional shift, bits 12:8 integral shift
+   * - 0x020
+     - ``EQ_CONFIG``
+     - RW
+     - plan
+     - bits 4:0 CMA step shift; bits 27:16 CMA modulus (amplitude, unsigned)
+   * - 0x024
+     - ``LOCK_CONFIG``
+     - RW
+     - plan
+     - bits 15:0 timing lock threshold; bits 31:16 carrier lock threshold
+   * - 0x028
+     - ``CAPTURE_START``
+     - RW
+     - 0x0
+     - capture-point sample index at which an armed capture starts
+   * - 0x02C
+     - ``SAMPLE_COUNT``
+     - RO
+     - 0x0
+     - capture-point sample counter
+   * - 0x030
+     - ``BIT_COUNT``
+     - RO
+     - 0x0
+     - decoded bit counter
+   * - 0x034
+     - ``CARRIER_FREQ``
+     - RO
+     - 0x0
+     - carrier loop integrator, bits 23:0 sign-extended
+   * - 0x100 + 4k
+     - ``TAP[k]``
+     - RW
+     - 0x0
+     - shadow tap k, k from 0 to ``EQ_TAPS`` - 1; real in bits 31:16, imaginary in bits
+       15:0, each a 16-bit signed field of which the equalizer takes bits 11:0
+       (1.0 is 0x400)
+   * - 0x800 to 0xFFC
+     - ``CAPTURE[n]``
+     - RO
+     - none
+     - captured sample n, n from 0 to 511; I in bits 31:16 and Q in bits 15:0,
+       sign-extended from 12 bits
+
+``TAP[k]`` reads return the shadow value as written. Tap addresses at or above
+``EQ_TAPS`` read zero and ignore writes.
+
+Commands
+~~~~~~~~
+
+``TAP_LOAD`` copies every shadow tap into the equalizer. The copy is taken in
+one core cycle, a few cycles after the write response, and ``TAP_LOAD_BUSY``
+is high from the write until then. It works in both equalizer modes. In CMA
+mode the adaptation continues from the loaded taps.
+
+``CAPTURE_ARM`` starts a capture of 512 consecutive samples at the equalizer
+input. The capture starts with the first sample whose index is at or after
+``CAPTURE_START`` (modulo 2^32, within half the range), so an index already
+passed starts it at once. ``CAPTURE_BUSY`` is high from the command until the
+last sample is written, and ``CAPTURE_DONE`` is set then. ``CAPTURE_ARM``
+while ``CAPTURE_BUSY`` is high is ignored.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+* Read and write of one register in the same cycle: the read returns the
+  value from before the write.
+* A sticky flag that is set in the same cycle as a write of 1 clears it stays
+  set. A read returns the flags as they were before that cycle's set.
+* Tap writes during a tap load: the load copies the shadow taps as they are
+  in its copy cycle, which always follows the write response of the
+  ``TAP_LOAD`` write. Firmware that writes taps while ``TAP_LOAD_BUSY`` is
+  high gets either value for those taps.
+* A tap load against a CMA update in the same cycle: the load wins, and the
+  pending update is discarded.
+* Capture writes against AXI reads of the capture window: the capture writes
+  in the first cycle of each two-cycle sample slot and AXI reads use the
+  second, so neither waits. A read of a word that the running capture has not
+  written yet returns the old contents.
+* Two commands in one write are both issued.
+
+Resets
+------
+
+Each domain has its own active-low reset. Each is asserted asynchronously at
+its pin and released through two flops of its own clock. Registers that feed
+another clock domain or an output port are cleared through their data input
+from the registered reset, so their change is a timed path. With ``scan_mode``
+high the synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what keeps running
+   * - ``adc_rst_n``
+     - FIFO write side, and the read side through a synchronized copy
+     - datapath (it sees an empty FIFO and waits), AXI slave
+   * - ``core_rst_n``
+     - datapath, both FIFO sides, capture control, lock detectors, byte
+       output (``fs_valid`` low), counters
+     - AXI register bank, which keeps its contents
+   * - ``axi_aresetn``
+     - register bank to its reset values, the AXI slave, every handshake
+       between the AXI and core domains from both sides
+     - datapath, on the reset values of the registers
+
+A core reset is seen first by the AXI side. Within two ``axi_clk`` cycles of
+``core_rst_n`` falling, the slave stops accepting transfers (ready low). An
+accepted transfer into the core domain is completed first, and the core
+domain is then held in reset until ``core_rst_n`` rises and the AXI side has
+cleared its command toggles. The slave accepts transfers again only once the
+core domain is out of reset. No transfer is accepted while the logic behind
+it is in reset, and no command from before the reset is repeated after it.
+The first access accepted after a core reset completes normally.
+
+After a core reset in MMSE mode the equalizer reloads the shadow taps through
+its load path, so the datapath and the tap registers agree. After a core reset
+in CMA mode the equalizer starts from a unit tap at the cursor.
+
+An AXI reset does not disturb the datapath beyond the change of its settings
+to their reset values. No AXI reset is ever seen by the core as a command.
