@@ -212,3 +212,172 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    to the core is a level toggle that the core edge-detects, so it acts
    once. A response from the core is held until the AXI side acknowledges
    it, because ``axi_clk`` samples only every other core edge.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - source
+     - what it clocks
+   * - ``core_clk``
+     - 7.27 ns
+     - 0.22 ns
+     - pin at the southwest corner
+     - datapath, FIFO read side, capture and survivor SRAMs
+   * - ``axi_clk``
+     - 14.54 ns
+     - 0.44 ns
+     - south pin next to ``core_clk``
+     - AXI slave and register bank
+   * - ``adc_dclk``
+     - 15.625 ns
+     - 0.47 ns
+     - west pin
+     - FIFO write side
+   * - ``scan_clk``
+     - 40 ns
+     - 1.20 ns
+     - south pin next to ``core_clk``
+     - every flop in ``shift`` mode
+
+Setup uncertainty is 3% of each period, rounded up to 10 ps, and hold
+uncertainty is 50 ps. ``axi_clk`` is ``core_clk`` divided by two outside the
+block with aligned rising edges, so the two are timed against each other
+both ways and every crossing between them is an ordinary one-core-cycle
+path. ``adc_dclk`` is asynchronous to both. Its only crossings are the FIFO's
+Gray pointers and the overflow toggle, each through ``bit_sync``, and the
+reset copies through ``reset_sync``. They are bounded by a maximum delay of one
+core period.
+
+There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are low and
+the three functional clocks run. In ``shift`` both are high and ``scan_clk``
+reaches every flop through the three root clock muxes.
+
+Budgets
+-------
+
+*Stage.* At the slow corner a register-to-register stage has 7.27 ns, less
+0.22 ns of uncertainty, 0.80 ns of scan flop clock-to-output and setup, 0.15
+ns of variation on the unshared clock path, 0.2 ns of skew between connected
+registers and a 5% derate, which leaves about 5.6 ns of logic and wire. One
+12 by 12 multiply with its adder fits in a stage, two in a row do not. Before
+the clock tree the flow adds 0.2 ns of setup uncertainty for that skew, and
+the placed design must reach a worst slack of -0.36 ns (5% of the period)
+before the RTL is frozen.
+
+*Ports.* The AXI and frame synchronizer budgets count from the mean clock
+arrival at the port registers, because the other side sits on the chip's
+balanced tree. The converter's budget counts from the pin, because its
+clock and data travel together, so the ``adc_dclk`` tree must stay short for
+input hold. With 1.0 ns of minimum input delay and 0.05 ns of hold
+uncertainty the tree may be at most about 1.2 ns long, and a port buffer,
+the root mux and two buffer levels give about 0.9 ns.
+
+*Hold buffers.* Hold buffers are budgeted at 8% of the standard-cell area.
+Most hold work is at the SRAM inputs, which the skew schedule handles.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall, fixed at RTL freeze
+so that the cells entering the floorplan plus the six macros fill 53% of the
+core. For a cell area ``A`` and the macros' 211,516 um2 (four 236.8 by 118.78
+um survivor banks and two 416.64 by 118.78 um capture banks), the core
+height is ``sqrt((A + 211,516) / 0.53 / 2)`` and its width twice that. The
+figures for the frozen netlist are in ``runs/``. Data flows from west to east
+along the long side.
+
+* The four survivor banks stand in the northeast corner as two facing pairs,
+  about 504 um wide. The north pair has its pins facing south, the pair below
+  is mirrored with pins facing north, and the 80 um channel between them
+  holds the DOUT registers and ``traceback``. ``viterbi`` sits to their west.
+* The two capture banks stand along the south edge in the middle, mirrored
+  so that their pins face north, with ``capture`` and ``axi_regs`` above them.
+  The AXI pins use the south edge west of them.
+* ``adc_fifo`` and ``timing_recovery`` take the west end, the equalizer (about
+  half the cells) the centre, then ``carrier_recovery``, ``matched_filter`` and
+  ``viterbi``, and ``byte_output`` the east edge beside the ``fs_`` pins.
+* Every macro has a 20 um keep-out, lies on the manufacturing grid and faces
+  its pins to the logic that uses them. Channels between macros get soft
+  blockages.
+
+The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip
+grid. The grid has Metal1 rails, Metal5 horizontal straps, which also cross
+the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, which are the
+block's VDD and VSS pins. The block's share of the static IR drop is 3% per
+rail, because the chip grid above adds its own.
+
+Clock tree and skew schedule
+----------------------------
+
+``core_clk`` enters at the southwest corner, about 2,450 um from the farthest
+sinks, so the trunk is designed rather than left to the tree builder. The
+root mux and a strong buffer sit at the pin. A trunk of placed buffers on
+TopMetal1 and Metal5, at double width and spacing, runs to the centre of the
+core and splits into four taps, one per quadrant. The tree builder makes only
+the leaf trees below the taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (slow corner)
+     - budget
+   * - pin, root mux and root buffer
+     - 0.50 ns
+   * - trunk to the quadrant taps
+     - 0.70 ns
+   * - clock gate stage, balanced by delay on ungated branches
+     - 0.30 ns
+   * - leaf trees (fanout 8 at most)
+     - 0.90 ns
+   * - total, against the 2.7 ns limit
+     - 2.40 ns
+
+The unscheduled flops of each domain stay within 0.6 ns of each other. The
+``axi_clk`` tree is built to the ``core_clk`` latency at their crossing
+registers, within 150 ps, because a mismatch there turns into hold buffers.
+``adc_dclk`` has a short local tree.
+
+The schedule is relative to L0, the mean ``core_clk`` latency of the
+unscheduled flops. Each group's achieved latency must lie within 100 ps of
+plan at the slow corner. ``runs/`` keeps the schedule with absolute latencies
+after the first tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - plan
+     - reason
+   * - SRAM clock pins, all six
+     - L0 - 0.9 ns
+     - the macros need 0.87 to 1.0 ns of address and data hold at the slow
+       corner, and the early clock gives the 5.0 ns read path more room
+   * - registers that drive SRAM inputs
+     - L0
+     - drifting early inside the skew band would eat the SRAMs' hold
+   * - ACS metric registers with the decision word
+     - L0
+     - the recursion closes in one cycle among registers spread over the group
+   * - traceback state and registered decision word
+     - L0
+     - the same, for the traceback loop
+   * - loop registers (both NCOs and both loop filter integrators)
+     - L0
+     - skew inside a pipelined loop shifts time between its stages
+
+Test
+----
+
+Every flop is replaced by its scan twin after the floorplan, and eight chains
+are stitched by location after the first global placement. Each chain stays
+inside one clock domain, so no lockup latches are needed: one for
+``adc_dclk``, one for ``axi_clk`` and six for ``core_clk``, balanced within a
+domain. No chain ends on the first stage of a synchronizer. Clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``, which gets a buffer
+tree.
