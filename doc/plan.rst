@@ -10,12 +10,31 @@ Signal and precoding
 --------------------
 
 The transmitted signal is the SOQPSK-TG continuous phase modulation of
-*Hardware-based SOQPSK algorithms* (section 2.3, "SOQPSK", with the precoder of
-2.3.1.1 and the pulse parameters of table 2.2): modulation index 1/2, ternary
-symbols from the IRIG precoder, and a windowed spectral raised cosine
-frequency pulse of eight bit times. The receiver treats the signal as an
-offset QPSK whose rails carry alternate bits. The model in ``model/`` builds
-the waveform and is the reference for every constant below.
+*Hardware-based SOQPSK algorithms* (section 2.3, "SOQPSK", with the CPM
+description of 2.3.1, the precoder of 2.3.1.1 and the pulse parameters of
+table 2.2): modulation index 1/2, so each ternary symbol turns the phase by
+``pi alpha_n q(t)`` with the phase pulse ``q`` rising from 0 to 1/2, and a
+frequency pulse that is the spectral raised cosine times a window,
+``rho = 0.7``, ``B = 1.25``, ``T1 = 1.5``, ``T2 = 0.5``, eight bit times long
+(eq. 2.16 and 2.17). Data bits ``a_n`` are first differentially encoded,
+``d_n = a_n xor d_(n-2)`` (eq. 2.18), and then precoded into ternary symbols
+``alpha_n = (-1)^(n+1) d'_(n-1) (d'_n - d'_(n-2)) / 2`` with ``d' = 2 d - 1``
+(eq. 2.19, the IRIG precoder), so that ``alpha_n`` is nonzero exactly when
+``d_n`` differs from ``d_(n-2)``.
+
+The receiver treats the signal as an offset QPSK whose rails carry alternate
+bits. In the frame ``u = s exp(-j pi / 4)`` the frequency pulse of bit ``n``
+is centred on ``n + 4`` (bit times from its start), where it flips the rail
+of that bit if ``d_n`` differs from ``d_(n-2)``; the rail then holds until
+``n + 6``, so the on-time instant of bit ``n`` is ``n + 5``, half-way, and the
+mid instants fall on the pulse centres. At the on-time instant the rail value
+is ``+d'_n`` on the imaginary rail for even ``n`` and ``-d'_n`` on the real
+rail for odd ``n``: a fixed sign per rail, so the rail symbol of bit ``n`` is
+``d_n`` up to a sign that is constant on each rail. Each carrier phase the
+receiver can lock to (a multiple of 90 degrees, with rail 0 on either rail)
+inverts a rail or swaps the rails with a one-bit shift, and the differential
+decoder of ``traceback`` removes both. The model in ``model/`` (``tx.py``)
+builds the waveform and is the reference for every constant below.
 
 Sample slots
 ------------
@@ -152,11 +171,15 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    Four averaged matched filters per rail, after *Hardware-based SOQPSK
    algorithms*, section 3.1.2. For on-time sample k on rail r the filter
    takes rail r of the five equalized samples from k - 1 to k + 1 (half-bit
-   spacing) and gives ``z_p = sum_m h_p[m] R(k + m/2)``, m from -2 to 2, for
-   p from 0 to 3. Bit 1 of p says that the previous bit on the same rail
+   spacing) and gives ``z_p = round((sum_m h_p[m] R(k + m/2)) >>> 6)``, m from
+   -2 to 2, for p from 0 to 3, a 14-bit signed result (the sum is 20 bits).
+   The shift keeps branch metrics near 2,500 and the spread of the path
+   metrics below 8,000 at the nominal envelope, inside the 16-bit wrapping
+   metrics of ``viterbi``. Bit 1 of p says that the previous bit on the same rail
    differs from this one, bit 0 that the next one does. The coefficients
    ``h_p`` (6-bit signed) and the bias ``E_p / 2`` (energy normalization) come
-   from the model, in the generated package ``soqpsk_mf_pkg``. The unit emits
+   from the model, in the generated package ``soqpsk_pkg`` (``MF_COEF``,
+   ``MF_BIAS``). The unit emits
    one result per bit, once sample k + 1 has arrived, with the rail bit.
 
 ``viterbi``
@@ -187,8 +210,10 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    256-bit block buffers and read forward.
 
    The differential decoder gives the output bit ``b(n) xor b(n - 2)`` (with
-   1 as +1), which is the same for every carrier phase ambiguity of the
-   receiver. The model fixes the polarity.
+   1 as +1), with no inversion: ``b(n)`` is ``d_n`` up to a sign per rail, so
+   the output is the data bit ``a_n`` for every carrier phase the receiver
+   locks to. ``b(n - 2)`` of the first block after a core reset is 0. In the
+   stream, bit ``n`` is ``b(n - 2) xor b(n - 4)``.
 
 ``byte_output``
    Pulls decoded bits as it has room, packs eight into a byte with the first
@@ -212,6 +237,91 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    to the core is a level toggle that the core edge-detects, so it acts
    once. A response from the core is held until the AXI side acknowledges
    it, because ``axi_clk`` samples only every other core edge.
+
+Constants
+---------
+
+``model/consts.py`` holds the constants that the model decides, and
+``model/gen_pkg.py`` writes them into ``rtl/soqpsk_pkg.sv``. The model
+(``model/rx.py``, one class per unit above) runs the integer arithmetic of
+this plan; its loop latencies are five converter samples (timing) and four
+interpolants (carrier).
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - value
+     - reason
+   * - ``TIMING_GAIN`` (KP, KI)
+     - 1, 10
+     - Gardner slope about 715 per bit of offset at the nominal envelope
+       (800 after the interpolator), so the proportional gain is 0.0058 per
+       bit and the damping about 0.9; it pulls in from half a bit in about
+       300 bits and tracks 100 ppm
+   * - ``CARRIER_GAIN`` (KP, KI)
+     - 4, 12
+     - detector slope about 670 per radian, proportional gain 0.016 per bit,
+       damping about 0.7; the integrator reaches 50 kHz at 30 Mbit/s (a
+       ``freq`` of about 14,000) within 512 bits
+   * - ``EQ_CONFIG`` step shift
+     - 6
+     - CMA adapts to the workload's two-path channel with no bit errors at
+       14 dB; 14 (the old value) barely moves the taps
+   * - ``EQ_CONFIG`` modulus ``A``
+     - 800
+     - the nominal envelope (400 LSB, doubled by the fraction bit), so CMA
+       starts at its target and only corrects the level
+   * - ``LOCK_CONFIG`` timing threshold
+     - 200
+     - mean Gardner magnitude: about 55 locked and clean, 140 to 190 locked at
+       14 dB, 230 to 290 with the timing half a bit off
+   * - ``LOCK_CONFIG`` carrier threshold
+     - 200
+     - mean ``|R_on| - |R_off|``: about 370 locked and clean, 290 to 360 locked
+       at 14 dB, 0 with the carrier unlocked
+   * - matched filter shift
+     - 6
+     - see ``matched_filter``
+   * - decoder polarity
+     - none
+     - output bit ``b(n) xor b(n - 2)``
+
+The matched filters are the averaged rail waveforms of the model, at offsets
+-1, -1/2, 0, 1/2 and 1 bit around the on-time instant, scaled so that the
+largest coefficient is 31 (scale ``c = 36.8`` per unit envelope) and
+rounded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - previous, next bit on the rail
+     - ``h_p``
+     - ``E_p / 2``
+   * - 0
+     - same, same
+     - 27, 29, 31, 29, 27
+     - 696
+   * - 1
+     - same, differs
+     - 27, 29, 31, 22, 0
+     - 512
+   * - 2
+     - differs, same
+     - 0, 22, 31, 29, 27
+     - 512
+   * - 3
+     - differs, differs
+     - 0, 22, 31, 22, 0
+     - 327
+
+``E_p / 2 = round(A sum_m h_p[m]^2 / (2 c) / 2^6)`` for the modulus ``A``, in
+the units of ``z_p``. A modulus other than 800 scales them in proportion.
+
+The CMA update forms the real and imaginary parts of ``e conj(x)`` in full
+(``er xr + ei xq`` and ``ei xr - er xq``) and shifts each by ``MU``
+arithmetically; the cursor's imaginary update is dropped.
 
 Clocks and modes
 ----------------
