@@ -2,8 +2,8 @@
 // A five-sample line holds the stream at half-bit spacing. When an on-time
 // sample arrives and the line centre is the on-time sample of the bit before,
 // that centre's rail is taken from all five samples and filtered with the
-// four coefficient sets. The sums are scaled down by MF_SHIFT so that the
-// branch metrics keep the wrapping path metrics of the detector in range.
+// four coefficient sets. The sums are rounded down by six bits, which keeps
+// the wrapping path metrics of the detector in range.
 module matched_filter
   import soqpsk_pkg::*;
 (
@@ -22,8 +22,6 @@ module matched_filter
   localparam int MF_SHIFT = 6;
   localparam int SUM_WIDTH = 20;
   localparam logic signed [SUM_WIDTH-1:0] HALF = 1 << (MF_SHIFT - 1);
-  localparam logic signed [SUM_WIDTH-1:0] Z_MAX = 32767;
-  localparam logic signed [SUM_WIDTH-1:0] Z_MIN = -32768;
 
   logic signed [11:0] line_i [0:4];
   logic signed [11:0] line_q [0:4];
@@ -43,7 +41,6 @@ module matched_filter
   logic signed [SUM_WIDTH-1:0] product [0:3][0:4];
   logic signed [SUM_WIDTH-1:0] total [0:3];
   logic signed [SUM_WIDTH-1:0] rounded [0:3];
-  logic signed [15:0]          saturated [0:3];
 
   // sample line, index 0 newest
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,18 +117,13 @@ module matched_filter
     end
   end
 
-  // sum, round and saturate
+  // sum and round
+  // Coefficients of at most 31 over five 12-bit samples keep the sum within
+  // 20 bits and the rounded result within 14, so no saturation is needed.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       total[p] = partial_early[p] + partial_late[p];
       rounded[p] = (total[p] + HALF) >>> MF_SHIFT;
-      if (rounded[p] > Z_MAX) begin
-        saturated[p] = 16'sh7fff;
-      end else if (rounded[p] < Z_MIN) begin
-        saturated[p] = 16'sh8000;
-      end else begin
-        saturated[p] = rounded[p][15:0];
-      end
     end
   end
 
@@ -145,7 +137,7 @@ module matched_filter
       if (partial_valid) begin
         mf_rail <= partial_rail;
         for (int p = 0; p < 4; p++) begin
-          mf_z[16*p +: 16] <= saturated[p];
+          mf_z[16*p +: 16] <= rounded[p][15:0];
         end
       end
     end
