@@ -31,7 +31,7 @@ CASES = {
     "workload": Case("workload", 30e6, 64e6, ppm=40, f_off=50e3, phase0=2.1,
                      paths=TWO_PATH, ebn0_db=14.0, seed=11),
     "sps4": Case("sps4", 16e6, 64e6, ppm=-20, f_off=20e3, phase0=0.7, ebn0_db=14.0, seed=12),
-    "sps2": Case("sps2", 30e6, 60e6, ppm=100, f_off=30e3, phase0=4.0, ebn0_db=14.0, seed=13),
+    "sps2": Case("sps2", 1e12 / 16667 / 2, 1e12 / 16667, ppm=100, f_off=30e3, phase0=4.0, ebn0_db=14.0, seed=13),
     "mmse": Case("mmse", 30e6, 64e6, ppm=10, f_off=10e3, phase0=5.2, paths=TWO_PATH,
                  ebn0_db=14.0, seed=14, eq_mode=1),
     "clean": Case("clean", 30e6, 64e6, seed=15),

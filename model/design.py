@@ -56,3 +56,28 @@ def mmse_taps(x, target, n_taps, cursor, reg=1e-3):
     w = w * 1024
     wq = np.clip(np.round(w.real), -2048, 2047) + 1j * np.clip(np.round(w.imag), -2048, 2047)
     return wq
+
+
+def mmse_from_capture(res, tb, bits, start, n_taps, cursor, modulus, n=512):
+    """Taps from a 512-sample capture at `start` (capture-point index), as the
+    firmware would compute them from the known preamble: the target is the
+    ideal channel-free SOQPSK-TG waveform at the nominal on-time and mid
+    instants nearest each captured interpolant, scaled to the modulus, in the
+    quarter-turn frame closest to the capture."""
+    x = np.array([complex(*v) for v in res.derot[start:start + n]])
+    pos = np.array(res.interp_pos[start:start + n])
+    ont = np.array(res.ontime[start:start + n])
+    t = np.interp(pos, np.arange(len(tb)), tb) - tx.ONTIME_OFFSET
+    # nominal instants: on-time on integers, mid on half integers
+    k = np.round(np.where(ont == 1, t, t - 0.5))
+    ti = np.where(ont == 1, k, k + 0.5) + tx.ONTIME_OFFSET
+    alpha = tx.precode(tx.diff_encode(bits))
+    s = np.exp(1j * tx.phase(alpha, ti)) * np.exp(1j * tx.FRAME_ROTATION) * modulus
+    best = None
+    for q in range(4):
+        tq = s * 1j ** q
+        g = np.vdot(tq, x)
+        if best is None or g.real > best[0]:
+            best = (g.real, tq)
+    target = best[1]
+    return mmse_taps(x, target, n_taps, cursor)
