@@ -108,7 +108,7 @@ module clock_reset (
   );
 
   // FIFO sides, each cleared by either domain
-  assign fifo_wr_reset_in_n = adc_rst_n & core_rst_sync_n;
+  assign fifo_wr_reset_in_n = adc_rst_sync_n & core_rst_sync_n;
   assign fifo_rd_reset_in_n = core_reset_in_n & adc_rst_n;
 
   reset_sync u_fifo_wr_sync (
