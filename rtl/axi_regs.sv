@@ -375,8 +375,8 @@ module axi_regs
   // read data
   assign status_value = {25'd0,
                          tap_pending,
-                         capture_busy | arm_pending,
                          capture_done_flag,
+                         capture_busy | arm_pending,
                          output_overflow_flag,
                          fifo_overflow_flag,
                          carrier_lock,
