@@ -185,8 +185,7 @@ module traceback (
 
   // read pipeline
   // Read data leaves the macro 5 ns after the clock, so each bank output
-  // goes straight into its own register, and the bank select follows one
-  // stage later.
+  // goes into its own register and the bank select follows one stage later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -223,11 +222,11 @@ module traceback (
     end
   end
 
+  // A macro output holds between reads, so its register loads every cycle
+  // and no enable mux sits after the 5 ns clock-to-output.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (macro_valid && macro_bank == 2'(b)) begin
-        dout_word[b] <= bank_rdata[b];
-      end
+      dout_word[b] <= bank_rdata[b];
     end
     if (dout_valid) begin
       word <= dout_word[dout_bank];
