@@ -257,29 +257,34 @@ interpolants (carrier).
      - 1, 10
      - Gardner slope about 715 per bit of offset at the nominal envelope
        (800 after the interpolator), so the proportional gain is 0.0058 per
-       bit and the damping about 0.9; it pulls in from half a bit in about
-       300 bits and tracks 100 ppm
+       bit and the damping about 0.9; the model's cases settle within about
+       600 bits from a start 0.37 bit off, and track 100 ppm
    * - ``CARRIER_GAIN`` (KP, KI)
      - 4, 12
      - detector slope about 670 per radian, proportional gain 0.016 per bit,
        damping about 0.7; the integrator reaches 50 kHz at 30 Mbit/s (a
-       ``freq`` of about 14,000) within 512 bits
+       ``freq`` of about 14,000) within about 400 bits
    * - ``EQ_CONFIG`` step shift
-     - 6
-     - CMA adapts to the workload's two-path channel with no bit errors at
-       14 dB; 14 (the old value) barely moves the taps
+     - 4
+     - best of 2 to 6 on the workload channel at 7 dB (1.2e-2 against
+       1.9e-2 with frozen taps); the taps also low-pass the noise that the
+       T/2 samples carry. 14, the old value, leaves the taps where they start
    * - ``EQ_CONFIG`` modulus ``A``
      - 800
      - the nominal envelope (400 LSB, doubled by the fraction bit), so CMA
        starts at its target and only corrects the level
    * - ``LOCK_CONFIG`` timing threshold
      - 200
-     - mean Gardner magnitude: about 55 locked and clean, 140 to 190 locked at
-       14 dB, 230 to 290 with the timing half a bit off
+     - mean Gardner magnitude per block: 46 to 62 locked and clean, 124 to
+       195 locked at 14 dB, 175 to 300 with the timing free-running, 203 to
+       265 locked at 8 dB. The detector cannot separate locked from unlocked
+       below about 12 dB; the threshold is set so that a locked loop at
+       14 dB reports lock
    * - ``LOCK_CONFIG`` carrier threshold
-     - 200
-     - mean ``|R_on| - |R_off|``: about 370 locked and clean, 290 to 360 locked
-       at 14 dB, 0 with the carrier unlocked
+     - 150
+     - mean ``|R_on| - |R_off|`` per block: 315 to 425 locked and clean, 277
+       to 381 at 14 dB, 212 to 322 at 8 dB, -94 to 48 with the carrier
+       free-running
    * - matched filter shift
      - 6
      - see ``matched_filter``
@@ -322,6 +327,51 @@ the units of ``z_p``. A modulus other than 800 scales them in proportion.
 The CMA update forms the real and imaginary parts of ``e conj(x)`` in full
 (``er xr + ei xq`` and ``ei xr - er xq``) and shifts each by ``MU``
 arithmetically; the cursor's imaginary update is dropped.
+
+Bit error rate of the model on the clean 30 Mbit/s, 64 MHz channel with every
+loop running, 37,632 bits a point after 2,048 for acquisition, made by
+``model/ber.py``, next to the bound of *Hardware-based SOQPSK algorithms*
+eq. 2.21 for the optimal receiver with differential decoding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Eb/N0
+     - bound (eq. 2.21)
+     - model, 6-bit ``h_p``
+     - model, 8-bit ``h_p``
+   * - 4 dB
+     - 2.8e-2
+     - 5.3e-2
+     - 5.3e-2
+   * - 6 dB
+     - 6.5e-3
+     - 1.2e-2
+     - 1.2e-2
+   * - 8 dB
+     - 7.7e-4
+     - 1.7e-3
+     - 1.5e-3
+   * - 10 dB
+     - 3.2e-5
+     - 2.1e-4
+     - 2.1e-4
+
+The model is about 1 dB from the bound at 8 dB; wider coefficients gain
+nothing. At 4.0 samples per bit the converter noise folds in (no decimator),
+and at 7 dB the model's rate there is about five times that at 2.13.
+
+The timing detector sits after the derotator. A rotation-invariant complex
+Gardner detector ahead of it, ``Re{conj(y(k-1)) (y(k) - y(k-2))}`` on the
+on-time samples, has no S-curve for SOQPSK-TG: its mean stays below 4e-5 (unit
+envelope) at every offset from -0.5 to 0.5 bit, because the phase change over
+one bit has the same distribution at every bit, while the rail detector's mean
+is 0.14 at 1/8 bit and 0.37 at 1/2 bit (``model/test_model.py``,
+``test_gardner_placement``).
+
+With ``EQ_TAPS`` from 6 to 12 the cursor, and so the on-time mark offset
+through the equalizer, is 2, 2, 4, 4, 4, 4 and 6 samples (1, 1, 2, 2, 2, 2
+and 3 bits), always even (``test_ontime_mark_offset``).
 
 Clocks and modes
 ----------------

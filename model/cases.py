@@ -85,3 +85,12 @@ def align(out, bits, lo=0, hi=None, probe=64):
     n = min(hi, len(bits) - o) - lo
     errs = np.count_nonzero(out[lo:lo + n] != bits[lo + o:lo + o + n])
     return o, errs, n
+
+
+def count_errors(out, bits, offset, lo):
+    """Errors of out[j] against bits[j + offset] for j >= lo where both exist."""
+    out = np.asarray(out)
+    j = np.arange(max(lo, -offset), min(len(out), len(bits) - offset))
+    if len(j) == 0:
+        return 0, 0
+    return int(np.count_nonzero(out[j] != bits[j + offset])), len(j)

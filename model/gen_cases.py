@@ -53,9 +53,8 @@ def simulate(case):
         o, _, _ = cases.align(res.bits, bits, lo=1024)
     res = out["res"]
     lp = lock_point(res.bits, bits, o)
-    n = min(len(res.bits), len(bits) - o)
-    errs = int(np.count_nonzero(np.asarray(res.bits[lp:n]) != bits[lp + o:n + o]))
-    out.update(offset=o, lock_bit=lp, errors=errs, blocks_after_lock=(n - lp) // 256,
+    errs, n = cases.count_errors(res.bits, bits, o, lp)
+    out.update(offset=o, lock_bit=lp, errors=errs, blocks_after_lock=n // 256,
                k_pre=k_pre)
     return out
 

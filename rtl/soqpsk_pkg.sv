@@ -19,9 +19,9 @@ package soqpsk_pkg;
   localparam logic [4:0] TIMING_KI_RESET = 5'd10;
   localparam logic [4:0] CARRIER_KP_RESET = 5'd4;
   localparam logic [4:0] CARRIER_KI_RESET = 5'd12;
-  localparam logic [4:0] EQ_MU_RESET = 5'd6;
+  localparam logic [4:0] EQ_MU_RESET = 5'd4;
   localparam logic [11:0] CMA_MODULUS_RESET = 12'd800;
   localparam logic [15:0] TIMING_LOCK_THRESHOLD_RESET = 16'd200;
-  localparam logic [15:0] CARRIER_LOCK_THRESHOLD_RESET = 16'd200;
+  localparam logic [15:0] CARRIER_LOCK_THRESHOLD_RESET = 16'd150;
 
 endpackage

@@ -1,0 +1,200 @@
+"""Model tests: python3 -m pytest -q model/test_model.py  (under 60 s on 4 threads)
+
+MODEL_FAULT=<name> injects a bad input, to see each test fail once:
+  polarity  the differential decoder inverts its output
+  cursor    the equalizer's on-time mark is delayed by an odd cursor
+  rail      the rail Gardner reads the other rail
+"""
+import dataclasses
+import os
+import sys
+from concurrent.futures import ProcessPoolExecutor
+
+import numpy as np
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+import ber  # noqa: E402
+import cases  # noqa: E402
+import rx  # noqa: E402
+import tx  # noqa: E402
+
+ROOT = os.path.dirname(HERE)
+CASEDIR = os.path.join(ROOT, "tests", "cases")
+FAULT = os.environ.get("MODEL_FAULT", "")
+WORKERS = 4
+
+
+def faulty(cfg):
+    if FAULT == "polarity":
+        cfg.polarity ^= 1
+    return cfg
+
+
+def read_hex(path):
+    with open(path) as f:
+        return [int(line, 16) for line in f if line.strip() and not line.startswith("//")]
+
+
+def read_info(path):
+    info = {}
+    with open(path) as f:
+        for line in f:
+            if line.startswith("#") or not line.strip():
+                continue
+            k, v = line.split(None, 1)
+            info[k] = v.strip()
+    return info
+
+
+def signed(v, bits):
+    return v - (1 << bits) if v & (1 << (bits - 1)) else v
+
+
+def run_case_files(name):
+    info = read_info(os.path.join(CASEDIR, f"{name}.info"))
+    words = read_hex(os.path.join(CASEDIR, f"{name}.adc.hex"))
+    i = np.array([signed(w >> 10, 10) for w in words])
+    q = np.array([signed(w & 0x3FF, 10) for w in words])
+    bits = np.array(read_hex(os.path.join(CASEDIR, f"{name}.bits.hex")))
+    case = cases.CASES[name]
+    cfg = cases.config(case)
+    cfg.timing_step = int(info["timing_step"], 16)
+    cfg.timing_step_inv = int(info["timing_step_inv"], 16)
+    cfg.eq_mode = int(info["eq_mode"])
+    if cfg.eq_mode == 1:
+        taps = read_hex(os.path.join(CASEDIR, f"{name}.taps.hex"))
+        cfg.mmse_taps = [complex(signed(t >> 16, 16), signed(t & 0xFFFF, 16)) for t in taps]
+    res = rx.run(faulty(cfg), i, q, keep=False)
+    return info, bits, res
+
+
+def _case_job(name):
+    info, bits, res = run_case_files(name)
+    o, _, _ = cases.align(res.bits, bits, lo=1024)
+    lock_bit = int(info["model_lock_bit"])
+    errs, n = cases.count_errors(res.bits, bits, o, lock_bit)
+    return name, o, errs, n // 256, res.lock[-1]
+
+
+@pytest.fixture(scope="module")
+def case_results():
+    with ProcessPoolExecutor(WORKERS) as ex:
+        return {r[0]: r[1:] for r in ex.map(_case_job, list(cases.CASES))}
+
+
+@pytest.mark.parametrize("name", list(cases.CASES))
+def test_case_locks_without_errors(case_results, name):
+    o, errs, blocks, last_lock = case_results[name]
+    print(f"{name}: offset {o}, errors after lock {errs}, blocks after lock {blocks}, "
+          f"last lock block {last_lock}")
+    assert errs == 0
+    assert blocks >= 12
+    assert last_lock[3] == 1 and last_lock[4] == 1
+
+
+def _phase_job(ph):
+    c = dataclasses.replace(cases.CASES["clean"], phase0=ph, bits=2600, ebn0_db=14.0,
+                            f_off=20e3, seed=40)
+    bits, i, q, _ = cases.signal(c)
+    res = rx.run(faulty(cases.config(c)), i, q, keep=False)
+    o, errs, n = cases.align(res.bits, bits, lo=1024)
+    return ph, o, errs, n
+
+
+def test_decoder_every_carrier_phase():
+    """Output bits equal the data bits for carrier phases in all four quadrants."""
+    phases = [0.3 + k * np.pi / 4 for k in range(8)]
+    with ProcessPoolExecutor(WORKERS) as ex:
+        res = list(ex.map(_phase_job, phases))
+    for ph, o, errs, n in res:
+        print(f"phase {ph:.2f}: offset {o}, errors {errs} of {n}")
+    assert all(errs == 0 and n > 1000 for _, _, errs, n in res)
+
+
+def _ber_job(eb):
+    c = dataclasses.replace(cases.CASES["clean"], ebn0_db=eb, bits=14000, seed=202)
+    bits, i, q, _ = cases.signal(c)
+    res = rx.run(faulty(cases.config(c)), i, q, keep=False)
+    _, errs, n = cases.align(res.bits, bits, lo=ber.SKIP)
+    return eb, errs / n
+
+
+def test_ber_against_bound():
+    """Chosen widths within a factor 3.5 of the optimal receiver's bound (eq. 2.21)."""
+    with ProcessPoolExecutor(WORKERS) as ex:
+        res = list(ex.map(_ber_job, [6.0, 8.0]))
+    for eb, b in res:
+        print(f"Eb/N0 {eb} dB: BER {b:.2e}, bound {ber.bound(eb):.2e}")
+        assert ber.bound(eb) / 3 < b < 3.5 * ber.bound(eb)
+
+
+def _mark_job(n_taps):
+    cur = rx.cursor_index(n_taps)
+    if FAULT == "cursor":
+        rx.cursor_index = lambda n: 2 * (n // 4) + 1
+    # 1. unit cursor tap: output n is input n - CURSOR with its flags
+    cfg = dataclasses.replace(cases.config(cases.CASES["clean"]), eq_taps=n_taps, eq_freeze=1)
+    eq = rx.Equalizer(cfg)
+    rng = np.random.default_rng(n_taps)
+    xs = [(int(a), int(b)) for a, b in rng.integers(-900, 900, (64, 2))]
+    outs = [eq.step(x, 1 - (n % 2), (n // 2) % 2) for n, x in enumerate(xs)]
+    first_on = next(n for n, o in enumerate(outs) if o[1])
+    passthru = all(outs[n][0] == xs[n - cur] for n in range(cur, 64))
+    flags_ok = all(outs[n][1] == 1 - ((n - cur) % 2) and outs[n][2] == ((n - cur) // 2) % 2
+                   for n in range(cur, 64))
+    # 2. the clean case decodes with this EQ_TAPS
+    c = dataclasses.replace(cases.CASES["clean"], bits=2600)
+    bits, i, q, _ = cases.signal(c)
+    res = rx.run(cases.config(c, eq_taps=n_taps), i, q, keep=False)
+    _, errs, n = cases.align(res.bits, bits, lo=1024)
+    return n_taps, cur, first_on, passthru, flags_ok, errs, n
+
+
+def test_ontime_mark_offset():
+    with ProcessPoolExecutor(WORKERS) as ex:
+        res = list(ex.map(_mark_job, range(6, 13)))
+    for n_taps, cur, first_on, passthru, flags_ok, errs, n in res:
+        print(f"EQ_TAPS {n_taps}: CURSOR {cur}, first on-time output {first_on} "
+              f"(mark offset {cur} samples = {cur // 2} bits), pass-through {passthru}, "
+              f"flags {flags_ok}, clean-case errors {errs} of {n}")
+        assert cur % 2 == 0 and first_on == cur
+        assert passthru and flags_ok and errs == 0 and n > 1000
+
+
+def gardner_scurves(taus, n_bits=20000, amp=800):
+    """Mean detector error against timing offset (bits, positive = late), both
+    normalized to a unit envelope: the plan's rail Gardner after the derotator
+    (integer arithmetic, >>> 10, on 12-bit samples) and the rotation-invariant
+    complex Gardner ahead of it, Re{conj(y(k-1)) (y(k) - y(k-2))} on the on-time
+    samples, the latter with an unknown carrier phase."""
+    rng = np.random.default_rng(5)
+    bits = rng.integers(0, 2, n_bits)
+    alpha = tx.precode(tx.diff_encode(bits))
+    n = np.arange(20, n_bits - 20)
+    rail_sel = (n % 2 == 0) if FAULT != "rail" else (n % 2 == 1)
+    out = []
+    for tau in taus:
+        u = np.exp(1j * tx.phase(alpha, n + tx.ONTIME_OFFSET + tau)) * np.exp(1j * tx.FRAME_ROTATION)
+        yi = np.round(amp * u.real).astype(np.int64)
+        yq = np.round(amp * u.imag).astype(np.int64)
+        r = np.where(rail_sel, yq, yi)                       # rail of on-time n
+        r1 = np.where(rail_sel[2:], yq[1:-1], yi[1:-1])     # same rail at k - 1, k - 2
+        r2 = np.where(rail_sel[2:], yq[:-2], yi[:-2])
+        e_rail = ((r[2:] - r2) * r1) >> 10
+        x = u * np.exp(1j * 1.234)                           # ahead of the derotator
+        e_cplx = np.real(np.conj(x[1:-1]) * (x[2:] - x[:-2]))
+        out.append((tau, e_rail.mean() * 1024 / amp ** 2, e_cplx.mean()))
+    return out
+
+
+def test_gardner_placement():
+    taus = [-0.5, -0.375, -0.25, -0.125, -0.0625, 0.0, 0.0625, 0.125, 0.25, 0.375, 0.5]
+    sc = gardner_scurves(taus)
+    for tau, er, ec in sc:
+        print(f"tau {tau:+.4f} bit: rail Gardner {er:+.4f}, complex Gardner ahead {ec:+.6f}")
+    assert max(abs(ec) for _, _, ec in sc) < 0.001        # the claim
+    slope = (sc[taus.index(0.0625)][1] - sc[taus.index(-0.0625)][1]) / 0.125
+    assert slope > 0.5                                    # positive when late
+    assert all(er > 0 for t, er, _ in sc if t > 0) and all(er < 0 for t, er, _ in sc if t < 0)
