@@ -1,0 +1,155 @@
+// Front end from converter samples to lock flags, one sample offered per
+// slot, writing every interpolant, derotated sample and Gardner error
+`timescale 1ns/1ps
+module tb_frontend;
+  import soqpsk_pkg::*;
+
+  logic               clk = 1'b0;
+  logic               rst_n = 1'b0;
+  logic               slot_first;
+  logic [19:0]        fifo_data;
+  logic               fifo_empty;
+  logic               fifo_rd_en;
+  logic               interp_valid;
+  logic signed [11:0] interp_i;
+  logic signed [11:0] interp_q;
+  logic               interp_ontime;
+  logic               drot_valid;
+  logic signed [11:0] drot_i;
+  logic signed [11:0] drot_q;
+  logic               drot_ontime;
+  logic               drot_rail;
+  logic [23:0]        carrier_freq;
+  logic signed [15:0] timing_error;
+  logic               timing_error_valid;
+  logic               timing_lock;
+  logic               carrier_lock;
+
+  logic [19:0]        adc [0:65535];
+  int                 count = 0;
+  int                 popped = 0;
+  int                 out;
+  string              case_path;
+  string              out_path;
+  logic [23:0]        timing_step = TIMING_STEP_RESET;
+  logic [15:0]        timing_step_inv = TIMING_STEP_INV_RESET;
+
+  timing_recovery u_timing_recovery (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .slot_first         (slot_first),
+    .fifo_data          (fifo_data),
+    .fifo_empty         (fifo_empty),
+    .fifo_rd_en         (fifo_rd_en),
+    .timing_step        (timing_step),
+    .timing_step_inv    (timing_step_inv),
+    .kp_shift           (TIMING_KP_RESET),
+    .ki_shift           (TIMING_KI_RESET),
+    .drot_valid         (drot_valid),
+    .drot_i             (drot_i),
+    .drot_q             (drot_q),
+    .drot_ontime        (drot_ontime),
+    .drot_rail          (drot_rail),
+    .interp_valid       (interp_valid),
+    .interp_i           (interp_i),
+    .interp_q           (interp_q),
+    .interp_ontime      (interp_ontime),
+    .timing_error       (timing_error),
+    .timing_error_valid (timing_error_valid)
+  );
+
+  carrier_recovery u_carrier_recovery (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .interp_valid  (interp_valid),
+    .interp_i      (interp_i),
+    .interp_q      (interp_q),
+    .interp_ontime (interp_ontime),
+    .kp_shift      (CARRIER_KP_RESET),
+    .ki_shift      (CARRIER_KI_RESET),
+    .drot_valid    (drot_valid),
+    .drot_i        (drot_i),
+    .drot_q        (drot_q),
+    .drot_ontime   (drot_ontime),
+    .drot_rail     (drot_rail),
+    .carrier_freq  (carrier_freq)
+  );
+
+  lock_detect u_lock_detect (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .drot_valid         (drot_valid),
+    .drot_i             (drot_i),
+    .drot_q             (drot_q),
+    .drot_ontime        (drot_ontime),
+    .drot_rail          (drot_rail),
+    .timing_error       (timing_error),
+    .timing_error_valid (timing_error_valid),
+    .timing_threshold   (TIMING_LOCK_THRESHOLD_RESET),
+    .carrier_threshold  (CARRIER_LOCK_THRESHOLD_RESET),
+    .timing_lock        (timing_lock),
+    .carrier_lock       (carrier_lock)
+  );
+
+  always #3.635 clk = ~clk;
+
+  assign fifo_empty = (popped >= count);
+  assign fifo_data = adc[popped];
+
+  always @(posedge clk) begin
+    if (fifo_rd_en) begin
+      $fdisplay(out, "pop %0d", popped);
+      popped <= popped + 1;
+    end
+    if (interp_valid) begin
+      $fdisplay(out, "interp %0d %0d %0d", interp_i, interp_q, interp_ontime);
+    end
+    if (drot_valid) begin
+      $fdisplay(out, "drot %0d %0d %0d %0d", drot_i, drot_q, drot_ontime, drot_rail);
+    end
+    if (timing_error_valid) begin
+      $fdisplay(out, "gardner %0d", timing_error);
+    end
+  end
+
+  always @(timing_lock or carrier_lock) begin
+    $fdisplay(out, "lock %0d %0d", timing_lock, carrier_lock);
+  end
+
+  initial begin
+    int file;
+    int code;
+    string line;
+    logic [19:0] value;
+    if (!$value$plusargs("case=%s", case_path) || !$value$plusargs("out=%s", out_path)) begin
+      $fatal(1, "needs +case=FILE and +out=FILE");
+    end
+    void'($value$plusargs("step=%h", timing_step));
+    void'($value$plusargs("inv=%h", timing_step_inv));
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot read %s", case_path);
+    end
+    while (!$feof(file)) begin
+      code = $fgets(line, file);
+      if (code > 0 && line.substr(0, 1) != "//" && $sscanf(line, "%h", value) == 1) begin
+        adc[count] = value;
+        count++;
+      end
+    end
+    $fclose(file);
+    // a broken run changes one converter sample that the model still sees whole
+    if ($test$plusargs("break")) begin
+      adc[1000] = adc[1000] ^ 20'h00401;
+    end
+    out = $fopen(out_path, "w");
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    wait (popped == count);
+    repeat (40) @(posedge clk);
+    $fclose(out);
+    $display("front end: %0d samples popped", popped);
+    $finish;
+  end
+
+endmodule
