@@ -415,8 +415,25 @@ foreach name $::clock_pad_cells {
 puts "clock schedule cells: [llength $::clock_pad_cells]"
 
 # timing repair
+# Setup first, then hold. Cells that the hold pass adds are renamed hold_*,
+# so the hold buffer report can count them whatever the repair called them.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+set before_hold {}
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing_helper -hold
+set hold_cells 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    incr hold_cells
+    if {![string match hold* [$inst getName]]} {
+      $inst rename hold_[$inst getName]
+    }
+  }
+}
+puts "hold repair: $hold_cells new cells"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
