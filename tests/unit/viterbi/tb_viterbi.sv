@@ -24,9 +24,6 @@ module tb_viterbi;
   int valid_cycle [$];
   int cycle = 0;
 
-  always @(posedge clk) begin
-    cycle++;
-  end
 
   // reference step, comparing wrapped metrics as the model does
   task automatic reference(logic [63:0] z);
@@ -59,8 +56,12 @@ module tb_viterbi;
     expected.push_back(word);
   endtask
 
-  // checker
+  // checker, two cycles from filter output to decision word
   always @(posedge clk) begin
+    cycle++;
+    if (mf_valid) begin
+      valid_cycle.push_back(cycle);
+    end
     if (dec_valid) begin
       int issued;
       issued = valid_cycle.pop_front();
@@ -125,7 +126,6 @@ module tb_viterbi;
       end
       mf_valid <= 1'b1;
       mf_z <= z;
-      valid_cycle.push_back(cycle + 1);
       @(posedge clk);
       mf_valid <= 1'b0;
       mf_z <= 64'hx;
