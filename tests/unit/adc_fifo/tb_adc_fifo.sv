@@ -26,6 +26,8 @@ module tb_adc_fifo;
   int          event_length = 0;
   int          phase = 0;
   int          slot = 0;
+  int          pops_in_reset = 0;
+  int          pops_after_release = 0;
 
   adc_fifo dut (
     .adc_clk        (adc_clk),
@@ -66,6 +68,12 @@ module tb_adc_fifo;
   assign rd_en = reading && slot[0] == 1'b0;
 
   always @(posedge clk) begin
+    if (!rd_rst_n && rd_en && !empty) begin
+      pops_in_reset <= pops_in_reset + 1;
+    end
+    if (phase == 5 && !wr_rst_n && rd_en && !empty) begin
+      pops_after_release <= pops_after_release + 1;
+    end
     if (rd_rst_n && rd_en && !empty) begin
       pops <= pops + 1;
       if (rd_data[9:0] != ~rd_data[19:10]) begin
@@ -73,7 +81,7 @@ module tb_adc_fifo;
         errors <= errors + 1;
       end
       if (seen_first && rd_data[19:10] != expected) begin
-        if (phase == 2) begin
+        if (phase == 2 || phase == 4) begin
           gaps <= gaps + 1;
         end else begin
           $display("ERROR phase %0d: read %0d, expected %0d", phase, rd_data[19:10], expected);
@@ -152,6 +160,54 @@ module tb_adc_fifo;
     rd_rst_n = 1'b1;
     wr_rst_n = 1'b1;
     #5000;
+
+    // phase 4: the read side leaves reset 2 us after the write side, so the
+    // FIFO fills, drops samples and reports it once the reader is out
+    phase = 4;
+    total_events += events;
+    events = 0;
+    gaps = 0;
+    rd_rst_n = 1'b0;
+    wr_rst_n = 1'b0;
+    seen_first = 1'b0;
+    #200;
+    wr_rst_n = 1'b1;
+    #2000;
+    if (events != 0 || pops_in_reset != 0) begin
+      $display("ERROR read side active in reset");
+      errors++;
+    end
+    rd_rst_n = 1'b1;
+    #3000;
+    if (events == 0) begin
+      $display("ERROR no overflow_event for samples dropped while the reader was in reset");
+      errors++;
+    end
+    if (gaps != 1) begin
+      $display("ERROR %0d gaps after a late read-side release, expected 1", gaps);
+      errors++;
+    end
+
+    // phase 5: the write side leaves reset late, the reader waits on empty
+    phase = 5;
+    total_events += events;
+    events = 0;
+    rd_rst_n = 1'b0;
+    wr_rst_n = 1'b0;
+    seen_first = 1'b0;
+    #200;
+    rd_rst_n = 1'b1;
+    #2000;
+    if (!empty || pops_after_release != 0) begin
+      $display("ERROR reader sees data while the write side is in reset");
+      errors++;
+    end
+    wr_rst_n = 1'b1;
+    #5000;
+    if (events != 0) begin
+      $display("ERROR overflow after a late write-side release");
+      errors++;
+    end
 
     $display("pops %0d, overflow events %0d, gaps %0d", pops, total_events + events, gaps);
     if (pops < 2000) begin

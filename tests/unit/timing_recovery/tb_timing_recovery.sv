@@ -169,6 +169,9 @@ module tb_timing_recovery;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (!rst_n) begin
+      launch_cycle.delete();
+    end
     if (rst_n && dut.launch && dut.next_ontime) begin
       launch_cycle.push_back(cycle);
     end
@@ -238,6 +241,28 @@ module tb_timing_recovery;
     @(posedge clk);
     measuring = 1'b0;
     @(posedge clk);
+
+    // reset in mid-traffic: slots restart, the first interpolant is on time
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (interp_valid || timing_error_valid || fifo_rd_en) begin
+      $display("ERROR outputs active in reset");
+      errors++;
+    end
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (!slot_first) begin
+      $display("ERROR slot_first low in the first cycle after reset");
+      errors++;
+    end
+    wait (interp_valid);
+    @(negedge clk);
+    if (!interp_ontime && interp_valid) begin
+      $display("ERROR first interpolant after reset is a mid sample");
+      errors++;
+    end
+    repeat (200) @(posedge clk);
 
     bits_seen = real'(window_pops) / samples_per_bit;
     expected = longint'(2.0 * bits_seen);
