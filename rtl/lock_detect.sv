@@ -40,6 +40,7 @@ module lock_detect (
   logic signed [20:0] carrier_total;
   logic signed [20:0] carrier_next;
   logic               carrier_done;
+  logic signed [15:0] carrier_mean;
 
   // magnitudes
   assign rail_on = drot_rail ? drot_q : drot_i;
@@ -105,6 +106,8 @@ module lock_detect (
     end
   end
 
+  assign carrier_mean = 16'($signed(carrier_total[20:8]));
+
   // Both flags are read on the AXI clock, so they are cleared through their
   // data input.
   always_ff @(posedge clk) begin
@@ -116,7 +119,7 @@ module lock_detect (
         timing_lock <= (timing_total[23:8] < timing_threshold);
       end
       if (carrier_done) begin
-        carrier_lock <= ($signed(carrier_total[20:8]) > $signed(carrier_threshold));
+        carrier_lock <= (carrier_mean > $signed(carrier_threshold));
       end
     end
   end
