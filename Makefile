@@ -1,0 +1,101 @@
+# soqpsk_demod: synthesis, floorplan and placement
+#
+# Each stage reads the saved output of the stage before. A stage is redone
+# when the content of its inputs changes: every stage has a stamp that holds
+# the hash of its inputs and is rewritten only when that hash changes.
+
+SHELL = /bin/bash
+.SHELLFLAGS = -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/flow.mk
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export QT_QPA_PLATFORM = offscreen
+
+EQ_TAPS ?= 8
+RUN ?= eq$(EQ_TAPS)
+RUN_DIR = build/flow/$(RUN)
+STAMPS = $(RUN_DIR)/stamps
+SYNTH_DIR = $(RUN_DIR)/synth
+NETLIST = $(SYNTH_DIR)/soqpsk_demod.v
+RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/base
+LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/base
+OUTLINE = $(RUN_DIR)/outline.mk
+FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
+PLACED_DEF = $(RESULTS)/3_place.def
+PICTURE = doc/layout.png
+
+RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
+SDC_FILES = constraints/soqpsk_demod_func.sdc constraints/soqpsk_demod_shift.sdc
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+FLOW_FILES = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl \
+  flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+PLACE_FILES = flow/config.mk flow/scan_stitch.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
+  PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) OUTLINE_MK=$(CURDIR)/$(OUTLINE)
+SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
+
+.PHONY: all synth floorplan place picture check ci signoff-early clean FORCE
+all: place
+
+# stamps
+# $(call stamp_rule,NAME,INPUTS): the stamp, rewritten when the inputs' hash changes;
+# inputs that are built come first
+define stamp_rule
+$(STAMPS)/$(1).hash: $(filter build/%,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "EQ_TAPS=$(EQ_TAPS)"; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp_rule,synth,rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
+$(eval $(call stamp_rule,floorplan,$(NETLIST) $(FLOW_FILES) scripts/outline.py $(SDC_FILES)))
+$(eval $(call stamp_rule,place,$(FLOORPLAN_DEF) $(PLACE_FILES)))
+
+# synthesis
+synth: $(NETLIST)
+$(NETLIST): $(STAMPS)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(SYNTH_DIR) $(EQ_TAPS) rtl/files.f \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ --json $(SYNTH_DIR)/counts.json
+
+# floorplan, macros, keep-outs and power grid
+floorplan: $(FLOORPLAN_DEF)
+$(FLOORPLAN_DEF): $(STAMPS)/floorplan.hash
+	python3 scripts/outline.py $(NETLIST) $(OUTLINE) $(addprefix --lef ,$(LEF_FILES))
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/soqpsk_demod_func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-floorplan
+	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$@ $(SAVE_DEF) > $(LOGS)/2_def.log
+
+# global placement with scan stitching, repair and detailed placement
+place: $(PLACED_DEF)
+$(PLACED_DEF): $(STAMPS)/place.hash
+	$(ORFS) do-place do-3_6_place_repair_timing
+	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(RESULTS)/3_3_place_gp.def $(SAVE_DEF) > $(LOGS)/3_def.log
+	ODB_FILE=$(RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$@ $(SAVE_DEF) >> $(LOGS)/3_def.log
+	python3 scripts/count_cells.py $@ --json $(RESULTS)/3_place_counts.json
+
+picture: $(PLACED_DEF)
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
+	  > $(LOGS)/picture.log 2>&1
+	cp $(RUN_DIR)/layout.png $(PICTURE)
+
+check: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --log-dir $(LOGS) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEF_FILES))
+
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/soqpsk_demod.toml --early $(PLACED_DEF) --out build/flow/signoff-early
+
+clean:
+	rm -rf $(RUN_DIR)

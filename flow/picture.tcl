@@ -1,0 +1,10 @@
+# Placement picture from a DEF
+set platform $::env(PLATFORM_DIR)
+set sram $::env(SRAM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+read_lef $sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+read_def $::env(DEF_FILE)
+
+save_image -width 1000 $::env(IMAGE_FILE)
