@@ -36,6 +36,7 @@ pass "$run" tb_traceback
 pass "$run" tb_traceback +gap=16 +ready_period=16
 pass "$run" tb_traceback +gap=4 +ready_period=2
 pass "$run" tb_traceback +gap=4 +release=5500 +drops=2
+pass "$run" tb_traceback +reset_step=1400 +ready_period=3
 pass "$run" tb_detector
 
 fail "$root/tests/unit/run.sh" matched_filter +break_sample=101

@@ -28,6 +28,7 @@ module tb_traceback;
   int release_cycle = 0;
   int expected_drops = 0;
   int break_symbol = -1;
+  int reset_step = -1;
 
   bit symbol [$];
   int steps;
@@ -150,6 +151,7 @@ module tb_traceback;
     void'($value$plusargs("release=%d", release_cycle));
     void'($value$plusargs("drops=%d", expected_drops));
     void'($value$plusargs("break_symbol=%d", break_symbol));
+    void'($value$plusargs("reset_step=%d", reset_step));
     history[0] = 1'b0;
     history[1] = 1'b0;
 
@@ -169,6 +171,32 @@ module tb_traceback;
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
+
+    // Optional reset in mid-traffic, after which the whole sequence starts
+    // over with a filter output in the first cycle out of reset. Everything
+    // from before the reset is forgotten by the checks.
+    if (reset_step > 0) begin
+      for (int k = 0; k < reset_step; k++) begin
+        mf_valid <= 1'b1;
+        mf_z <= filter_outputs(k, 1'b0);
+        @(posedge clk);
+        mf_valid <= 1'b0;
+        repeat (gap - 1) @(posedge clk);
+      end
+      rst_n <= 1'b0;
+      repeat (2) @(posedge clk);
+      rst_n <= 1'b1;
+      if (bit_valid || overflow_event || bit_count != 32'd0) begin
+        $display("ERROR: outputs not cleared by the reset");
+        errors++;
+      end
+      seen.delete();
+      delivered = 0;
+      checked = 0;
+      drops = 0;
+      history[0] = 1'b0;
+      history[1] = 1'b0;
+    end
 
     for (int k = 0; k < steps; k++) begin
       mf_valid <= 1'b1;
