@@ -17,8 +17,6 @@ module traceback (
   output logic [31:0] bit_count
 );
 
-  localparam logic DIFF_POLARITY = 1'b0;
-
   // write side
   logic [9:0]  write_step;
   logic        primed;
@@ -317,7 +315,7 @@ module traceback (
       output_block <= 24'd0;
     end else if (take) begin
       bit_valid <= 1'b1;
-      bit_data <= raw_bit ^ history[1] ^ DIFF_POLARITY;
+      bit_data <= raw_bit ^ history[1];
       history <= {history[0], raw_bit};
       output_first <= read_pointer == 8'd0;
       output_block <= buffer_block[read_buffer];
