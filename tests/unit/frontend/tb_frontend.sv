@@ -1,5 +1,6 @@
-// Front end from converter samples to lock flags, one sample offered per
-// slot, writing every interpolant, derotated sample and Gardner error
+// Front end from converter samples to lock flags, writing every interpolant,
+// derotated sample and Gardner error. One sample is offered per slot, or with
+// +fifo the samples come through adc_fifo on their own converter clock.
 `timescale 1ns/1ps
 module tb_frontend;
   import soqpsk_pkg::*;
@@ -26,6 +27,17 @@ module tb_frontend;
   logic               carrier_lock;
 
   logic [19:0]        adc [0:65535];
+  bit                 through_fifo = 1'b0;
+  real                adc_half_period = 7.8125;
+  logic               adc_clk = 1'b0;
+  logic               adc_rst_n = 1'b0;
+  int                 written = 0;
+  logic [19:0]        adc_word = '0;
+  logic [19:0]        fifo_rd_data;
+  logic               fifo_rd_empty;
+  logic               overflow_event;
+  int                 overflows = 0;
+  int                 lock_changes = 0;
   int                 count = 0;
   int                 popped = 0;
   int                 out;
@@ -93,8 +105,43 @@ module tb_frontend;
 
   always #3.635 clk = ~clk;
 
-  assign fifo_empty = (popped >= count);
-  assign fifo_data = adc[popped];
+  // converter side, its clock stops after the last sample
+  always begin
+    #(adc_half_period);
+    if (written < count || adc_clk) begin
+      adc_clk = ~adc_clk;
+    end
+  end
+
+  always @(posedge adc_clk) begin
+    if (adc_rst_n && written < count) begin
+      written <= written + 1;
+    end
+  end
+
+  assign adc_word = adc[written];
+
+  adc_fifo u_adc_fifo (
+    .adc_clk        (adc_clk),
+    .wr_rst_n       (adc_rst_n),
+    .adc_i          (adc_word[19:10]),
+    .adc_q          (adc_word[9:0]),
+    .clk            (clk),
+    .rd_rst_n       (rst_n),
+    .rd_en          (fifo_rd_en & through_fifo),
+    .rd_data        (fifo_rd_data),
+    .empty          (fifo_rd_empty),
+    .overflow_event (overflow_event)
+  );
+
+  always @(posedge clk) begin
+    if (overflow_event) begin
+      overflows <= overflows + 1;
+    end
+  end
+
+  assign fifo_empty = through_fifo ? fifo_rd_empty : (popped >= count);
+  assign fifo_data = through_fifo ? fifo_rd_data : adc[popped];
 
   always @(posedge clk) begin
     if (fifo_rd_en) begin
@@ -114,6 +161,7 @@ module tb_frontend;
 
   always @(timing_lock or carrier_lock) begin
     $fdisplay(out, "lock %0d %0d", timing_lock, carrier_lock);
+    lock_changes++;
   end
 
   initial begin
@@ -123,6 +171,10 @@ module tb_frontend;
     logic [19:0] value;
     if (!$value$plusargs("case=%s", case_path) || !$value$plusargs("out=%s", out_path)) begin
       $fatal(1, "needs +case=FILE and +out=FILE");
+    end
+    through_fifo = $test$plusargs("fifo");
+    if ($value$plusargs("adc_ps=%d", code)) begin
+      adc_half_period = real'(code) / 2000.0;
     end
     void'($value$plusargs("step=%h", timing_step));
     void'($value$plusargs("inv=%h", timing_step_inv));
@@ -145,10 +197,17 @@ module tb_frontend;
     out = $fopen(out_path, "w");
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
-    wait (popped == count);
+    adc_rst_n = 1'b1;
+    wait (popped == count || (through_fifo && written == count && fifo_rd_empty));
     repeat (40) @(posedge clk);
     $fclose(out);
-    $display("front end: %0d samples popped", popped);
+    $display("front end: %0d samples popped, %0d overflow events, flags %b%b after %0d changes",
+             popped, overflows, timing_lock, carrier_lock, lock_changes);
+    // Through the FIFO the loops run on a different slot pattern from the
+    // model, so here we only ask for lock at the end with no overflow.
+    if (through_fifo && (!timing_lock || !carrier_lock || overflows != 0 || popped != count)) begin
+      $fatal(1, "front end through the FIFO did not end in lock");
+    end
     $finish;
   end
 
