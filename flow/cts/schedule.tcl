@@ -308,10 +308,36 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# L0 raised for early groups
+# A group planned before L0 (the SRAM clocks) that cannot come early enough
+# is met by delaying every tap instead, while the insertion delay stays under
+# its limit with some room.
+set insertion_ceiling 2.55
+set unscheduled [unscheduled_core_pins $scheduled]
+for {set round 0} {$round < 4} {incr round} {
+  set level_zero [mean [sink_latencies $unscheduled]]
+  set late 0.0
+  foreach entry $schedule {
+    lassign $entry group clock pattern offset
+    if {$offset < 0 && [llength $members($group)] > 0} {
+      set late [expr {max($late, [mean [sink_latencies $members($group)]] - $level_zero - $offset)}]
+    }
+  }
+  set insertion [tcl::mathfunc::max {*}[sink_latencies [concat $unscheduled [dict keys $scheduled]]]]
+  set room [expr {$insertion_ceiling - $insertion}]
+  puts [format "L0 %.3f ns, early groups %.3f ns late, insertion %.3f ns" $level_zero $late $insertion]
+  if {$late <= $pad_tolerance || $room <= $pad_tolerance} {
+    break
+  }
+  set raise [expr {min($late, $room)}]
+  foreach tap $taps {
+    pad_net $tap {} $raise clock_tap_delay
+  }
+}
+
 # schedule padding
 # Only delay can be added. A group that comes out late stays late and is
 # reported by the clock report.
-set unscheduled [unscheduled_core_pins $scheduled]
 set level_zero [mean [sink_latencies $unscheduled]]
 puts [format "L0 %.3f ns over %d unscheduled core_clk pins" $level_zero [llength $unscheduled]]
 foreach entry $schedule {

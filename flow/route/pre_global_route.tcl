@@ -1,0 +1,20 @@
+# Routing capacity and clock trunk layers before global routing
+
+# Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
+# These values apply to routing only; the placer keeps the flow's own.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# trunk nets from the clock tree stage
+set ::clock_trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[string match core_clk_root* [$net getName]] || [string match core_clk_trunk* [$net getName]] ||
+      [string match core_clk_tap_* [$net getName]]} {
+    lappend ::clock_trunk_nets [$net getName]
+  }
+}
+puts "clock trunk nets: [llength $::clock_trunk_nets]"
+if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
