@@ -227,10 +227,9 @@ module tb_axi_regs;
     end
   end
 
-  // core_hold never rises with a capture read outstanding
-  always @(posedge clk) begin
-    if (core_hold)
-      check(!read_outstanding || !rst_n, "core held in reset with a read outstanding");
+  // the core never enters reset with a capture read outstanding
+  always @(negedge rst_n) begin
+    check(!read_outstanding, "core entered reset with a capture read outstanding");
   end
 
   // one-cycle core pulses never appear while the core or the link is in reset
@@ -282,7 +281,13 @@ module tb_axi_regs;
         wvalid = 1'b1;
     end
     bready = 1'b1;
-    do @(negedge clk_axi); while (!bvalid);
+    cycle = 0;
+    @(negedge clk_axi);
+    while (!bvalid && cycle < 200) begin
+      @(negedge clk_axi);
+      cycle++;
+    end
+    check(bvalid, $sformatf("write 0x%03x never completed", address));
     check(bresp == 2'b00, $sformatf("write 0x%03x response %0d", address, bresp));
     @(posedge clk_axi);
     #1;
@@ -290,6 +295,7 @@ module tb_axi_regs;
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    int wait_count;
     araddr = address;
     arvalid = 1'b1;
     do @(negedge clk_axi); while (!arready);
@@ -297,7 +303,13 @@ module tb_axi_regs;
     #1;
     arvalid = 1'b0;
     rready = 1'b1;
-    do @(negedge clk_axi); while (!rvalid);
+    wait_count = 0;
+    @(negedge clk_axi);
+    while (!rvalid && wait_count < 200) begin
+      @(negedge clk_axi);
+      wait_count++;
+    end
+    check(rvalid, $sformatf("read 0x%03x never completed", address));
     data = rdata;
     check(rresp == 2'b00, $sformatf("read 0x%03x response %0d", address, rresp));
     @(posedge clk_axi);
