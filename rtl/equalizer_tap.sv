@@ -12,7 +12,7 @@ module equalizer_tap #(
   input  logic               scan_en,
 
   // FIR
-  input  logic               real_phase,
+  input  logic               sample_valid,
   input  logic signed [11:0] sample_i,
   input  logic signed [11:0] sample_q,
   output logic signed [24:0] product,
@@ -22,6 +22,8 @@ module equalizer_tap #(
   input  logic signed [11:0] update_sample_0,
   input  logic signed [11:0] update_sample_1,
   input  logic signed [11:0] update_sample_2,
+  input  logic               select_first,
+  input  logic               select_third,
   input  logic               update_first,
   input  logic               update_second,
   input  logic               update_third,
@@ -45,6 +47,7 @@ module equalizer_tap #(
   logic signed [11:0] coef_imag;
 
   // FIR products
+  logic               real_phase;
   logic signed [11:0] operand_a;
   logic signed [11:0] operand_b;
   logic signed [23:0] product_a;
@@ -57,6 +60,16 @@ module equalizer_tap #(
   assign product_a = coef_real * operand_a;
   assign product_b = coef_imag * operand_b;
 
+  // Each tap keeps its own copy of the phase, which steers 50 gates ahead of
+  // its multipliers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      real_phase <= 1'b0;
+    end else begin
+      real_phase <= sample_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
@@ -68,20 +81,22 @@ module equalizer_tap #(
   end
 
   // update products
+  // The operand and sign selects come from registered marks, and the
+  // late valid only enables the accumulators.
+  logic               negate;
   logic signed [11:0] update_operand;
   logic signed [23:0] update_product;
   logic signed [24:0] accumulator_base;
   logic signed [24:0] accumulator_sum;
   logic signed [24:0] accumulator_real;
   logic signed [24:0] accumulator_imag;
-  logic signed [24:0] shifter_in;
-  logic signed [24:0] shifted;
+  logic signed [23:0] updated_real;
 
   always_comb begin
-    if (update_first) begin
-      update_operand = update_sample_0;
-    end else if (update_fourth) begin
+    if (update_fourth) begin
       update_operand = update_sample_2;
+    end else if (select_first) begin
+      update_operand = update_sample_0;
     end else begin
       update_operand = update_sample_1;
     end
@@ -100,13 +115,34 @@ module equalizer_tap #(
   end
 
   // The third product enters negated, as -er xq of the imaginary correction.
-  assign accumulator_sum = update_third ? accumulator_base - 25'(update_product)
-                                        : accumulator_base + 25'(update_product);
+  assign negate = select_third && !update_second;
+  assign accumulator_sum = negate ? accumulator_base - 25'(update_product)
+                                  : accumulator_base + 25'(update_product);
 
-  // One shifter serves both parts. The real part is shifted in place in the
-  // third cycle and the imaginary part on its way into the weight.
-  assign shifter_in = update_third ? accumulator_real : accumulator_imag;
-  assign shifted = shifter_in >>> mu_shift;
+  // One shifter and subtractor serve both parts. The third cycle computes the
+  // new real weight into accumulator_real, and the write to the weights
+  // computes the imaginary one. The weights cannot change in between, since a
+  // load or restart discards the update.
+  logic signed [23:0] subtract_weight;
+  logic signed [24:0] subtract_correction;
+  logic signed [24:0] shifted;
+  logic signed [25:0] difference;
+  logic signed [23:0] saturated;
+
+  assign subtract_weight = negate ? weight_real : weight_imag;
+  assign subtract_correction = negate ? accumulator_real : accumulator_imag;
+  assign shifted = subtract_correction >>> mu_shift;
+  assign difference = 26'(subtract_weight) - 26'(shifted);
+
+  always_comb begin
+    if (difference > 26'sd8388607) begin
+      saturated = 24'sh7fffff;
+    end else if (difference < -26'sd8388608) begin
+      saturated = 24'sh800000;
+    end else begin
+      saturated = difference[23:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +152,7 @@ module equalizer_tap #(
       if (update_first || update_second) begin
         accumulator_real <= accumulator_sum;
       end else if (update_third) begin
-        accumulator_real <= shifted;
+        accumulator_real <= 25'(saturated);
       end
       if (update_third || update_fourth) begin
         accumulator_imag <= accumulator_sum;
@@ -124,31 +160,7 @@ module equalizer_tap #(
     end
   end
 
-  // weight update with saturation
-  logic signed [25:0] difference_real;
-  logic signed [25:0] difference_imag;
-  logic signed [23:0] updated_real;
-  logic signed [23:0] updated_imag;
-
-  assign difference_real = 26'(weight_real) - 26'(accumulator_real);
-  assign difference_imag = 26'(weight_imag) - 26'(shifted);
-
-  always_comb begin
-    if (difference_real > 26'sd8388607) begin
-      updated_real = 24'sh7fffff;
-    end else if (difference_real < -26'sd8388608) begin
-      updated_real = 24'sh800000;
-    end else begin
-      updated_real = difference_real[23:0];
-    end
-    if (difference_imag > 26'sd8388607) begin
-      updated_imag = 24'sh7fffff;
-    end else if (difference_imag < -26'sd8388608) begin
-      updated_imag = 24'sh800000;
-    end else begin
-      updated_imag = difference_imag[23:0];
-    end
-  end
+  assign updated_real = accumulator_real[23:0];
 
   // The weights are clocked only in the cycles that write them, so they
   // need no hold path.
@@ -183,7 +195,7 @@ module equalizer_tap #(
     end else if (restart) begin
       weight_imag <= '0;
     end else if (!IS_CURSOR) begin
-      weight_imag <= updated_imag;
+      weight_imag <= saturated;
     end
   end
 

@@ -287,6 +287,78 @@ module tb_equalizer;
     idle(2);
   endtask
 
+  // Outputs that the model gave for the same inputs, when run from a vector file
+  bit        model_check = 0;
+  expected_t model_expected [$];
+  int        model_errors = 0;
+
+  always @(negedge clk) begin
+    if (model_check && rst_n && eq_valid) begin
+      expected_t entry;
+      entry = model_expected.pop_front();
+      if (eq_i !== 12'(entry.i) || eq_q !== 12'(entry.q) ||
+          eq_ontime !== entry.ontime || eq_rail !== entry.rail) begin
+        if (model_errors < 10) begin
+          $display("model: output %0d is (%0d, %0d, %b, %b), the model gives (%0d, %0d, %b, %b)",
+                   entry.index, eq_i, eq_q, eq_ontime, eq_rail,
+                   entry.i, entry.q, entry.ontime, entry.rail);
+        end
+        model_errors++;
+      end
+    end
+  end
+
+  task automatic run_vectors(string path);
+    int    file;
+    int    mode;
+    int    mu;
+    int    modulus;
+    int    count;
+    int    xi;
+    int    xq;
+    int    ontime;
+    int    rail;
+    int    index;
+    string line;
+    string word;
+    logic [23:0] tap;
+    expected_t entry;
+
+    file = $fopen(path, "r");
+    if (file == 0) $fatal(1, "cannot open %s", path);
+    void'($fgets(line, file));
+    if ($fscanf(file, "settings %d %d %d\n", mode, mu, modulus) != 3) $fatal(1, "no settings in %s", path);
+    if ($fscanf(file, "%s", word) != 1 || word != "taps") $fatal(1, "no taps in %s", path);
+    for (int j = 0; j < EQ_TAPS; j++) begin
+      if ($fscanf(file, "%h", tap) != 1) $fatal(1, "short tap list in %s", path);
+      shadow_taps[24*j +: 24] = tap;
+    end
+    test_name = path;
+    eq_mode = 1'(mode);
+    eq_freeze = 0;
+    mu_shift = 5'(mu);
+    cma_modulus = 12'(modulus);
+    apply_reset(3);
+    model_check = 1;
+    index = 0;
+    while ($fscanf(file, "%d %d %d %d %d %d %d %d", xi, xq, ontime, rail,
+                   entry.i, entry.q, entry.ontime, entry.rail) == 8) begin
+      entry.index = index;
+      model_expected.push_back(entry);
+      ontime_phase = ontime ? 0 : 1;
+      rail_state = 1'(rail);
+      send(xi, xq, random_gap(70));
+      index++;
+    end
+    $fclose(file);
+    settle();
+    model_check = 0;
+    if (index == 0) $fatal(1, "no samples in %s", path);
+    if (model_expected.size() != 0) model_errors += model_expected.size();
+    $display("model vectors %s: %0d samples, %0d differ from the model", path, index,
+             model_errors);
+  endtask
+
   // output check
   int ontime_phase;
   bit rail_state;
@@ -438,6 +510,7 @@ module tb_equalizer;
   // tests
   initial begin
     int    seed = 1;
+    string vector_path;
     int    errors_before;
     int    compared_before;
     real   error_start;
@@ -448,6 +521,18 @@ module tb_equalizer;
     void'($value$plusargs("update_delay=%d", update_delay));
     void'($urandom(seed));
     $display("equalizer testbench, EQ_TAPS %0d, cursor %0d, seed %0d", EQ_TAPS, CURSOR, seed);
+
+    // against the model's vectors only
+    if ($value$plusargs("vectors=%s", vector_path)) begin
+      errors_before = errors;
+      compared_before = compared;
+      run_vectors(vector_path);
+      errors += model_errors;
+      report("model vectors", errors_before, compared_before);
+      $display("%0d passed, %0d failed", tests_passed, tests_failed);
+      if (errors != 0) $fatal(1, "equalizer testbench failed with %0d errors", errors);
+      $finish;
+    end
 
     // unit tap after reset in CMA mode, frozen
     test_name = "unit tap";
