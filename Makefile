@@ -31,6 +31,9 @@ PICTURE = doc/layout.png
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 SDC_FILES = constraints/soqpsk_demod_func.sdc constraints/soqpsk_demod_shift.sdc
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
@@ -43,7 +46,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) OUTLINE_MK=$(CURDIR)/$(OUTLINE)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: all synth floorplan place picture check ci signoff-early clean FORCE
+.PHONY: all synth floorplan place picture check check-placed equivalence ci signoff-early clean FORCE
 all: place
 
 # stamps
@@ -62,8 +65,10 @@ $(eval $(call stamp_rule,place,$(FLOORPLAN_DEF) $(PLACE_FILES)))
 # synthesis
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.hash
-	@mkdir -p $(SYNTH_DIR)
-	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(SYNTH_DIR) $(EQ_TAPS) rtl/files.f \
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)/source
+	cp --parents rtl/files.f $(RTL_FILES) $(SYNTH_DIR)/source/
+	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(SYNTH_DIR) $(EQ_TAPS) $(SYNTH_DIR)/source \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/count_cells.py $@ --json $(SYNTH_DIR)/counts.json
 
@@ -90,12 +95,35 @@ picture: $(PLACED_DEF)
 	  > $(LOGS)/picture.log 2>&1
 	cp $(RUN_DIR)/layout.png $(PICTURE)
 
+# checks of the placed design
+CHECK_LOG = $(LOGS)/3_check.log
+check-placed: $(PLACED_DEF)
+	ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=constraints/soqpsk_demod_func.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" $(LAYOUT_TOOL) flow/check_placed.tcl > $(CHECK_LOG) 2>&1
+	@! grep -E "unconstrained endpoint" $(CHECK_LOG) || { echo "unconstrained endpoints"; exit 1; }
+	@! grep -iE "not found|matched? nothing|no (ports|pins|cells|nets|clocks) match" $(CHECK_LOG) \
+	  || { echo "a constraint matches nothing"; exit 1; }
+	@! grep -E "PSM-0069|not connected|unconnected" $(CHECK_LOG) || { echo "unconnected supply"; exit 1; }
+	@grep -q "PSM-0040.*VDD" $(CHECK_LOG) && grep -q "PSM-0040.*VSS" $(CHECK_LOG) \
+	  || { echo "supply check did not run"; exit 1; }
+	@! grep -E "DPL-[0-9]+.*(violation|overlap)|Placement check failed" $(CHECK_LOG) \
+	  || { echo "illegal placement"; exit 1; }
+	@echo "placed design: constraints, placement and supplies clean"
+
 check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
-	  --log-dir $(LOGS) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(addprefix --lef ,$(LEF_FILES))
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --outline $(OUTLINE) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(filter-out %stdcell.lef,$(LEF_FILES)))
+
+equivalence: $(PLACED_DEF)
+	$(EQUIVALENCE) $(RUN_DIR) $(EQ_TAPS) $(RESULTS)/3_place.odb
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/soqpsk_demod.toml --early $(PLACED_DEF) --out build/flow/signoff-early
+
+ci:
+	signoff run signoff/soqpsk_demod.toml --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) check-placed equivalence signoff-early picture check
 
 clean:
 	rm -rf $(RUN_DIR)

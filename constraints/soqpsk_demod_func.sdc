@@ -43,10 +43,19 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks adc_dclk]
 
 # resets
 # The three resets are asserted asynchronously and released through reset_sync,
-# so their pins are bounded to one core_clk period with no hold check.
+# so their pins are bounded to one core_clk period with no hold check. The
+# input delay only gives the bound a start.
 set reset_ports [get_ports {core_rst_n axi_aresetn adc_rst_n}]
+set_input_delay -clock core_clk 0.0 $reset_ports
 set_max_delay 7.27 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
+
+# scan ports
+# With scan_en held low the scan inputs reach only the unselected scan input
+# of the first flop in each chain, and nothing reads the scan outputs outside
+# shift mode, so these paths carry no function here.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
 
 # converter interface, timed from adc_dclk at the pin
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]
