@@ -1,7 +1,7 @@
 // Root clock muxes and reset synchronizers of the three clock domains.
 // Each reset asserts at its pin and is released through two flops of its own clock.
 // The core reset normally follows core_hold from the AXI side, which delays it until
-// the slave has finished any transfer into the core; while the AXI domain is itself
+// the slave has finished any transfer into the core. While the AXI domain is itself
 // in reset, and in scan mode, the core reset follows its pin instead.
 module clock_reset (
   input  logic core_clk,
