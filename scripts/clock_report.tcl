@@ -161,7 +161,12 @@ proc group_pins {clock pattern} {
   return $pins
 }
 
-proc verdict {ok} {
+proc verdict {ok {judged 1}} {
+  # The insertion and schedule limits hold at the slow corner; elsewhere
+  # their figures are shown for information.
+  if {!$judged} {
+    return info
+  }
   if {!$ok} {
     incr ::failures
     return FAIL
@@ -177,6 +182,7 @@ proc report {} {
   if {[info exists ::env(CORNER)]} {
     set corner $::env(CORNER)
   }
+  set slow [expr {$corner eq "slow"}]
   set schedule_file [file normalize [file join [file dirname [info script]] ../doc/clock_schedule.csv]]
   if {[info exists ::env(SCHEDULE)]} {
     set schedule_file $::env(SCHEDULE)
@@ -252,7 +258,7 @@ proc report {} {
   set core_sinks [concat $core_registers $core_macros]
   set insertion [tcl::mathfunc::max {*}[lmap pin $core_sinks {latency $pin}]]
   puts [format "%-44s %8.3f ns  limit %.2f  %s" "core_clk insertion, [llength $core_sinks] sinks" \
-    $insertion $::insertion_limit [verdict [expr {$insertion <= $::insertion_limit}]]]
+    $insertion $::insertion_limit [verdict [expr {$insertion <= $::insertion_limit}] $slow]]
   set adc_pins [register_pins adc_dclk]
   set adc_insertion [tcl::mathfunc::max {*}[lmap pin $adc_pins {latency $pin}]]
   puts [format "%-44s %8.3f ns  limit %.2f  %s" "adc_dclk insertion, [llength $adc_pins] sinks" \
@@ -294,7 +300,7 @@ proc report {} {
     set error [expr {$achieved - $plan}]
     puts [format "%-14s %6d %9.3f %9.3f %9.3f %9.3f %+8.3f  %s" $group [llength $values] $plan $achieved \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $error \
-      [verdict [expr {abs($error) <= $::group_tolerance}]]]
+      [verdict [expr {abs($error) <= $::group_tolerance}] $slow]]
     lappend rows [format "%s,%s,%.3f,%.3f,%.3f" $group $corner $plan $achieved $error]
   }
 

@@ -147,6 +147,35 @@ proc pad_net {net_name load_pins need name} {
   return 1
 }
 
+proc pad_driver {inst_name need name} {
+  # one delay cell ahead of a trunk or branch driver's input
+  set cell [pick_delay_cell $need]
+  if {$cell eq ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  # The trunk cells are dont_touch, which stops insert_buffer, so the mark is
+  # lifted for the insertion and put back.
+  set marked {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      lappend marked [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
+    }
+  }
+  set new [insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $inst_name/A]] \
+    -buffer_cell $cell -buffer_name $name -net_name $name]
+  foreach marked_inst $marked {
+    $marked_inst setDoNotTouch 1
+  }
+  lappend ::clock_pad_cells [get_full_name $new]
+  estimate_parasitics -placement
+  return 1
+}
+
 proc net_of_pin {pin_name} {
   set block [ord::get_db_block]
   set slash [string last / $pin_name]
@@ -279,30 +308,55 @@ proc unscheduled_core_pins {scheduled} {
   return $pins
 }
 
-# tap balance
-# Each quadrant tree is built alone, so the early taps are delayed at their
-# roots to the latest one before the schedule is measured.
-set taps [lsearch -all -inline $::clock_tree_nets core_clk_tap_*]
-for {set round 0} {$round < 4} {incr round} {
-  set tap_means {}
-  foreach tap $taps {
-    set pins {}
-    foreach pin [tree_sinks [$block findNet $tap]] {
-      if {![dict exists $scheduled $pin] && ![is_macro_pin $pin]} {
-        lappend pins $pin
-      }
+# branch balance
+# Within each branch the register tap and the gate drivers are evened out,
+# which is the delay that the ungated registers take for the gate stage.
+# The quadrants are then evened out at their drivers. Only delay can be added,
+# so every group is brought to the latest one.
+proc mean_below {inst_name scheduled} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach pin [tree_sinks [output_net [$block findInst $inst_name]]] {
+    if {![dict exists $scheduled $pin] && ![is_macro_pin $pin]} {
+      lappend pins $pin
     }
-    dict set tap_means $tap [mean [sink_latencies $pins]]
   }
-  set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+  if {[llength $pins] == 0} {
+    return ""
+  }
+  return [mean [sink_latencies $pins]]
+}
+
+proc even_out {drivers scheduled label} {
+  set means {}
+  foreach driver $drivers {
+    set value [mean_below $driver $scheduled]
+    if {$value ne ""} {
+      dict set means $driver $value
+    }
+  }
+  if {[dict size $means] < 2} {
+    return 0
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
   set padded 0
-  dict for {tap value} $tap_means {
+  dict for {driver value} $means {
     set need [expr {$latest - $value}]
-    puts [format "tap %s: mean %.3f ns, %.3f ns short of the latest" $tap $value $need]
-    if {$need > $pad_tolerance} {
-      incr padded [pad_net $tap {} $need clock_tap_delay]
+    puts [format "%s %s: mean %.3f ns, %.3f ns short" $label $driver $value $need]
+    if {$need > $::clock_pad_tolerance} {
+      incr padded [pad_driver $driver $need clock_balance]
     }
   }
+  return $padded
+}
+
+for {set round 0} {$round < 5} {incr round} {
+  set padded 0
+  foreach branch $::clock_branches {
+    lassign $branch name drivers
+    incr padded [even_out $drivers $scheduled "branch $name"]
+  }
+  incr padded [even_out $::clock_quadrant_drivers $scheduled quadrant]
   if {$padded == 0} {
     break
   }
@@ -310,8 +364,8 @@ for {set round 0} {$round < 4} {incr round} {
 
 # L0 raised for early groups
 # A group planned before L0 (the SRAM clocks) that cannot come early enough
-# is met by delaying every tap instead, while the insertion delay stays under
-# its limit with some room.
+# is met by delaying every quadrant instead, while the insertion delay stays
+# under its limit with some room.
 set insertion_ceiling 2.55
 set unscheduled [unscheduled_core_pins $scheduled]
 for {set round 0} {$round < 4} {incr round} {
@@ -330,8 +384,8 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   set raise [expr {min($late, $room)}]
-  foreach tap $taps {
-    pad_net $tap {} $raise clock_tap_delay
+  foreach driver $::clock_quadrant_drivers {
+    pad_driver $driver $raise clock_balance
   }
 }
 
@@ -427,7 +481,20 @@ if {[llength [get_clocks -quiet axi_clk]] == 1 && [dict exists $::clock_roots ax
     for {set round 0} {$round < 6} {incr round} {
       set need [expr {[mean [sink_latencies $core_side]] - [mean [sink_latencies $axi_side]]}]
       puts [format "axi_clk %.3f ns ahead of core_clk at the crossing" $need]
-      if {$need <= $pad_tolerance || ![pad_net [dict get $::clock_roots axi_clk] {} $need clock_axi_delay]} {
+      if {$need <= $pad_tolerance} {
+        break
+      }
+      # all of the axi_clk branch's drivers by the same amount
+      set padded 0
+      foreach branch $::clock_branches {
+        lassign $branch name drivers
+        if {$name eq "axi_clk"} {
+          foreach driver $drivers {
+            incr padded [pad_driver $driver $need clock_axi_delay]
+          }
+        }
+      }
+      if {$padded == 0} {
         break
       }
     }
