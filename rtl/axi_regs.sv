@@ -128,7 +128,7 @@ module axi_regs
   logic        command_write;
   logic        status_write;
   logic        read_is_capture;
-  logic        capture_issue;
+  logic        capture_launch;
 
   logic [EQ_TAPS-1:0][31:0] tap_word;
 
@@ -304,7 +304,7 @@ module axi_regs
   // commands and capture-window reads toward the core
   assign command_write = write_enable && (write_address == ADDR_COMMAND) && write_strobe[0];
   assign read_is_capture = slave_read_address[11];
-  assign capture_issue = read_pending & read_is_capture & ~capture_wait;
+  assign capture_launch = read_pending & read_is_capture & ~capture_wait;
   assign tap_pending = tap_toggle ^ tap_done;
   assign arm_pending = arm_toggle ^ arm_done;
 
@@ -324,7 +324,7 @@ module axi_regs
         tap_toggle <= ~tap_toggle;
       if (command_write && write_data[1])
         arm_toggle <= ~arm_toggle;
-      if (capture_issue) begin
+      if (capture_launch) begin
         read_toggle <= ~read_toggle;
         read_address <= slave_read_address[10:2];
         capture_wait <= 1'b1;

@@ -52,7 +52,7 @@ module capture (
   logic [7:0]  bank_address;
   logic [31:0] bank_wdata;
   logic        last_write;
-  logic        read_issued;
+  logic        read_launched;
   logic        read_ready;
   logic        read_bank;
   logic        done_hold;
@@ -173,13 +173,13 @@ module capture (
       bank_enable <= '0;
       bank_write <= 1'b0;
       last_write <= 1'b0;
-      read_issued <= 1'b0;
+      read_launched <= 1'b0;
     end else begin
       bank_enable[0] <= (write_setup & ~held_index[8]) | (read_setup & ~read_address[8]);
       bank_enable[1] <= (write_setup & held_index[8]) | (read_setup & read_address[8]);
       bank_write <= write_setup;
       last_write <= write_setup & (held_index == 9'd511);
-      read_issued <= read_setup;
+      read_launched <= read_setup;
     end
   end
 
@@ -208,7 +208,7 @@ module capture (
       read_ready <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      read_ready <= read_issued;
+      read_ready <= read_launched;
       read_done <= read_ready;
     end
   end

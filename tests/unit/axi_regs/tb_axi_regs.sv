@@ -486,7 +486,7 @@ module tb_axi_regs;
       axi_write(A_COMMAND, 32'h1);
     axi_write(A_COMMAND, 32'h3);
     axi_cycles(4);
-    check(tap_loads == loads_before + 6, $sformatf("TAP_LOAD issued %0d times for 6 commands", tap_loads - loads_before));
+    check(tap_loads == loads_before + 6, $sformatf("TAP_LOAD sent %0d times for 6 commands", tap_loads - loads_before));
     check(capture_arms == arms_before + 1, "CAPTURE_ARM in a double command");
     axi_write(A_COMMAND, 32'h0);
     axi_write(A_COMMAND, 32'h1, 4'b0010);
@@ -584,7 +584,7 @@ module tb_axi_regs;
       requests_before = read_requests;
       expect_read(A_CAPTURE + 12'(4 * (latency * 37)), capture_word(9'(latency * 37)));
       expect_read(12'hFFC, capture_word(9'd511));
-      check(read_requests == requests_before + 2, "capture read issued other than once");
+      check(read_requests == requests_before + 2, "capture read sent other than once");
     end
     axi_write(A_CAPTURE, 32'h1234_5678);
     check(read_requests == requests_before + 2, "write to the capture window reached the core");
@@ -687,7 +687,7 @@ module tb_axi_regs;
 
     // access in the first cycle after the AXI reset
     expect_read(A_CAPTURE + 12'h014, capture_word(9'd5));
-    check(read_requests == requests_before + 2, "AXI reset issued or repeated a capture read");
+    check(read_requests == requests_before + 2, "AXI reset sent or repeated a capture read");
     check(tap_loads == loads_before && capture_arms == arms_before, "AXI reset appeared as a command");
     check_reset_values();
 
