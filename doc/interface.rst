@@ -167,9 +167,11 @@ edge of ``core_clk`` that sees both high. Bytes carry the decoded bits in
 order, the earliest in bit 7. The detector releases a block of 256 bits (32
 bytes) at a time into one of two block buffers, and the bytes leave as
 ``fs_ready`` allows. A frame synchronizer that accepts one byte every 32
-cycles on average keeps up at 34.4 Mbit/s. If a new block is decoded while
-both block buffers still hold unread bytes, the new block is dropped and
-``OUTPUT_OVERFLOW`` is set.
+cycles on average keeps up at 34.4 Mbit/s. If a decode pass starts while
+both block buffers still hold unread bits, the new block is dropped and
+``OUTPUT_OVERFLOW`` is set. A dropped block still counts in ``BIT_COUNT``,
+which always equals the stream index of the last delivered bit plus one, and
+the first two bits after a dropped block are not valid data.
 
 The bit counter (``BIT_COUNT``) counts decoded bits in detection order. Bit
 ``n`` of the stream is the bit whose on-time sample has capture-point index
@@ -348,8 +350,9 @@ high the synchronizers are bypassed.
        between the AXI and core domains from both sides
      - datapath, on the reset values of the registers
 
-A core reset is seen first by the AXI side. Within two ``axi_clk`` cycles of
-``core_rst_n`` falling, the slave stops accepting transfers (ready low). An
+A core reset is seen first by the AXI side. Within three ``axi_clk`` edges of
+``core_rst_n`` falling, the slave stops accepting transfers (ready low), two
+for the synchronizer and one for the registered readies. An
 accepted transfer into the core domain is completed first, and the core
 domain is then held in reset until ``core_rst_n`` rises and the AXI side has
 cleared its command toggles. The slave accepts transfers again only once the
