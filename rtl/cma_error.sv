@@ -103,6 +103,9 @@ module cma_error (
   logic [1:0]         read_pointer;
   logic [1:0]         next_read_pointer;
   logic [1:0]         next_write_pointer;
+  logic signed [11:0] head_real;
+  logic signed [11:0] head_imag;
+  logic signed [11:0] following_real;
 
   assign next_read_pointer = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
   assign next_write_pointer = (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
@@ -140,6 +143,22 @@ module cma_error (
     end
   end
 
+  // head of the queue and the entry behind it, spelled out for three entries
+  always_comb begin
+    head_real = queue_real[2];
+    head_imag = queue_imag[2];
+    following_real = queue_real[0];
+    if (read_pointer == 2'd0) begin
+      head_real = queue_real[0];
+      head_imag = queue_imag[0];
+      following_real = queue_real[1];
+    end else if (read_pointer == 2'd1) begin
+      head_real = queue_real[1];
+      head_imag = queue_imag[1];
+      following_real = queue_real[2];
+    end
+  end
+
   // The operand is registered because it fans out to every tap. It always
   // holds what the next product would need: er of the oldest error while
   // idle, ei after the first and third products.
@@ -147,11 +166,11 @@ module cma_error (
     if (!rst_n) begin
       error_operand <= '0;
     end else if (update_first || update_third) begin
-      error_operand <= queue_imag[read_pointer];
+      error_operand <= head_imag;
     end else if (update_fourth) begin
-      error_operand <= queue_real[next_read_pointer];
+      error_operand <= following_real;
     end else begin
-      error_operand <= queue_real[read_pointer];
+      error_operand <= head_real;
     end
   end
 
