@@ -26,6 +26,7 @@ RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/base
 LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/base
 OUTLINE = $(RUN_DIR)/outline.mk
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
+PLACED_ODB = $(RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF = $(RESULTS)/3_place.def
 PICTURE = doc/layout.png
 
@@ -46,7 +47,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) OUTLINE_MK=$(CURDIR)/$(OUTLINE)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: all synth floorplan place picture check check-placed equivalence ci signoff-early clean FORCE
+.PHONY: all synth floorplan place picture check check-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: place
 
 # stamps
@@ -87,7 +88,7 @@ place: $(PLACED_DEF)
 $(PLACED_DEF): $(STAMPS)/place.hash
 	$(ORFS) do-place do-3_6_place_repair_timing
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(RESULTS)/3_3_place_gp.def $(SAVE_DEF) > $(LOGS)/3_def.log
-	ODB_FILE=$(RESULTS)/3_6_place_repair_timing.odb DEF_FILE=$@ $(SAVE_DEF) >> $(LOGS)/3_def.log
+	ODB_FILE=$(PLACED_ODB) DEF_FILE=$@ $(SAVE_DEF) >> $(LOGS)/3_def.log
 	python3 scripts/count_cells.py $@ --json $(RESULTS)/3_place_counts.json
 
 picture: $(PLACED_DEF)
@@ -98,7 +99,7 @@ picture: $(PLACED_DEF)
 # checks of the placed design
 CHECK_LOG = $(LOGS)/3_check.log
 check-placed: $(PLACED_DEF)
-	ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=constraints/soqpsk_demod_func.sdc \
+	ODB_FILE=$(PLACED_ODB) SDC_FILE=constraints/soqpsk_demod_func.sdc \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" $(LAYOUT_TOOL) flow/check_placed.tcl > $(CHECK_LOG) 2>&1
 	@! grep -E "unconstrained endpoint" $(CHECK_LOG) || { echo "unconstrained endpoints"; exit 1; }
 	@! grep -iE "not found|matched? nothing|no (ports|pins|cells|nets|clocks) match" $(CHECK_LOG) \
@@ -110,12 +111,30 @@ check-placed: $(PLACED_DEF)
 	  || { echo "illegal placement"; exit 1; }
 	@echo "placed design: constraints, placement and supplies clean"
 
+paths: $(PLACED_DEF)
+	ODB_FILE=$(PLACED_ODB) SDC_FILE=constraints/soqpsk_demod_func.sdc LOCAL_SKEW_NS=0.2 \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" $(LAYOUT_TOOL) flow/report_paths.tcl > $(RUN_DIR)/paths.txt 2>&1
+	@grep -A3 -E "^(worst slack|tns)" $(RUN_DIR)/paths.txt | head -20
+
+congestion: $(PLACED_DEF)
+	ODB_FILE=$(PLACED_ODB) PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  REPORT_FILE=$(RUN_DIR)/congestion.rpt $(LAYOUT_TOOL) flow/congestion.tcl > $(RUN_DIR)/congestion.log 2>&1
+	@grep -iE "overflow|GRT-0096|GRT-0018" $(RUN_DIR)/congestion.log | tail -12
+
 check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --outline $(OUTLINE) \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(filter-out %stdcell.lef,$(LEF_FILES)))
 
+# The check must fail on a copy with one survivor bank flipped back to R0.
+check-fault: $(PLACED_DEF)
+	sed -E '/^ *- u_traceback\.u_bank2\.u_macro /s/ FS ;/ N ;/' $(PLACED_DEF) > $(RUN_DIR)/flipped.def
+	! python3 scripts/check_floorplan.py --def $(RUN_DIR)/flipped.def --config flow/config.mk --outline $(OUTLINE) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --lef ,$(filter-out %stdcell.lef,$(LEF_FILES))) \
+	  > $(RUN_DIR)/flipped.txt
+	grep "FAIL  south survivor pair mirrored" $(RUN_DIR)/flipped.txt
+
 equivalence: $(PLACED_DEF)
-	$(EQUIVALENCE) $(RUN_DIR) $(EQ_TAPS) $(RESULTS)/3_place.odb
+	$(EQUIVALENCE) $(RUN_DIR) $(EQ_TAPS) $(PLACED_ODB)
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/soqpsk_demod.toml --early $(PLACED_DEF) --out build/flow/signoff-early
@@ -123,7 +142,7 @@ signoff-early: $(PLACED_DEF)
 ci:
 	signoff run signoff/soqpsk_demod.toml --only lock,design,bench --out build/signoff-ci
 	$(MAKE) place
-	$(MAKE) check-placed equivalence signoff-early picture check
+	$(MAKE) check-placed paths equivalence signoff-early picture check-fault check
 
 clean:
 	rm -rf $(RUN_DIR)

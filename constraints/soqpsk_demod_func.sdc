@@ -51,11 +51,12 @@ set_max_delay 7.27 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # scan ports
-# With scan_en held low the scan inputs reach only the unselected scan input
-# of the first flop in each chain, and nothing reads the scan outputs outside
-# shift mode, so these paths carry no function here.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chip holds the scan ports still outside shift mode, and scan_en keeps
+# every flop on its D input. They are timed against core_clk only so that no
+# endpoint is left without a check; the adc_dclk chain's ends fall under the
+# crossing bounds above.
+set_input_delay -clock core_clk 0.0 [get_ports {scan_in[*]}]
+set_output_delay -clock core_clk 0.0 [get_ports {scan_out[*]}]
 
 # converter interface, timed from adc_dclk at the pin
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]

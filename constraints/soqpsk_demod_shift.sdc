@@ -28,3 +28,13 @@ set_input_delay -clock scan_clk -min 0.0 $scan_inputs
 set_input_delay -clock scan_clk -max 8.0 $scan_inputs
 set_output_delay -clock scan_clk -min 0.0 $scan_outputs
 set_output_delay -clock scan_clk -max 8.0 $scan_outputs
+
+# functional ports
+# The tester drives and strobes the functional ports from scan_clk too, with
+# the scan ports' budget, so no path in this mode is left untimed.
+set data_inputs [get_ports {adc_i[*] adc_q[*] s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready fs_ready}]
+set data_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid fs_data[*] fs_valid fs_timing_lock fs_carrier_lock}]
+set_input_delay -clock scan_clk -min 0.0 $data_inputs
+set_input_delay -clock scan_clk -max 8.0 $data_inputs
+set_output_delay -clock scan_clk -min 0.0 $data_outputs
+set_output_delay -clock scan_clk -max 8.0 $data_outputs

@@ -14,6 +14,28 @@ sdc = ["constraints/soqpsk_demod_func.sdc"]
 name = "shift"
 sdc = ["constraints/soqpsk_demod_shift.sdc"]
 
+# In shift mode the tester drives and strobes every data port 8 ns from scan_clk.
+[[timing.port]]
+name = ["scan_in*", "adc_i*", "adc_q*", "s_axi_*", "fs_*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out*", "s_axi_*", "fs_*"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+# In the functional mode the chip holds the scan ports still.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
