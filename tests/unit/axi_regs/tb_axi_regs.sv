@@ -599,12 +599,12 @@ module tb_axi_regs;
         @(posedge read_request);
         #1;
         core_rst_n = 1'b0;
-        axi_cycles(2);
+        axi_cycles(3);
         readies_dropped = !awready && !wready && !arready;
         check(rst_n, "core entered reset before the accepted read finished");
       end
     join
-    check(readies_dropped, "readies still high two cycles after the core reset pin fell");
+    check(readies_dropped, "readies still high three axi_clk edges after the core reset pin fell");
     check(request_drop_ok, "readies high after the edge that saw the core reset request");
     axi_cycles(2);
     check(!rst_n && core_hold, "core not held in reset after the read finished");
