@@ -201,6 +201,8 @@ proc report {} {
   } else {
     read_db $design
   }
+  # Port budgets count from the built tree, as at sign-off.
+  set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {

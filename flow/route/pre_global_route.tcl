@@ -9,9 +9,10 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # trunk nets from the clock tree stage
 set ::clock_trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[string match core_clk_root* [$net getName]] || [string match core_clk_trunk* [$net getName]] ||
-      [string match core_clk_tap_* [$net getName]]} {
-    lappend ::clock_trunk_nets [$net getName]
+  set name [$net getName]
+  if {[string match core_clk_root* $name] || [string match core_clk_trunk* $name] ||
+      [string match core_clk_quadrant_* $name]} {
+    lappend ::clock_trunk_nets $name
   }
 }
 puts "clock trunk nets: [llength $::clock_trunk_nets]"
