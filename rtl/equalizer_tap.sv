@@ -43,8 +43,8 @@ module equalizer_tap #(
   logic               tap_write;
   logic signed [23:0] weight_real;
   logic signed [23:0] weight_imag;
-  logic signed [11:0] coef_real;
-  logic signed [11:0] coef_imag;
+  logic signed [11:0] coefficient_real;
+  logic signed [11:0] coefficient_imag;
 
   // FIR products
   logic               real_phase;
@@ -53,12 +53,12 @@ module equalizer_tap #(
   logic signed [23:0] product_a;
   logic signed [23:0] product_b;
 
-  assign coef_real = weight_real[23:12];
-  assign coef_imag = weight_imag[23:12];
+  assign coefficient_real = weight_real[23:12];
+  assign coefficient_imag = weight_imag[23:12];
   assign operand_a = real_phase ? sample_i : sample_q;
   assign operand_b = real_phase ? sample_q : sample_i;
-  assign product_a = coef_real * operand_a;
-  assign product_b = coef_imag * operand_b;
+  assign product_a = coefficient_real * operand_a;
+  assign product_b = coefficient_imag * operand_b;
 
   // Each tap keeps its own copy of the phase, which steers 50 gates ahead of
   // its multipliers.
