@@ -52,11 +52,15 @@ set_false_path -hold -from $reset_ports
 
 # scan ports
 # The chip holds the scan ports still outside shift mode, and scan_en keeps
-# every flop on its D input. They are timed against core_clk only so that no
-# endpoint is left without a check; the adc_dclk chain's ends fall under the
-# crossing bounds above.
-set_input_delay -clock core_clk 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock core_clk 0.0 [get_ports {scan_out[*]}]
+# every flop on its D input. They get half a core_clk period against core_clk
+# only so that no endpoint is left without a check; the adc_dclk chain's ends
+# fall under the crossing bounds above.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay -clock core_clk -min 0.0 $scan_inputs
+set_input_delay -clock core_clk -max 3.6 $scan_inputs
+set_output_delay -clock core_clk -min 0.0 $scan_outputs
+set_output_delay -clock core_clk -max 3.6 $scan_outputs
 
 # converter interface, timed from adc_dclk at the pin
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]

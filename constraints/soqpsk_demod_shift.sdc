@@ -38,3 +38,10 @@ set_input_delay -clock scan_clk -min 0.0 $data_inputs
 set_input_delay -clock scan_clk -max 8.0 $data_inputs
 set_output_delay -clock scan_clk -min 0.0 $data_outputs
 set_output_delay -clock scan_clk -max 8.0 $data_outputs
+
+# resets
+# scan_mode routes each reset pin straight to its flops, so the tester's
+# reset edges are timed like data.
+set reset_ports [get_ports {core_rst_n axi_aresetn adc_rst_n}]
+set_input_delay -clock scan_clk -min 0.0 $reset_ports
+set_input_delay -clock scan_clk -max 8.0 $reset_ports
