@@ -206,6 +206,10 @@ module tb_equalizer;
     ref_n++;
   endfunction
 
+  // stream state
+  int ontime_phase;
+  bit rail_state;
+
   // cycle bookkeeping
   longint cycle = 0;
   bit     previous_valid = 0;
@@ -360,8 +364,6 @@ module tb_equalizer;
   endtask
 
   // output check
-  int ontime_phase;
-  bit rail_state;
 
   always @(negedge clk) begin
     if (rst_n && eq_valid) begin
@@ -502,14 +504,14 @@ module tb_equalizer;
   task automatic report(string name, int errors_before, int compared_before);
     if (errors == errors_before) tests_passed++;
     else tests_failed++;
-    $display("%-28s %s (%0d outputs compared, %0d errors)", name,
+    $display("%s: %s (%0d outputs compared, %0d errors)", name,
              (errors == errors_before) ? "pass" : "FAIL", compared - compared_before,
              errors - errors_before);
   endtask
 
   // tests
   initial begin
-    int    seed = 1;
+    int    seed;
     string vector_path;
     int    errors_before;
     int    compared_before;
@@ -517,6 +519,7 @@ module tb_equalizer;
     real   error_end;
     logic [EQ_TAPS*24-1:0] mmse_taps;
 
+    seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("update_delay=%d", update_delay));
     void'($urandom(seed));
