@@ -4,7 +4,7 @@ root: python3 model/gen_cases.py
 Per case: <case>.adc.hex (one converter sample per line, {i[9:0], q[9:0]} in
 5 hex digits), <case>.bits.hex (one transmitted data bit per line), <case>.info
 ("key value" lines) and, for mmse, <case>.taps.hex (EQ_TAPS words, real in
-31:16 and imaginary in 15:0, 1.0 = 0x400, cursor 4). Every case is run
+31:16 and imaginary in 15:0, 1.0 = 0x400, cursor 2). Every case is run
 through the model here, which must lock and then deliver at least 12 blocks of
 256 bits without error.
 """

@@ -40,7 +40,7 @@ class Config:
     c_ki: int = 10
     eq_mu: int = 14
     cma_modulus: int = 800
-    eq_taps: int = 8
+    eq_taps: int = 6
     eq_mode: int = 0                     # 0 CMA, 1 MMSE
     eq_freeze: int = 0
     mmse_taps: list = None               # complex ints, 1.0 = 1024 (12-bit fields)

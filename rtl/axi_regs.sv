@@ -6,7 +6,7 @@
 module axi_regs
   import soqpsk_pkg::*;
 #(
-  parameter int EQ_TAPS = 8
+  parameter int EQ_TAPS = 6
 ) (
   input  logic                   axi_clk,
   input  logic                   axi_rst_n,

@@ -6,7 +6,7 @@
 // into the taps as the sixth sample after that output enters. Firmware can
 // load MMSE taps from the shadow registers instead, in either mode.
 module equalizer #(
-  parameter int EQ_TAPS = 8
+  parameter int EQ_TAPS = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

@@ -3,7 +3,7 @@
 // and the byte output to the frame synchronizer, set up over an AXI4-Lite slave.
 // The datapath runs on core_clk with one sample slot every two cycles.
 module soqpsk_demod #(
-  parameter int EQ_TAPS = 8
+  parameter int EQ_TAPS = 6
 ) (
   // clocks and resets
   input  logic        core_clk,
