@@ -165,7 +165,17 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    slot, and one computes its four update products once per bit.
 
    ``TAP_LOAD`` copies the shadow taps (12-bit fields, placed at ``w[23:12]``,
-   low bits zero) in one cycle, and discards an update in flight.
+   low bits zero) in one cycle, and discards an update in flight. A load
+   that falls in the cycle after an input sample is taken one cycle later,
+   so no output mixes two tap sets. Switching ``EQ_MODE`` from MMSE to CMA
+   restarts CMA from the unit tap. Updates in flight are dropped whenever
+   CMA is inactive (frozen or MMSE). The output leaves five cycles after
+   its input for every ``EQ_TAPS``.
+
+   Each tap costs about 2,870 cells after synthesis, because a registered
+   12 by 12 signed multiplier alone takes about 595. The design therefore
+   uses ``EQ_TAPS`` = 6, the size nearest the planned cell count; the
+   count itself is corrected in ``runs/``.
 
 ``matched_filter``
    Four averaged matched filters per rail, after *Hardware-based SOQPSK
