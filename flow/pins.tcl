@@ -20,7 +20,7 @@ proc port_names {patterns} {
 # clocks, resets and test at the west end of the south edge
 # core_clk is fixed 10 um from the corner, next to the chip's clock pad, and
 # the other clocks and resets follow it eastwards.
-place_pin -pin_name core_clk -layer Metal2 -location {10.08 0.0} -pin_size {0.2 1.0}
+place_pin -pin_name core_clk -layer Metal2 -location {10.08 0.36} -pin_size {0.2 0.72}
 set south_west [list scan_clk axi_clk core_rst_n axi_aresetn scan_mode scan_en \
   {*}[port_names {scan_in* scan_out*}]]
 set_io_pin_constraint -group -order -region bottom:15-80 -pin_names $south_west
