@@ -1,4 +1,4 @@
-# Tap balance, skew schedule, axi_clk balance and timing repair after the tree
+# Branch balance, skew schedule, axi_clk balance and timing repair after the tree
 
 set block [ord::get_db_block]
 
@@ -20,10 +20,10 @@ if {[info exists ::env(CLOCK_SCHEDULE)]} {
 # below measure after each insertion, so these only pick the cell.
 set ::clock_delay_cells {
   {sg13g2_dlygate4sd3_1 0.60}
-  {sg13g2_dlygate4sd2_1 0.35}
-  {sg13g2_dlygate4sd1_1 0.22}
-  {sg13g2_buf_4 0.10}
-  {sg13g2_buf_1 0.07}
+  {sg13g2_dlygate4sd2_1 0.40}
+  {sg13g2_dlygate4sd1_1 0.28}
+  {sg13g2_buf_4 0.18}
+  {sg13g2_buf_8 0.12}
 }
 set ::clock_pad_tolerance 0.03
 set pad_tolerance $::clock_pad_tolerance
@@ -108,72 +108,34 @@ proc pick_delay_cell {need} {
   return ""
 }
 
-proc pad_net {net_name load_pins need name} {
-  # one delay cell after the net's driver, or before the given pins
+proc pad_pins {pin_names need name} {
+  # one delay cell ahead of the given pins, which share a net
   set cell [pick_delay_cell $need]
   if {$cell eq ""} {
     return 0
   }
-
-  # The trunk's drivers are dont_touch, which stops insert_buffer, so the
-  # mark is lifted for the insertion and put back.
-  set net [[ord::get_db_block] findNet $net_name]
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "OUTPUT"} {
-      set driver [$iterm getInst]
-    }
-  }
-  set touched [expr {$driver ne "NULL" && [$driver isDoNotTouch]}]
-  if {$touched} {
-    $driver setDoNotTouch 0
-  }
-  if {[llength $load_pins] == 0 && $touched && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    # Ahead of a trunk buffer the delay cell drives one input, so its delay
-    # does not depend on the tree below.
-    set pins [get_pins [string map {[ \\[ ] \\]} "[$driver getName]/A"]]
-    set inst [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name $name]
-  } elseif {[llength $load_pins] == 0} {
-    set inst [insert_buffer -net $net_name -buffer_cell $cell -buffer_name $name -net_name $name]
-  } else {
-    set pins [get_pins [lmap pin $load_pins {string map {[ \\[ ] \\]} $pin}]]
-    set inst [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name $name]
-  }
-  if {$touched} {
-    $driver setDoNotTouch 1
-  }
-  lappend ::clock_pad_cells [get_full_name $inst]
-  estimate_parasitics -placement
-  return 1
-}
-
-proc pad_driver {inst_name need name} {
-  # one delay cell ahead of a trunk or branch driver's input
-  set cell [pick_delay_cell $need]
-  if {$cell eq ""} {
-    return 0
-  }
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  set input [$inst findITerm A]
-  set net [$input getNet]
   # The trunk cells are dont_touch, which stops insert_buffer, so the mark is
-  # lifted for the insertion and put back.
+  # lifted on the net's cells for the insertion and put back.
   set marked {}
-  foreach iterm [$net getITerms] {
+  foreach iterm [[net_of_pin [lindex $pin_names 0]] getITerms] {
     if {[[$iterm getInst] isDoNotTouch]} {
       lappend marked [$iterm getInst]
       [$iterm getInst] setDoNotTouch 0
     }
   }
-  set new [insert_buffer -load_pins [get_pins [string map {[ \\[ ] \\]} $inst_name/A]] \
-    -buffer_cell $cell -buffer_name $name -net_name $name]
-  foreach marked_inst $marked {
-    $marked_inst setDoNotTouch 1
+  set pins [get_pins [lmap pin $pin_names {string map {[ \\[ ] \\]} $pin}]]
+  set new [insert_buffer -load_pins $pins -buffer_cell $cell -buffer_name $name -net_name $name]
+  foreach inst $marked {
+    $inst setDoNotTouch 1
   }
   lappend ::clock_pad_cells [get_full_name $new]
   estimate_parasitics -placement
   return 1
+}
+
+proc pad_driver {inst_name need name} {
+  # ahead of a trunk or branch driver, so the delay cell drives one input
+  return [pad_pins [list $inst_name/A] $need $name]
 }
 
 proc net_of_pin {pin_name} {
@@ -384,8 +346,12 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
   set raise [expr {min($late, $room)}]
+  set padded 0
   foreach driver $::clock_quadrant_drivers {
-    pad_driver $driver $raise clock_balance
+    incr padded [pad_driver $driver $raise clock_balance]
+  }
+  if {$padded == 0} {
+    break
   }
 }
 
@@ -408,12 +374,7 @@ foreach entry $schedule {
       if {$need <= $pad_tolerance} {
         continue
       }
-      set all_sinks [llength [tree_sinks [$block findNet $net_name]]]
-      if {$all_sinks == [llength $pins]} {
-        incr padded [pad_net $net_name {} $need clock_schedule_$group]
-      } else {
-        incr padded [pad_net $net_name $pins $need clock_schedule_$group]
-      }
+      incr padded [pad_pins $pins $need clock_schedule_$group]
     }
     if {$padded == 0} {
       break

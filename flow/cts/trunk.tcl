@@ -120,7 +120,25 @@ proc split_branch {net name} {
   lappend ::clock_branches [list $name $drivers]
 }
 
+proc build_trunk {name start end net} {
+  # placed buffers every trunk step from start to end, each driving the next
+  lassign $start start_x start_y
+  lassign $end end_x end_y
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set steps [expr {max(1, int(ceil($length / $::trunk_step)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$start_x + ($end_x - $start_x) * $step / $steps}]
+    set y [expr {$start_y + ($end_y - $start_y) * $step / $steps}]
+    set buffer [add_buffer $::trunk_cell_name ${name}_trunk [list $x $y] [loads_of $net]]
+    set net [output_net $buffer]
+    lappend ::clock_trunk_nets [$net getName]
+  }
+  return $net
+}
+
 set ::tap_cell_name $tap_cell
+set ::trunk_cell_name $trunk_cell
+set ::trunk_step $trunk_step_um
 set ::driver_cell_name $driver_cell
 
 # core and pin
@@ -144,15 +162,7 @@ set last_net [output_net $buffer]
 lappend ::clock_trunk_nets [$last_net getName]
 
 # trunk to the centre
-set trunk_length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
-set steps [expr {max(1, int(ceil($trunk_length / $trunk_step_um)))}]
-for {set step 1} {$step <= $steps} {incr step} {
-  set x [expr {$start_x + ($centre_x - $start_x) * $step / $steps}]
-  set y [expr {$start_y + ($centre_y - $start_y) * $step / $steps}]
-  set buffer [add_buffer $trunk_cell core_clk_trunk [list $x $y] [loads_of $last_net]]
-  set last_net [output_net $buffer]
-  lappend ::clock_trunk_nets [$last_net getName]
-}
+set last_net [build_trunk core_clk [list $start_x $start_y] [list $centre_x $centre_y] $last_net]
 set centre_net $last_net
 
 # quadrants
@@ -217,6 +227,15 @@ foreach port_name {axi_clk adc_dclk} {
   }
   set buffer [add_buffer $trunk_cell ${port_name}_root [list $x $y] [loads_of $net]]
   set net [output_net $buffer]
+  lappend ::clock_trunk_nets [$net getName]
+
+  # axi_clk is balanced against core_clk, so its long wire to the registers'
+  # centroid gets a repeated trunk on the trunk layers too, which both
+  # estimates price alike. adc_dclk stays as short as it can for input hold.
+  lassign [centroid [loads_of $net]] end_x end_y
+  if {$port_name eq "axi_clk" && abs($end_x - $x) + abs($end_y - $y) > $trunk_step_um} {
+    set net [build_trunk $port_name [list $x $y] [list $end_x $end_y] $net]
+  }
   dict set ::clock_roots $port_name [$net getName]
   split_branch $net $port_name
 }
@@ -255,6 +274,6 @@ if {[info exists ::env(CLOCK_TRUNK_TCL)]} {
   source $::env(CLOCK_TRUNK_TCL)
 }
 
-puts "clock trunk: $steps stages, [llength $::clock_quadrant_drivers] quadrants,\
+puts "clock trunk: [llength $::clock_trunk_nets] nets, [llength $::clock_quadrant_drivers] quadrants,\
   [llength $::clock_sram_drivers] SRAM branches, [llength $::clock_branches] branches"
 puts "clock tree nets: $::clock_tree_nets"

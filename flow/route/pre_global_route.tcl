@@ -10,7 +10,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set ::clock_trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if {[string match core_clk_root* $name] || [string match core_clk_trunk* $name] ||
+  if {[regexp {^(core_clk|axi_clk|adc_dclk)_(root|trunk)[0-9]*$} $name] ||
       [string match core_clk_quadrant_* $name]} {
     lappend ::clock_trunk_nets $name
   }
