@@ -27,8 +27,6 @@ LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/base
 OUTLINE = $(RUN_DIR)/outline.mk
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
 PLACED_ODB = $(RESULTS)/3_6_place_repair_timing.odb
-# The equivalence check in CI proves the netlist as global placement leaves it.
-PROVED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 PLACED_DEF = $(RESULTS)/3_place.def
 PICTURE = doc/layout.png
 
@@ -42,7 +40,7 @@ LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 FLOW_FILES = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/rows.tcl flow/pdn.tcl
-PLACE_FILES = flow/config.mk flow/scan_stitch.tcl
+PLACE_FILES = flow/config.mk flow/scan_stitch.tcl $(SDC_FILES)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
@@ -135,8 +133,11 @@ check-fault: $(PLACED_DEF)
 	  > $(RUN_DIR)/flipped.txt
 	grep "FAIL  south survivor pair mirrored" $(RUN_DIR)/flipped.txt
 
+# The placed netlist is proved against the RTL in two steps, through the
+# synthesized netlist: a direct proof did not finish in 15 minutes.
 equivalence: $(PLACED_DEF)
-	$(EQUIVALENCE) $(RUN_DIR) $(EQ_TAPS) $(PROVED_ODB)
+	$(EQUIVALENCE) $(RUN_DIR) $(EQ_TAPS) $(NETLIST) proof-rtl
+	$(EQUIVALENCE) $(RUN_DIR) $(EQ_TAPS) $(PLACED_ODB) proof-placed $(NETLIST)
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/soqpsk_demod.toml --early $(PLACED_DEF) --out build/flow/signoff-early
