@@ -41,6 +41,16 @@ final overflow. No run has reached routing, so there is no DRC count yet.
      - not routed
      - 1,100,137
      - ``eq_taps_sweep.rst``, ``first_placement.rst``
+   * - eq8, CI
+     - 8
+     - detailed placement with repair
+     - +0.40
+     - 0.00
+     - +0.12
+     - 0.100
+     - not routed
+     - 1,100,935
+     - ``first_placement.rst``
    * - eq10
      - 10
      - detailed placement with repair

@@ -79,6 +79,12 @@ hand. The longest are:
      - 5.972
      - +0.471
 
+A second run from a clean clone, as CI runs it (``make ci``, 5 min 24 s in
+all), came after the scan ports got their functional-mode budgets. It
+reached +0.404 ns, with timing recovery first: ``fraction_high[0]`` to
+``mu_held[5]`` (34 levels, the product that turns the fraction into ``mu``)
+and ``u_interp_i.mu_stage1[4]`` to ``u_interp_i.horner2[14]`` (36 levels).
+
 On ``axi_clk`` the worst path has 2.9 ns to spare
 (``u_axi_regs.u_core_link.read_response`` to ``s_axi_rdata[23]``). The
 ``adc_dclk`` crossing into timing recovery reads the FIFO entries straight
