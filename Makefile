@@ -88,6 +88,7 @@ place: $(PLACED_DEF)
 $(PLACED_DEF): $(STAMPS)/place.hash
 	$(ORFS) do-place do-3_6_place_repair_timing
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(RESULTS)/3_3_place_gp.def $(SAVE_DEF) > $(LOGS)/3_def.log
+	ODB_FILE=$(RESULTS)/3_5_place_dp.odb DEF_FILE=$(RESULTS)/3_5_place_dp.def $(SAVE_DEF) >> $(LOGS)/3_def.log
 	ODB_FILE=$(PLACED_ODB) DEF_FILE=$@ $(SAVE_DEF) >> $(LOGS)/3_def.log
 	python3 scripts/count_cells.py $@ --json $(RESULTS)/3_place_counts.json
 
