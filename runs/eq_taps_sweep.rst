@@ -11,7 +11,7 @@ detailed placement.
 Cells are counted by ``scripts/count_cells.py``: logic is every standard
 cell but buffers, delay cells, tie cells and physical cells, so flops and
 inverters count. The RTL is the state of the repository at about 05:45 UTC,
-after the equalizer's shared shifter change.
+after the equalizer's change to one shifter a tap.
 
 .. list-table::
    :header-rows: 1

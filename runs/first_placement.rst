@@ -40,7 +40,7 @@ tree's early SRAM branches will make most of them unnecessary.
 Worst paths
 -----------
 
-Before repair the worst path ran from the equalizer's shared
+Before repair the worst path ran from the equalizer's common
 ``u_equalizer.update_fourth`` register into every tap's accumulators
 (``g_tap[3].u_tap.accumulator_real[13]``, 35 levels, 8.02 ns of arrival).
 The select fans out to all taps, and one ``o21ai_1`` drove 94 fF at 1.4 ns
