@@ -16,7 +16,7 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export QT_QPA_PLATFORM = offscreen
 
-EQ_TAPS ?= 8
+EQ_TAPS ?= 6
 RUN ?= eq$(EQ_TAPS)
 RUN_DIR = build/flow/$(RUN)
 STAMPS = $(RUN_DIR)/stamps
