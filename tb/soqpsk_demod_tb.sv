@@ -233,6 +233,7 @@ module soqpsk_demod_tb;
     if (handle == 0) begin
       fail({"cannot open ", path});
       finish_run();
+      return;
     end
     while (!$feof(handle)) begin
       line = "";
@@ -251,6 +252,7 @@ module soqpsk_demod_tb;
     if (sample_total <= 0 || sample_total > MAX_SAMPLES || bit_total <= 0 || bit_total > MAX_BITS) begin
       fail($sformatf("case %s: %0d samples and %0d bits are outside the bench's arrays", name, sample_total, bit_total));
       finish_run();
+      return;
     end
     for (int i = 0; i < MAX_SAMPLES; i++)
       adc_memory[i] = 'x;
@@ -261,6 +263,7 @@ module soqpsk_demod_tb;
     if ($isunknown(adc_memory[sample_total - 1]) || $isunknown(tx_bits[bit_total - 1])) begin
       fail($sformatf("case %s: sample or bit files are shorter than its info says", name));
       finish_run();
+      return;
     end
     adc_period = info_int("adc_period_ps", 15625) / 1000.0;
     if (info_int("eq_taps", EQ_TAPS) != EQ_TAPS || info_int("cursor", CURSOR) != CURSOR)
@@ -278,6 +281,7 @@ module soqpsk_demod_tb;
       if ($isunknown(case_taps[k])) begin
         fail($sformatf("case %s: tap file lacks tap %0d", name, k));
         finish_run();
+        return;
       end
   endtask
 
@@ -841,8 +845,8 @@ module soqpsk_demod_tb;
   int checked_last_bit = 0;
   int checked_delta = 0;
 
-  task automatic check_stream(input string label, input int start_bit, input int end_byte, input int min_blocks,
-                              input int tx_limit = -1, input int search_bit = -1);
+  task automatic compare_stream(input string label, input int start_bit, input int end_byte, input int min_blocks,
+                                input int tx_limit, input int search_bit);
     int first;
     int last;
     int delta;
@@ -883,6 +887,28 @@ module soqpsk_demod_tb;
     checked_first_bit = first;
     checked_last_bit = last;
     checked_delta = delta;
+  endtask
+
+  // the comparison runs in its own process, so its code exists once
+  string check_label;
+  int    check_arguments [5];
+  bit    check_request = 1'b0;
+
+  initial begin : stream_checker
+    forever begin
+      wait (check_request);
+      compare_stream(check_label, check_arguments[0], check_arguments[1], check_arguments[2], check_arguments[3],
+                     check_arguments[4]);
+      check_request = 1'b0;
+    end
+  end
+
+  task automatic check_stream(input string label, input int start_bit, input int end_byte, input int min_blocks,
+                              input int tx_limit = -1, input int search_bit = -1);
+    check_label = label;
+    check_arguments = '{start_bit, end_byte, min_blocks, tx_limit, search_bit};
+    check_request = 1'b1;
+    wait (!check_request);
   endtask
 
   // Lock: both flags high; the bits checked afterwards are those whose
@@ -1738,16 +1764,23 @@ module soqpsk_demod_tb;
     expect_reg(REG_CARRIER_FREQ, 32'h0, "CARRIER_FREQ reset value");
 
     // read and write with strobes
-    check_rw(REG_CONTROL, 32'h0000_0003, 32'h0, "CONTROL");
-    check_rw(REG_TIMING_STEP, 32'h00FF_FFFF, 32'(TIMING_STEP_RESET), "TIMING_STEP");
-    check_rw(REG_TIMING_STEP_INV, 32'h0000_FFFF, 32'(TIMING_STEP_INV_RESET), "TIMING_STEP_INV");
-    check_rw(REG_TIMING_GAIN, 32'h0000_1F1F, {19'd0, TIMING_KI_RESET, 3'd0, TIMING_KP_RESET}, "TIMING_GAIN");
-    check_rw(REG_CARRIER_GAIN, 32'h0000_1F1F, {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET}, "CARRIER_GAIN");
-    check_rw(REG_EQ_CONFIG, 32'h0FFF_001F, {4'd0, CMA_MODULUS_RESET, 11'd0, EQ_MU_RESET}, "EQ_CONFIG");
-    check_rw(REG_LOCK_CONFIG, 32'hFFFF_FFFF, {CARRIER_LOCK_THRESHOLD_RESET, TIMING_LOCK_THRESHOLD_RESET}, "LOCK_CONFIG");
-    check_rw(REG_CAPTURE_START, 32'hFFFF_FFFF, 32'h0, "CAPTURE_START");
-    for (int k = 0; k < EQ_TAPS; k++)
-      check_rw(REG_TAP + 12'(4 * k), 32'hFFFF_FFFF, 32'h0, $sformatf("TAP[%0d]", k));
+    begin
+      logic [11:0] addresses [8] = '{REG_CONTROL, REG_TIMING_STEP, REG_TIMING_STEP_INV, REG_TIMING_GAIN,
+                                    REG_CARRIER_GAIN, REG_EQ_CONFIG, REG_LOCK_CONFIG, REG_CAPTURE_START};
+      logic [31:0] masks [8] = '{32'h0000_0003, 32'h00FF_FFFF, 32'h0000_FFFF, 32'h0000_1F1F, 32'h0000_1F1F,
+                                 32'h0FFF_001F, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+      logic [31:0] resets [8] = '{32'h0, 32'(TIMING_STEP_RESET), 32'(TIMING_STEP_INV_RESET),
+                                  {19'd0, TIMING_KI_RESET, 3'd0, TIMING_KP_RESET},
+                                  {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET},
+                                  {4'd0, CMA_MODULUS_RESET, 11'd0, EQ_MU_RESET},
+                                  {CARRIER_LOCK_THRESHOLD_RESET, TIMING_LOCK_THRESHOLD_RESET}, 32'h0};
+      for (int r = 0; r < 8 + EQ_TAPS; r++) begin
+        if (r < 8)
+          check_rw(addresses[r], masks[r], resets[r], $sformatf("register 0x%03x", addresses[r]));
+        else
+          check_rw(REG_TAP + 12'(4 * (r - 8)), 32'hFFFF_FFFF, 32'h0, $sformatf("TAP[%0d]", r - 8));
+      end
+    end
 
     // every tap keeps its own value
     for (int k = 0; k < EQ_TAPS; k++)
@@ -1814,14 +1847,17 @@ module soqpsk_demod_tb;
     ready_mode = READY_ALWAYS;
     start_stream();
     wait_samples(3000);
-    command_round("with the first core phase");
-
-    // the same with the core's slots shifted by one core cycle against axi_clk
-    pulse_core_reset(8, 1);
-    start_stream();
-    repeat (8) axi_step();
-    wait_samples(3000);
-    command_round("with the second core phase");
+    for (int phase = 0; phase < 2; phase++) begin
+      // the second round runs with the core's slots shifted by one core cycle
+      // against axi_clk
+      if (phase == 1) begin
+        pulse_core_reset(8, 1);
+        start_stream();
+        repeat (8) axi_step();
+        wait_samples(3000);
+      end
+      command_round(phase == 0 ? "with the first core phase" : "with the second core phase");
+    end
 
     // status read in the cycle of a W1C: the read shows the flag, the clear
     // takes it
