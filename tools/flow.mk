@@ -11,3 +11,6 @@ LAYOUT_VERSION = laypnr -version
 
 # equivalence of the placed netlist with the RTL
 EQUIVALENCE = tools/eqcheck.sh
+
+# The router's own net setting keeps the clock trunks on the top layers.
+export CLOCK_TRUNK_TCL = $(PROJECT_DIR)/tools/clock_trunk_layers.tcl
