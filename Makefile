@@ -1,4 +1,4 @@
-# soqpsk_demod: synthesis, floorplan and placement
+# soqpsk_demod: synthesis, floorplan, placement, clock tree, routing, ECO and sign-off
 #
 # Each stage reads the saved output of the stage before. A stage is redone
 # when the content of its inputs changes: every stage has a stamp that holds
@@ -8,6 +8,7 @@ SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 .DELETE_ON_ERROR:
 
+export PROJECT_DIR = $(CURDIR)
 include tools/flow.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -28,6 +29,15 @@ OUTLINE = $(RUN_DIR)/outline.mk
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
 PLACED_ODB = $(RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF = $(RESULTS)/3_place.def
+CTS_DEF = $(RESULTS)/4_cts.def
+GRT_DEF = $(RESULTS)/5_1_grt.def
+ROUTED_DEF = $(RESULTS)/5_route.def
+FINAL_DEF = $(RESULTS)/6_final.def
+FINAL_GDS = $(RESULTS)/6_final.gds
+ECO_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/eco
+ECO_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/eco
+ECO_DEF = $(ECO_RESULTS)/6_final.def
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
 PICTURE = doc/layout.png
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
@@ -41,14 +51,21 @@ LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 FLOW_FILES = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_FILES = flow/config.mk flow/scan_stitch.tcl $(SDC_FILES)
+CTS_FILES = flow/config.mk flow/cts/cts.mk flow/cts/trunk.tcl flow/cts/schedule.tcl doc/clock_schedule.csv \
+  tools/clock_trunk_layers.tcl $(SDC_FILES)
+GRT_FILES = flow/config.mk flow/fastroute.tcl flow/route/route.mk flow/route/pre_global_route.tcl \
+  flow/route/post_global_route.tcl flow/route/gate.py tools/clock_trunk_layers.tcl
+ROUTE_FILES = flow/config.mk flow/route/route.mk
+FINISH_FILES = flow/config.mk
+ECO_FILES = flow/config.mk flow/eco/eco.mk flow/eco/eco.tcl
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) OUTLINE_MK=$(CURDIR)/$(OUTLINE)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: all synth floorplan place picture check check-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route finish eco gds signoff signoff-timing own-checks picture check check-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+all: eco
 
 # stamps
 # $(call stamp_rule,NAME,INPUTS): the stamp, rewritten when the inputs' hash changes;
@@ -62,6 +79,11 @@ endef
 $(eval $(call stamp_rule,synth,rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
 $(eval $(call stamp_rule,floorplan,$(NETLIST) $(FLOW_FILES) scripts/outline.py $(SDC_FILES)))
 $(eval $(call stamp_rule,place,$(FLOORPLAN_DEF) $(PLACE_FILES)))
+$(eval $(call stamp_rule,cts,$(PLACED_DEF) $(CTS_FILES)))
+$(eval $(call stamp_rule,grt,$(CTS_DEF) $(GRT_FILES)))
+$(eval $(call stamp_rule,route,$(GRT_DEF) $(ROUTE_FILES)))
+$(eval $(call stamp_rule,finish,$(ROUTED_DEF) $(FINISH_FILES)))
+$(eval $(call stamp_rule,eco,$(FINAL_DEF) $(ECO_FILES)))
 
 # synthesis
 synth: $(NETLIST)
@@ -84,16 +106,64 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.hash
 	ODB_FILE=$(RESULTS)/2_floorplan.odb DEF_FILE=$@ $(SAVE_DEF) > $(LOGS)/2_def.log
 
 # global placement with scan stitching, repair and detailed placement
+# The clock tree starts from the repaired placement, so that becomes 3_place.
 place: $(PLACED_DEF)
 $(PLACED_DEF): $(STAMPS)/place.hash
 	$(ORFS) do-place do-3_6_place_repair_timing
+	cp $(PLACED_ODB) $(RESULTS)/3_place.odb
 	ODB_FILE=$(RESULTS)/3_3_place_gp.odb DEF_FILE=$(RESULTS)/3_3_place_gp.def $(SAVE_DEF) > $(LOGS)/3_def.log
 	ODB_FILE=$(RESULTS)/3_5_place_dp.odb DEF_FILE=$(RESULTS)/3_5_place_dp.def $(SAVE_DEF) >> $(LOGS)/3_def.log
 	ODB_FILE=$(PLACED_ODB) DEF_FILE=$@ $(SAVE_DEF) >> $(LOGS)/3_def.log
 	python3 scripts/count_cells.py $@ --json $(RESULTS)/3_place_counts.json
 
-picture: $(PLACED_DEF)
-	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
+# clock trunk, leaf trees, skew schedule and timing repair
+cts: $(CTS_DEF)
+$(CTS_DEF): $(STAMPS)/cts.hash
+	$(ORFS) do-cts
+	ODB_FILE=$(RESULTS)/4_cts.odb DEF_FILE=$@ $(SAVE_DEF) > $(LOGS)/4_def.log
+
+# global route with antenna repair; detailed routing starts only when the gate passes
+grt: $(GRT_DEF)
+REPORTS = $(RUN_DIR)/reports/ihp-sg13g2/soqpsk_demod/base
+$(GRT_DEF): $(STAMPS)/grt.hash
+	rm -f $(REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	ODB_FILE=$(RESULTS)/5_1_grt.odb DEF_FILE=$(RESULTS)/5_1_grt.unchecked.def $(SAVE_DEF) > $(LOGS)/5_1_def.log
+	python3 flow/route/gate.py --log $(LOGS)/5_1_grt.log --metrics $(LOGS)/5_1_grt.json \
+	  --reports $$(ls $(REPORTS)/congestion*.rpt 2>/dev/null) | tee $(RUN_DIR)/grt_gate.txt
+	mv $(RESULTS)/5_1_grt.unchecked.def $@
+
+# detailed routing and fill cells
+route: $(ROUTED_DEF)
+$(ROUTED_DEF): $(STAMPS)/route.hash
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$(RESULTS)/5_route.odb DEF_FILE=$@ $(SAVE_DEF) > $(LOGS)/5_def.log
+
+# extraction, final reports and the merged GDS
+finish: $(FINAL_GDS)
+$(FINAL_DEF): $(STAMPS)/finish.hash
+	$(ORFS) do-finish
+	ODB_FILE=$(RESULTS)/6_final.odb DEF_FILE=$@ $(SAVE_DEF) > $(LOGS)/6_def.log
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds
+
+# Scripted ECO on the routed database: hold repair with margin, new cells
+# legalised around the locked ones, touched nets rerouted, then its own
+# final reports and GDS.
+eco: $(ECO_GDS)
+$(ECO_DEF): $(STAMPS)/eco.hash $(FINAL_GDS)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	$(ORFS) FLOW_VARIANT=eco ECO_SOURCE_DIR=$(CURDIR)/$(RESULTS) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco run
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$@ $(SAVE_DEF) > $(ECO_LOGS)/6_def.log
+	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+$(ECO_GDS): $(ECO_DEF)
+	$(ORFS) FLOW_VARIANT=eco do-gds
+gds: $(ECO_GDS)
+
+picture: $(ECO_DEF)
+	DEF_FILE=$(ECO_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
 	  > $(LOGS)/picture.log 2>&1
 	cp $(RUN_DIR)/layout.png $(PICTURE)
 
@@ -146,7 +216,46 @@ signoff-early: $(PLACED_DEF)
 ci:
 	signoff run signoff/soqpsk_demod.toml --only lock,design,bench --out build/signoff-ci
 	$(MAKE) place
-	$(MAKE) check-placed paths equivalence signoff-early picture check-fault check
+	$(MAKE) check-placed paths equivalence signoff-early check-fault check
+
+# sign-off
+# A whole sign-off run takes most of an hour and about 30 GB, so nothing else
+# heavy runs beside it.
+SIGNOFF_OUT = build/signoff-full
+signoff: $(ECO_GDS)
+	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt
+	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+
+signoff-timing: $(ECO_GDS)
+	signoff run signoff/soqpsk_demod.toml --only slack,electrical,clocks --out build/signoff-timing
+
+# The project's own checks on the final layout: clock tree and schedule,
+# hold buffer area at each corner, scan flush and the four-state reset check.
+# Each writes its report and the target fails if any of them fails.
+OWN_DIR = $(RUN_DIR)/own
+SPEF_DIR ?=
+OWN_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_FILES)
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+own_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_func.sdc \
+  RC_TCL=$(PLATFORM_DIR)/setRC.tcl CORNER=$(1) LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
+  SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$(1).spef)
+own-checks: $(ECO_DEF)
+	@mkdir -p $(OWN_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  $(call own_env,$$corner) openroad -exit -no_init scripts/clock_report.tcl \
+	    > $(OWN_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
+	  $(call own_env,$$corner) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	    > $(OWN_DIR)/hold_buffer_report_$$corner.txt 2>&1 || status=1; \
+	done; \
+	scripts/scan_flush $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --out $(OWN_DIR)/scan_flush \
+	  > $(OWN_DIR)/scan_flush.txt 2>&1 || status=1; \
+	scripts/reset_xcheck $(ECO_RESULTS)/6_final.v --out $(OWN_DIR)/reset_xcheck \
+	  > $(OWN_DIR)/reset_xcheck.txt 2>&1 || status=1; \
+	grep -h -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
+	exit $$status
 
 clean:
 	rm -rf $(RUN_DIR)

@@ -53,5 +53,7 @@ export SKIP_LAST_GASP = 1
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
-# clock tree
+# clock tree, routing and the ECO on the routed database
 include $(PROJECT_DIR)/flow/cts/cts.mk
+include $(PROJECT_DIR)/flow/route/route.mk
+include $(PROJECT_DIR)/flow/eco/eco.mk

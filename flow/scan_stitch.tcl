@@ -117,6 +117,7 @@ proc output_net {inst} {
 }
 
 set chain_index 0
+set chain_lines {}
 foreach domain {adc_dclk axi_clk core_clk} {
   if {![dict exists $flops $domain]} {
     utl::error FLW 922 "no flops in $domain"
@@ -150,7 +151,13 @@ foreach domain {adc_dclk axi_clk core_clk} {
       }
     }
     $out_port connect $previous
+    lappend chain_lines [join [concat $chain_index $domain [lmap inst $chain {$inst getName}]]]
     utl::info FLW 923 "scan chain $chain_index: $domain, [llength $chain] flops"
     incr chain_index
   }
 }
+
+# chain order for the scan flush, scan_in to scan_out
+set channel [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $channel [join $chain_lines \n]
+close $channel

@@ -1,10 +1,13 @@
 # Routing capacity and clock trunk layers before global routing
 
 # Crowding Metal2 slows detailed routing most, so it keeps the largest reserve.
-# These values apply to routing only; the placer keeps the flow's own.
-set_global_routing_layer_adjustment Metal2 0.65
+# These values apply to routing only; the placer keeps the flow's own. With
+# 0.65 on Metal2 and 0.15 on Metal4, single gcell edges in the equalizer stayed
+# one track over with free tracks beneath, so routing takes 0.6 and 0.1.
+set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5-TopMetal1 0.15
 
 # trunk nets from the clock tree stage
 set ::clock_trunk_nets {}
