@@ -1069,6 +1069,42 @@ module soqpsk_demod_tb;
     if (bits_after <= bits_before)
       fail("BIT_COUNT stopped");
     check_stream("clean", check_bit, rx_count, 8);
+
+    // loop integrators and the equalizer driven to their limits: shift 0
+    // gains, taps of +2.0 and the fastest CMA step
+    write_reg(REG_CONTROL, 32'h0);
+    write_reg(REG_TIMING_GAIN, 32'h0000_0000);
+    write_reg(REG_CARRIER_GAIN, 32'h0000_0000);
+    write_reg(REG_EQ_CONFIG, {4'd0, CMA_MODULUS_RESET, 16'd0});
+    for (int k = 0; k < EQ_TAPS; k++)
+      write_reg(REG_TAP + 12'(4 * k), 32'h07FF_07FF);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    start_stream();
+    begin
+      logic [31:0] frequency;
+      bit limit_seen;
+      limit_seen = 1'b0;
+      repeat (200) begin
+        wait_samples(20);
+        read_reg(REG_CARRIER_FREQ, frequency);
+        if (frequency[31:24] != {8{frequency[23]}})
+          fail($sformatf("CARRIER_FREQ %08x is not sign-extended from bit 23", frequency));
+        if (frequency == 32'h007F_FFFF || frequency == 32'hFF80_0000)
+          limit_seen = 1'b1;
+      end
+      if (!limit_seen)
+        fail("CARRIER_FREQ never reached its 24-bit limit with integral shift 0");
+    end
+
+    // normal settings and a core reset bring the stream back
+    write_reg(REG_TIMING_GAIN, {19'd0, TIMING_KI_RESET, 3'd0, TIMING_KP_RESET});
+    write_reg(REG_CARRIER_GAIN, {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET});
+    write_reg(REG_EQ_CONFIG, {4'd0, CMA_MODULUS_RESET, 11'd0, EQ_MU_RESET});
+    pulse_core_reset(8, 0);
+    start_stream();
+    wait_lock("clean after the limits", sample_total / 2, check_bit);
+    finish_case();
+    check_stream("clean after the limits", check_bit, rx_count, 8);
   endtask
 
   // converter reset alone in mid-traffic; the source restarts at the reset, so
