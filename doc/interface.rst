@@ -12,8 +12,8 @@ Ports
 -----
 
 All ports are single-ended CMOS at the core supply. Buses are two's complement
-where they carry signed values. ``EQ_TAPS`` (default 8, 6 to 12) is the only
-parameter.
+where they carry signed values. ``EQ_TAPS`` (6 to 12) is the only parameter. The
+delivered design uses 6, its default.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +170,9 @@ bytes) at a time into one of two block buffers, and the bytes leave as
 cycles on average keeps up at 34.4 Mbit/s. If a decode pass starts while
 both block buffers still hold unread bits, the new block is dropped and
 ``OUTPUT_OVERFLOW`` is set. A dropped block still counts in ``BIT_COUNT``,
-which always equals the stream index of the last delivered bit plus one, and
-the first two bits after a dropped block are not valid data.
+which always equals the stream index of the last delivered bit plus one.
+Each block is decoded on its own, so the blocks around a dropped one are
+unaffected.
 
 The bit counter (``BIT_COUNT``) counts decoded bits in detection order. Bit
 ``n`` of the stream is the bit whose on-time sample has capture-point index
