@@ -1,10 +1,11 @@
-// Survivor memory, traceback and bit order restore of the detector.
+// Survivor memory, traceback and differential decoder of the detector.
 // Decision words rotate through four 256-word banks, one word per trellis
-// step. When a bank is full we trace back from state 0 through it (merge)
-// and on through the bank before it (decode), one word per cycle from
-// sequential addresses, so the state pointer never reaches the SRAM address.
-// Decoded bits land reversed in one of two 256-bit block buffers, which are
-// read forward through the differential decoder to the bit output.
+// step. When a bank is full we trace back from state 0 through it (merge),
+// through the bank before it (decode) and two steps into the one before that
+// (lead), one word per cycle from sequential addresses, so the state pointer
+// never reaches the SRAM address. The differential decoder runs on the decode
+// and lead symbols as they come, newest first, so each block lands complete
+// in one of two 256-bit buffers and is read out forward as it stands.
 module traceback (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,12 +20,12 @@ module traceback (
 
   // write side
   logic [9:0]  write_step;
-  logic        primed;
+  logic [1:0]  full_banks;
   logic        bank_filled;
 
   // read sequencer
   logic        read_active;
-  logic [8:0]  read_count;
+  logic [9:0]  read_count;
   logic [1:0]  merge_bank;
   logic [1:0]  read_bank;
   logic [7:0]  read_addr;
@@ -39,19 +40,23 @@ module traceback (
   // read pipeline tags
   logic        request_valid;
   logic        request_decode;
+  logic        request_lead;
   logic [1:0]  request_bank;
   logic [7:0]  request_addr;
   logic        macro_valid;
   logic        macro_decode;
+  logic        macro_lead;
   logic [1:0]  macro_bank;
   logic [7:0]  macro_addr;
   logic        dout_valid;
   logic        dout_decode;
+  logic        dout_lead;
   logic [1:0]  dout_bank;
   logic [7:0]  dout_addr;
   logic [15:0] dout_word [0:3];
   logic        word_valid;
   logic        word_decode;
+  logic        word_lead;
   logic [7:0]  word_addr;
   logic [15:0] word;
 
@@ -59,8 +64,10 @@ module traceback (
   logic [3:0]  trace_state;
   logic        trace_bit;
   logic        decoded_valid;
+  logic        decoded_store;
   logic        decoded_bit;
-  logic [7:0]  decoded_addr;
+  logic [7:0]  decoded_index;
+  logic [1:0]  history;
 
   // block buffers
   logic        block_start;
@@ -74,21 +81,22 @@ module traceback (
   logic        read_buffer;
   logic [7:0]  read_pointer;
   logic        take;
-  logic        raw_bit;
-  logic [1:0]  history;
   logic        output_first;
   logic [23:0] output_block;
   logic        drop_delay;
 
   // step counter and bank fill
+  // full_banks counts filled banks up to three. Passes start from the second
+  // one, and only from the third on does the bank before the decode bank
+  // hold decisions.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_step <= 10'd0;
-      primed <= 1'b0;
+      full_banks <= 2'd0;
     end else if (dec_valid) begin
       write_step <= write_step + 10'd1;
-      if (bank_filled) begin
-        primed <= 1'b1;
+      if (bank_filled && full_banks != 2'd3) begin
+        full_banks <= full_banks + 2'd1;
       end
     end
   end
@@ -97,29 +105,31 @@ module traceback (
 
   // The merge bank is the one just filled. Its last word is written at the
   // same edge that starts the sequencer, one edge before the first read.
+  // A pass reads 256 words of the merge bank, 256 of the decode bank and
+  // the last two of the lead bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      read_count <= 9'd0;
+      read_count <= 10'd0;
       merge_bank <= 2'd0;
-    end else if (bank_filled && primed) begin
+    end else if (bank_filled && full_banks != 2'd0) begin
       read_active <= 1'b1;
-      read_count <= 9'd0;
+      read_count <= 10'd0;
       merge_bank <= write_step[9:8];
     end else if (read_active) begin
-      read_count <= read_count + 9'd1;
-      if (read_count == 9'h1ff) begin
+      read_count <= read_count + 10'd1;
+      if (read_count == 10'd513) begin
         read_active <= 1'b0;
       end
     end
   end
 
-  assign read_bank = read_count[8] ? merge_bank - 2'd1 : merge_bank;
+  assign read_bank = merge_bank - read_count[9:8];
   assign read_addr = ~read_count[7:0];
 
   // bank requests
-  // Reads go to the merge and decode banks and writes to the bank after
-  // them, so one bank never sees both in a cycle.
+  // Reads go to the merge, decode and lead banks and writes to the bank
+  // after the merge bank, so one bank never sees both in a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_wdata <= 16'd0;
@@ -188,34 +198,42 @@ module traceback (
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_decode <= 1'b0;
+      request_lead <= 1'b0;
       request_bank <= 2'd0;
       request_addr <= 8'd0;
       macro_valid <= 1'b0;
       macro_decode <= 1'b0;
+      macro_lead <= 1'b0;
       macro_bank <= 2'd0;
       macro_addr <= 8'd0;
       dout_valid <= 1'b0;
       dout_decode <= 1'b0;
+      dout_lead <= 1'b0;
       dout_bank <= 2'd0;
       dout_addr <= 8'd0;
       word_valid <= 1'b0;
       word_decode <= 1'b0;
+      word_lead <= 1'b0;
       word_addr <= 8'd0;
     end else begin
       request_valid <= read_active;
       request_decode <= read_count[8];
+      request_lead <= read_count[9];
       request_bank <= read_bank;
       request_addr <= read_addr;
       macro_valid <= request_valid;
       macro_decode <= request_decode;
+      macro_lead <= request_lead;
       macro_bank <= request_bank;
       macro_addr <= request_addr;
       dout_valid <= macro_valid;
       dout_decode <= macro_decode;
+      dout_lead <= macro_lead;
       dout_bank <= macro_bank;
       dout_addr <= macro_addr;
       word_valid <= dout_valid;
       word_decode <= dout_decode;
+      word_lead <= dout_lead;
       word_addr <= dout_addr;
     end
   end
@@ -239,14 +257,33 @@ module traceback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       trace_state <= 4'd0;
-      decoded_valid <= 1'b0;
-      decoded_bit <= 1'b0;
-      decoded_addr <= 8'd0;
     end else begin
       trace_state <= word_valid ? {trace_state[2:0], trace_bit} : 4'd0;
-      decoded_valid <= word_valid && word_decode;
-      decoded_bit <= trace_bit;
-      decoded_addr <= word_addr;
+    end
+  end
+
+  // differential decoder
+  // Symbols arrive newest first, so each one waits two steps for the symbol
+  // two places before it, and their xor is stored at the waiting symbol's
+  // address. The first two decode symbols only fill the history, and the two
+  // lead symbols complete the block. In the first pass after reset the lead
+  // bank was never written, so its symbols are forced to 0 and no unknown
+  // value reaches a buffer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoded_valid <= 1'b0;
+      decoded_store <= 1'b0;
+      decoded_bit <= 1'b0;
+      decoded_index <= 8'd0;
+      history <= 2'd0;
+    end else begin
+      decoded_valid <= word_valid && (word_decode || word_lead);
+      decoded_store <= word_valid && (word_lead || (word_decode && word_addr[7:1] != 7'h7f));
+      decoded_bit <= trace_bit && (!word_lead || full_banks == 2'd3);
+      decoded_index <= word_addr + 8'd2;
+      if (decoded_valid) begin
+        history <= {history[0], decoded_bit};
+      end
     end
   end
 
@@ -269,7 +306,6 @@ module traceback (
 
   // block buffers
   assign take = buffer_full[read_buffer] && (!bit_valid || bit_ready);
-  assign raw_bit = buffer[read_buffer][read_pointer];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,7 +320,7 @@ module traceback (
       if (block_start && !buffer_full[write_buffer]) begin
         buffer_block[write_buffer] <= decode_block;
       end
-      if (decoded_valid && block_accept && decoded_addr == 8'd0) begin
+      if (decoded_store && block_accept && decoded_index == 8'd0) begin
         buffer_full[write_buffer] <= 1'b1;
         write_buffer <= !write_buffer;
       end
@@ -300,23 +336,21 @@ module traceback (
 
   // Buffer bits are read only from a full buffer, so they need no reset.
   always_ff @(posedge clk) begin
-    if (decoded_valid && block_accept) begin
-      buffer[write_buffer][decoded_addr] <= decoded_bit;
+    if (decoded_store && block_accept) begin
+      buffer[write_buffer][decoded_index] <= decoded_bit ^ history[1];
     end
   end
 
-  // differential decoder and bit output
+  // bit output
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_valid <= 1'b0;
       bit_data <= 1'b0;
-      history <= 2'd0;
       output_first <= 1'b0;
       output_block <= 24'd0;
     end else if (take) begin
       bit_valid <= 1'b1;
-      bit_data <= raw_bit ^ history[1];
-      history <= {history[0], raw_bit};
+      bit_data <= buffer[read_buffer][read_pointer];
       output_first <= read_pointer == 8'd0;
       output_block <= buffer_block[read_buffer];
     end else if (bit_ready) begin

@@ -53,10 +53,51 @@ module tb_detector;
   int bytes = 0;
   int errors = 0;
   int break_sample = -1;
-  bit overflow = 1'b0;
+  int hold_start = 0;
+  int hold_cycles = 0;
+  int expected_drops = 0;
+  int cycle = 0;
+  int drops = 0;
+  int event_length = 0;
+  int resumed = 0;
+  int bit_index [$];
+  bit seen [int];
 
   always @(posedge clk) begin
-    fs_ready <= $urandom_range(3) != 0;
+    cycle++;
+  end
+
+  // The frame synchronizer can be held off for a while to force a drop.
+  always @(posedge clk) begin
+    if (cycle >= hold_start && cycle < hold_start + hold_cycles) begin
+      fs_ready <= 1'b0;
+    end else begin
+      fs_ready <= $urandom_range(3) != 0;
+    end
+  end
+
+  // overflow events
+  always @(posedge clk) begin
+    if (overflow_event) begin
+      event_length++;
+    end else if (event_length > 0) begin
+      drops++;
+      event_length = 0;
+    end
+  end
+
+  // stream index of every bit into the byte output
+  always @(posedge clk) begin
+    if (bit_valid && bit_ready) begin
+      int n;
+      #1;
+      n = int'(bit_count) - 1;
+      bit_index.push_back(n);
+      if (n >= 256 && n % 256 == 0 && !seen.exists(n - 1)) begin
+        resumed++;
+      end
+      seen[n] = 1'b1;
+    end
   end
 
   // filter outputs
@@ -86,16 +127,26 @@ module tb_detector;
   end
 
   // bytes, first bit in bit 7
+  // Each bit is compared with the model bit of its own stream index, so the
+  // bytes after a dropped block are checked as well.
   always @(posedge clk) begin
-    overflow |= overflow_event;
     if (fs_valid && fs_ready) begin
       logic [7:0] want;
-      for (int n = 0; n < 8; n++) begin
-        want[7-n] = bit_model[8*bytes + n][0];
+      int first;
+      first = -1;
+      want = 'x;
+      if (bit_index.size() < 8) begin
+        $display("ERROR: byte %0d left the byte output before its bits entered it", bytes);
+        errors++;
+      end else begin
+        first = bit_index[0];
+        for (int n = 0; n < 8; n++) begin
+          want[7-n] = bit_model[bit_index.pop_front()][0];
+        end
       end
       if (fs_data !== want) begin
         if (errors < 10) begin
-          $display("ERROR: byte %0d is %h, model %h", bytes, fs_data, want);
+          $display("ERROR: byte %0d (stream bit %0d) is %h, model %h", bytes, first, fs_data, want);
         end
         errors++;
       end
@@ -105,6 +156,9 @@ module tb_detector;
 
   initial begin
     void'($value$plusargs("break_sample=%d", break_sample));
+    void'($value$plusargs("hold=%d", hold_start));
+    void'($value$plusargs("hold_cycles=%d", hold_cycles));
+    void'($value$plusargs("drops=%d", expected_drops));
     $readmemh("tests/cases/detector_model.stream.hex", stream);
     $readmemh("tests/cases/detector_model.z.hex", z_model);
     $readmemh("tests/cases/detector_model.words.hex", word_model);
@@ -126,16 +180,22 @@ module tb_detector;
     end
     repeat (3000) @(posedge clk);
 
-    if (results != 2100 || words != 2100 || bytes != 224) begin
-      $display("ERROR: %0d filter outputs, %0d words, %0d bytes, expected 2100, 2100, 224", results, words, bytes);
+    if (results != 2100 || words != 2100 || bytes != 224 - 32 * expected_drops) begin
+      $display("ERROR: %0d filter outputs, %0d words, %0d bytes, expected 2100, 2100, %0d",
+               results, words, bytes, 224 - 32 * expected_drops);
       errors++;
     end
-    if (overflow || bit_count != 32'd1792) begin
-      $display("ERROR: overflow %0d, bit count %0d", overflow, bit_count);
+    if (drops != expected_drops || bit_count != 32'd1792) begin
+      $display("ERROR: %0d blocks dropped, bit count %0d, expected %0d and 1792", drops, bit_count, expected_drops);
+      errors++;
+    end
+    if (drops > 0 && resumed == 0) begin
+      $display("ERROR: no block came out after a dropped one");
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS tb_detector: %0d filter outputs, %0d words and %0d bytes equal to the model", results, words, bytes);
+      $display("PASS tb_detector: %0d filter outputs, %0d words and %0d bytes equal to the model, %0d blocks dropped, %0d after a drop",
+               results, words, bytes, drops, resumed);
       $finish;
     end else begin
       $fatal(1, "FAIL tb_detector: %0d errors", errors);

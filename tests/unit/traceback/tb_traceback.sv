@@ -39,8 +39,8 @@ module tb_traceback;
   int drops = 0;
   int event_length = 0;
   int collisions = 0;
+  int resumed = 0;
   bit seen [int];
-  bit history [0:1];
 
   function automatic bit rail_symbol(int k);
     if (k < 0 || k >= steps) begin
@@ -110,25 +110,29 @@ module tb_traceback;
 
   // output check
   // The bit count after a delivery names the stream index n of that bit,
-  // and stream bit n is b(n - 2) xor b(n - 4) of the delivered rail symbols.
+  // and stream bit n is b(n - 2) xor b(n - 4) of the transmitted rail
+  // symbols, also right after a dropped block.
   always @(posedge clk) begin
     if (bit_valid && bit_ready) begin
-      bit value;
+      logic value;
       int n;
-      bit raw;
       bit want;
       value = bit_data;
       #1;
       n = int'(bit_count) - 1;
-      raw = rail_symbol(n - 2);
-      want = raw ^ history[1];
-      history[1] = history[0];
-      history[0] = raw;
+      want = rail_symbol(n - 2) ^ rail_symbol(n - 4);
       if (seen.exists(n)) begin
         $display("ERROR: stream bit %0d delivered twice", n);
         errors++;
       end
       seen[n] = 1'b1;
+      if ($isunknown(value)) begin
+        $display("ERROR: stream bit %0d is unknown", n);
+        errors++;
+      end
+      if (n >= 256 && n % 256 < 2 && !seen.exists(n - n % 256 - 1)) begin
+        resumed++;
+      end
       if (n >= 4) begin
         if (value !== want) begin
           if (errors < 10) begin
@@ -152,8 +156,6 @@ module tb_traceback;
     void'($value$plusargs("drops=%d", expected_drops));
     void'($value$plusargs("break_symbol=%d", break_symbol));
     void'($value$plusargs("reset_step=%d", reset_step));
-    history[0] = 1'b0;
-    history[1] = 1'b0;
 
     file = $fopen("tests/cases/detector_symbols.txt", "r");
     if (file == 0) begin
@@ -194,8 +196,7 @@ module tb_traceback;
       delivered = 0;
       checked = 0;
       drops = 0;
-      history[0] = 1'b0;
-      history[1] = 1'b0;
+      resumed = 0;
     end
 
     for (int k = 0; k < steps; k++) begin
@@ -233,12 +234,17 @@ module tb_traceback;
       $display("ERROR: bit count %0d, expected %0d", bit_count, 256 * blocks);
       errors++;
     end
+    if (drops > 0 && resumed == 0) begin
+      $display("ERROR: no block came out after a dropped one");
+      errors++;
+    end
     if (collisions != 0) begin
       $display("ERROR: %0d cycles with a read and a write on one bank", collisions);
       errors++;
     end
     if (errors == 0) begin
-      $display("PASS tb_traceback: %0d steps, %0d bits delivered, %0d checked, %0d blocks dropped", steps, delivered, checked, drops);
+      $display("PASS tb_traceback: %0d steps, %0d bits delivered, %0d checked, %0d blocks dropped, %0d blocks after a drop",
+               steps, delivered, checked, drops, resumed / 2);
       $finish;
     end else begin
       $fatal(1, "FAIL tb_traceback: %0d errors, %0d bits delivered, %0d blocks dropped", errors, delivered, drops);
