@@ -216,14 +216,19 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    rail symbol b(t - 2), the bit that leaves the state at step t. The pointer
    loop runs from the registered decision word through the 16:1 state select
    back to the state register in one cycle; the read address never depends
-   on the state. Decoded blocks are written, reversed, into one of two
+   on the state. The decode pass goes on for two more steps into the bank
+   before the decode bank (never the one being written), which gives the two
+   symbols ahead of the block. The differential decoder runs inside the pass,
+   so every block carries its own history and a dropped block leaves its
+   neighbours intact. Decoded blocks are written, reversed, into one of two
    256-bit block buffers and read forward.
 
    The differential decoder gives the output bit ``b(n) xor b(n - 2)`` (with
    1 as +1), with no inversion: ``b(n)`` is ``d_n`` up to a sign per rail, so
    the output is the data bit ``a_n`` for every carrier phase the receiver
-   locks to. ``b(n - 2)`` of the first block after a core reset is 0. In the
-   stream, bit ``n`` is ``b(n - 2) xor b(n - 4)``.
+   locks to. Until the bank before the decode bank has been written once, its
+   two symbols are taken as 0. In the stream, bit ``n`` is
+   ``b(n - 2) xor b(n - 4)``.
 
 ``byte_output``
    Pulls decoded bits as it has room, packs eight into a byte with the first

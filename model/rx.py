@@ -319,7 +319,7 @@ class Traceback:
     def __init__(self, cfg):
         self.cfg = cfg
         self.words = []
-        self.prev = [0, 0]                 # rail symbols b(n-2), b(n-1) across blocks
+        self.prev = [0, 0]                 # rail symbols b(n-2), b(n-1) inside a block
         self.bits = []                     # output stream
         self.rails = []                    # decoded rail symbols, stream order
 
@@ -336,6 +336,16 @@ class Traceback:
                 block.append(b)
                 s = ((s & 7) << 1) | b
             block.reverse()                # rail symbols b(u - 2), u from t-511 to t-256
+
+            # two more steps into the bank before give the block its own
+            # history, so a dropped block never spoils the next one
+            lead = [0, 0]
+            if t >= 767:
+                for k, u in enumerate((t - 512, t - 513)):
+                    b = (self.words[u] >> s) & 1
+                    lead[k] = b
+                    s = ((s & 7) << 1) | b
+            self.prev = [lead[1], lead[0]]
             for b in block:
                 self.bits.append(b ^ self.prev[0] ^ self.cfg.polarity)
                 self.prev = [self.prev[1], b]
