@@ -238,18 +238,22 @@ OWN_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(LEF_FILES)
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+SLOW_CORNER = slow_1p08V_125C
+FAST_CORNER = fast_1p32V_m40C
 own_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_func.sdc \
   RC_TCL=$(PLATFORM_DIR)/setRC.tcl CORNER=$(1) LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
-  SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$(1).spef)
+  SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER)).spef)
 own-checks: $(ECO_DEF)
 	@mkdir -p $(OWN_DIR)
 	status=0; \
-	for corner in slow fast; do \
-	  $(call own_env,$$corner) openroad -exit -no_init scripts/clock_report.tcl \
-	    > $(OWN_DIR)/clock_report_$$corner.txt 2>&1 || status=1; \
-	  $(call own_env,$$corner) openroad -exit -no_init scripts/hold_buffer_report.tcl \
-	    > $(OWN_DIR)/hold_buffer_report_$$corner.txt 2>&1 || status=1; \
-	done; \
+	$(call own_env,slow) openroad -exit -no_init scripts/clock_report.tcl \
+	  > $(OWN_DIR)/clock_report_slow.txt 2>&1 || status=1; \
+	$(call own_env,fast) openroad -exit -no_init scripts/clock_report.tcl \
+	  > $(OWN_DIR)/clock_report_fast.txt 2>&1 || status=1; \
+	$(call own_env,slow) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	  > $(OWN_DIR)/hold_buffer_report_slow.txt 2>&1 || status=1; \
+	$(call own_env,fast) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	  > $(OWN_DIR)/hold_buffer_report_fast.txt 2>&1 || status=1; \
 	scripts/scan_flush $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --out $(OWN_DIR)/scan_flush \
 	  > $(OWN_DIR)/scan_flush.txt 2>&1 || status=1; \
 	scripts/reset_xcheck $(ECO_RESULTS)/6_final.v --out $(OWN_DIR)/reset_xcheck \

@@ -116,6 +116,25 @@ proc output_net {inst} {
   return $net
 }
 
+# Ports were buffered before the chains existed, so each scan port gets its
+# own buffer here. The buffers are kept through repair, which would otherwise
+# remove them and leave the port on a flop pin.
+proc port_buffer {name near} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  $inst setLocation [lindex $near 0] [lindex $near 1]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc pin_place {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 5000)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 5000)}]
+  return [list $x $y]
+}
+
 set chain_index 0
 set chain_lines {}
 foreach domain {adc_dclk axi_clk core_clk} {
@@ -127,7 +146,12 @@ foreach domain {adc_dclk axi_clk core_clk} {
       set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
     }
 
-    set previous [port_net "scan_in\[$chain_index\]"]
+    set in_net [port_net "scan_in\[$chain_index\]"]
+    set buffer [port_buffer scan_in_buffer_$chain_index [pin_place [lindex [$in_net getBTerms] 0]]]
+    [$buffer findITerm A] connect $in_net
+    set previous [odb::dbNet_create $block scan_in_buffered_$chain_index]
+    [$buffer findITerm X] connect $previous
+    $buffer setDoNotTouch 1
     foreach inst $chain {
       set scan_data [$inst findITerm SCD]
       $scan_data disconnect
@@ -150,7 +174,13 @@ foreach domain {adc_dclk axi_clk core_clk} {
         odb::dbNet_destroy $tied
       }
     }
-    $out_port connect $previous
+    set last_box [[lindex $chain end] getBBox]
+    set buffer [port_buffer scan_out_buffer_$chain_index [list [$last_box xMin] [$last_box yMin]]]
+    [$buffer findITerm A] connect $previous
+    set out_net [odb::dbNet_create $block scan_out_buffered_$chain_index]
+    [$buffer findITerm X] connect $out_net
+    $out_port connect $out_net
+    $buffer setDoNotTouch 1
     lappend chain_lines [join [concat $chain_index $domain [lmap inst $chain {$inst getName}]]]
     utl::info FLW 923 "scan chain $chain_index: $domain, [llength $chain] flops"
     incr chain_index
