@@ -64,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) OUTLINE_MK=$(CURDIR)/$(OUTLINE)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: all synth floorplan place cts grt route finish eco gds signoff signoff-timing own-checks picture check check-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds signoff signoff-timing own-checks picture check check-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps
@@ -213,8 +213,15 @@ equivalence: $(PLACED_DEF)
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/soqpsk_demod.toml --early $(PLACED_DEF) --out build/flow/signoff-early
 
+test-model:
+	python3 -m pytest -q model/test_model.py
+
+test-units:
+	tests/run_units.sh
+
 ci:
 	signoff run signoff/soqpsk_demod.toml --only lock,design,bench --out build/signoff-ci
+	$(MAKE) test-model test-units
 	$(MAKE) place
 	$(MAKE) check-placed paths equivalence signoff-early check-fault check
 
