@@ -300,6 +300,10 @@ module soqpsk_demod_tb;
     end
   end
 
+  int adc_edges = 0;
+  always @(posedge adc_dclk)
+    adc_edges++;
+
   // (re)starts the case at its first sample; takes the converter out of reset
   task automatic start_stream();
     adc_index = 0;
@@ -1014,6 +1018,37 @@ module soqpsk_demod_tb;
       fail($sformatf("only %0d firmware polls ran", poll_count));
   endtask
 
+  // Lock flags change only at the end of a block of 256 on-time samples. A
+  // threshold that can never be met drops a flag at the next block end, and
+  // the old threshold brings it back exactly one block later.
+  task automatic check_lock_blocks(input string label);
+    logic [31:0] normal;
+    realtime block_time;
+    normal = {CARRIER_LOCK_THRESHOLD_RESET, TIMING_LOCK_THRESHOLD_RESET};
+    block_time = BLOCK_BITS * 1000.0 / info_real("bit_rate_mbps", 30.0);
+    for (int flag = 0; flag < 2; flag++) begin
+      string name;
+      realtime fall_time;
+      realtime rise_time;
+      name = flag == 0 ? "TIMING_LOCK" : "CARRIER_LOCK";
+      write_reg(REG_LOCK_CONFIG, flag == 0 ? {CARRIER_LOCK_THRESHOLD_RESET, 16'h0000}
+                                           : {16'h7FFF, TIMING_LOCK_THRESHOLD_RESET});
+      fall_time = $realtime;
+      while ((flag == 0 ? fs_timing_lock : fs_carrier_lock) === 1'b1 && $realtime - fall_time < 3.0 * block_time)
+        @(posedge core_clk);
+      fall_time = $realtime;
+      write_reg(REG_LOCK_CONFIG, normal);
+      while ((flag == 0 ? fs_timing_lock : fs_carrier_lock) !== 1'b1 && $realtime - fall_time < 3.0 * block_time)
+        @(posedge core_clk);
+      rise_time = $realtime;
+      note($sformatf("%s: %s fell and rose again %0.1f ns apart, one block is %0.1f ns", label, name,
+                     rise_time - fall_time, block_time));
+      if (rise_time - fall_time < 0.8 * block_time || rise_time - fall_time > 1.2 * block_time)
+        fail($sformatf("%s: %s came back %0.1f ns after it fell, not one block (%0.1f ns) later", label, name,
+                       rise_time - fall_time, block_time));
+    end
+  endtask
+
   // a plain run of one case in CMA mode
   task automatic test_plain(input string name);
     int check_bit;
@@ -1023,6 +1058,7 @@ module soqpsk_demod_tb;
     ready_mode = READY_ALWAYS;
     start_stream();
     wait_lock(name, sample_total / 2, check_bit);
+    check_lock_blocks(name);
     finish_case();
     check_stream(name, check_bit, rx_count, 8);
     expect_flag_clear(FIFO_OVERFLOW, "FIFO_OVERFLOW");
@@ -1042,6 +1078,19 @@ module soqpsk_demod_tb;
     wait_lock("mmse", sample_total / 2, check_bit);
     finish_case();
     check_stream("mmse", check_bit, rx_count, 8);
+
+    // Leaving MMSE for CMA restarts from the unit tap. Zero taps loaded just
+    // before the switch would otherwise silence the equalizer for good.
+    for (int k = 0; k < EQ_TAPS; k++)
+      write_reg(REG_TAP + 12'(4 * k), 32'h0);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    wait_tap_load();
+    write_reg(REG_CONTROL, 32'h0);
+    start_stream();
+    wait_samples(4096);
+    wait_lock("mmse, then CMA", sample_total / 2, check_bit);
+    finish_case();
+    check_stream("mmse, then CMA", check_bit, rx_count, 6);
   endtask
 
   // clean case, long: CMA, then frozen taps halfway, and the counters
@@ -1100,6 +1149,14 @@ module soqpsk_demod_tb;
     write_reg(REG_TIMING_GAIN, {19'd0, TIMING_KI_RESET, 3'd0, TIMING_KP_RESET});
     write_reg(REG_CARRIER_GAIN, {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET});
     write_reg(REG_EQ_CONFIG, {4'd0, CMA_MODULUS_RESET, 11'd0, EQ_MU_RESET});
+
+    // A core reset in CMA mode starts from the unit tap, whatever was loaded
+    // before it. The loaded set puts a strong quadrature echo one sample behind
+    // the cursor.
+    for (int k = 0; k < EQ_TAPS; k++)
+      write_reg(REG_TAP + 12'(4 * k), k == CURSOR ? 32'h0400_0000 : k == CURSOR + 1 ? 32'h0000_07FF : 32'h0);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    wait_tap_load();
     pulse_core_reset(8, 0);
     start_stream();
     wait_lock("clean after the limits", sample_total / 2, check_bit);
@@ -1262,6 +1319,7 @@ module soqpsk_demod_tb;
     logic [31:0] probe;
     logic [1:0] resp;
     logic [1:0] write_resp;
+    realtime release_time;
     load_case("clean");
     reset_all();
     program_case();
@@ -1291,12 +1349,14 @@ module soqpsk_demod_tb;
     repeat (10) @(posedge axi_clk);
     #(core_period * 0.3);
     axi_aresetn = 1'b1;
+    release_time = $realtime;
 
     // access in the first axi cycle after the reset
     fork
       axi_read(REG_ID, probe, resp);
       axi_write(REG_TAP, 32'h0400_0000, 4'hF, write_resp);
     join
+    note($sformatf("first transfer after the AXI reset taken %0.1f ns after its release", ar_time - release_time));
     if (resp !== OKAY || probe !== ID_VALUE)
       fail($sformatf("first read after the AXI reset: %08x, %b", probe, resp));
     if (write_resp !== OKAY)
@@ -1877,6 +1937,31 @@ module soqpsk_demod_tb;
     write_orders();
     for (int offset = 0; offset < 3; offset++)
       same_cycle_read_write(offset);
+
+    // With the converter sending zeros the timing loop sees no error, so the
+    // capture point advances by TIMING_STEP (0.9375) per converter sample.
+    begin
+      logic [31:0] first;
+      logic [31:0] second;
+      int edges;
+      int expected;
+      adc_streaming = 1'b0;
+      @(posedge adc_dclk);
+      #(adc_period * 0.4);
+      adc_rst_n = 1'b1;
+      repeat (64) @(posedge adc_dclk);
+      read_reg(REG_SAMPLE_COUNT, first);
+      edges = adc_edges;
+      repeat (4000) @(posedge adc_dclk);
+      read_reg(REG_SAMPLE_COUNT, second);
+      edges = adc_edges - edges;
+      expected = int'(real'(edges) * real'(TIMING_STEP_RESET) / real'(1 << 23));
+      note($sformatf("open timing loop: %0d capture points in %0d converter samples, %0d expected",
+                     second - first, edges, expected));
+      if (int'(second - first) < expected - 3 || int'(second - first) > expected + 3)
+        fail($sformatf("open timing loop: %0d capture points in %0d converter samples, %0d expected",
+                       second - first, edges, expected));
+    end
 
     // commands need samples flowing
     program_case();
