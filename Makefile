@@ -149,7 +149,8 @@ $(FINAL_GDS): $(FINAL_DEF)
 
 # Scripted ECO on the routed database: hold repair with margin, new cells
 # legalised around the locked ones, touched nets rerouted, then its own
-# final reports and GDS.
+# final reports and GDS. The chain list takes the netlist's names, without the
+# database's escapes.
 eco: $(ECO_GDS)
 $(ECO_DEF): $(STAMPS)/eco.hash $(FINAL_GDS)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
@@ -157,7 +158,7 @@ $(ECO_DEF): $(STAMPS)/eco.hash $(FINAL_GDS)
 	  RUN_LOG_NAME_STEM=6_eco run
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	ODB_FILE=$(ECO_RESULTS)/6_final.odb DEF_FILE=$@ $(SAVE_DEF) > $(ECO_LOGS)/6_def.log
-	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	sed 's/\\//g' $(RESULTS)/scan_chains.txt > $(ECO_RESULTS)/scan_chains.txt
 $(ECO_GDS): $(ECO_DEF)
 	$(ORFS) FLOW_VARIANT=eco do-gds
 gds: $(ECO_GDS)
@@ -261,9 +262,9 @@ own-checks: $(ECO_DEF)
 	  > $(OWN_DIR)/hold_buffer_report_slow.txt 2>&1 || status=1; \
 	$(call own_env,fast) openroad -exit -no_init scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_fast.txt 2>&1 || status=1; \
-	scripts/scan_flush $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --out $(OWN_DIR)/scan_flush \
+	scripts/scan_flush $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --out $(CURDIR)/$(OWN_DIR)/scan_flush \
 	  > $(OWN_DIR)/scan_flush.txt 2>&1 || status=1; \
-	scripts/reset_xcheck $(ECO_RESULTS)/6_final.v --out $(OWN_DIR)/reset_xcheck \
+	scripts/reset_xcheck $(ECO_RESULTS)/6_final.v --out $(CURDIR)/$(OWN_DIR)/reset_xcheck \
 	  > $(OWN_DIR)/reset_xcheck.txt 2>&1 || status=1; \
 	grep -h -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
 	exit $$status
