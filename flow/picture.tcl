@@ -1,4 +1,4 @@
-# Placement picture from a DEF
+# Layout picture from a DEF, for doc/layout.png (make picture)
 set platform $::env(PLATFORM_DIR)
 set sram $::env(SRAM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
