@@ -231,8 +231,10 @@ ci:
 # heavy runs beside it.
 SIGNOFF_OUT = build/signoff-full
 signoff: $(ECO_GDS)
-	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt
-	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics
+	status=0; \
+	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
+	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	exit $$status
 
 signoff-timing: $(ECO_GDS)
 	signoff run signoff/soqpsk_demod.toml --only slack,electrical,clocks --out build/signoff-timing
