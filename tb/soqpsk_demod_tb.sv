@@ -1145,6 +1145,16 @@ module soqpsk_demod_tb;
         fail("CARRIER_FREQ never reached its 24-bit limit with integral shift 0");
     end
 
+    // CMA modulus at both ends of its range: zero, then 4095 with taps of
+    // -2.0, which drives the dispersion and the taps to their lower limits
+    write_reg(REG_EQ_CONFIG, 32'h0);
+    wait_samples(1000);
+    write_reg(REG_EQ_CONFIG, 32'h0FFF_0000);
+    for (int k = 0; k < EQ_TAPS; k++)
+      write_reg(REG_TAP + 12'(4 * k), 32'h0800_0800);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    wait_samples(1000);
+
     // normal settings and a core reset bring the stream back
     write_reg(REG_TIMING_GAIN, {19'd0, TIMING_KI_RESET, 3'd0, TIMING_KP_RESET});
     write_reg(REG_CARRIER_GAIN, {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET});
@@ -1414,6 +1424,13 @@ module soqpsk_demod_tb;
     load_case("clean");
     reset_all();
     program_case();
+
+    // CMA starts from a quarter of the unit tap and has to restore the level
+    // before the matched filters' energy terms fit the signal again
+    for (int k = 0; k < EQ_TAPS; k++)
+      write_reg(REG_TAP + 12'(4 * k), k == CURSOR ? 32'h0100_0000 : 32'h0);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    wait_tap_load();
     ready_mode = READY_ALWAYS;
     start_stream();
     wait_lock("capture", sample_total / 2, check_bit);
