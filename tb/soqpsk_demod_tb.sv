@@ -286,9 +286,11 @@ module soqpsk_demod_tb;
   endtask
 
   // converter: one sample per rising edge, 0.2 periods after it; after the
-  // case's last sample it sends zeros, which lets the detector flush its tail
-  int  adc_index = 0;
-  bit  adc_streaming = 1'b0;
+  // case's last sample it sends adc_still (zeros unless a test sets it),
+  // which lets the detector flush its tail
+  int          adc_index = 0;
+  bit          adc_streaming = 1'b0;
+  logic [19:0] adc_still = '0;
 
   always @(posedge adc_dclk) begin
     #(adc_period * 0.2);
@@ -296,7 +298,7 @@ module soqpsk_demod_tb;
       {adc_i, adc_q} = adc_memory[adc_index];
       adc_index++;
     end else begin
-      {adc_i, adc_q} = '0;
+      {adc_i, adc_q} = adc_still;
     end
   end
 
@@ -1329,7 +1331,6 @@ module soqpsk_demod_tb;
     logic [31:0] probe;
     logic [1:0] resp;
     logic [1:0] write_resp;
-    realtime release_time;
     load_case("clean");
     reset_all();
     program_case();
@@ -1359,14 +1360,12 @@ module soqpsk_demod_tb;
     repeat (10) @(posedge axi_clk);
     #(core_period * 0.3);
     axi_aresetn = 1'b1;
-    release_time = $realtime;
 
     // access in the first axi cycle after the reset
     fork
       axi_read(REG_ID, probe, resp);
       axi_write(REG_TAP, 32'h0400_0000, 4'hF, write_resp);
     join
-    note($sformatf("first transfer after the AXI reset taken %0.1f ns after its release", ar_time - release_time));
     if (resp !== OKAY || probe !== ID_VALUE)
       fail($sformatf("first read after the AXI reset: %08x, %b", probe, resp));
     if (write_resp !== OKAY)
@@ -2024,6 +2023,55 @@ module soqpsk_demod_tb;
     if (!value[CAPTURE_DONE])
       fail("W1C without byte strobe 0 cleared CAPTURE_DONE");
     write_reg(REG_STATUS, 32'h1 << CAPTURE_DONE);
+
+    check_derotator();
+  endtask
+
+  // Derotator arithmetic on a still input. A core reset puts the carrier
+  // phase at zero, and integral and proportional shifts of 31 keep it there,
+  // because I = -425 and Q = -1 give no negative phase error on either rail.
+  // Every captured word is then the input (doubled by the interpolator)
+  // turned by the first table entry, with yq just below a rounding step.
+  task automatic check_derotator();
+    int sine;
+    int cosine;
+    int input_i;
+    int input_q;
+    int expected_i;
+    int expected_q;
+    logic [31:0] expected;
+    logic [31:0] word;
+    int wrong;
+    sine = int'($floor(2047.0 * $sin(2.0 * 3.14159265358979 * 0.5 / 1024.0) + 0.5));
+    cosine = int'($floor(2047.0 * $sin(2.0 * 3.14159265358979 * 255.5 / 1024.0) + 0.5));
+    input_i = 2 * -425;
+    input_q = 2 * -1;
+    expected_i = (input_i * cosine + input_q * sine + 1024) >>> 11;
+    expected_q = (input_q * cosine - input_i * sine + 1024) >>> 11;
+    expected = {16'(expected_i), 16'(expected_q)};
+
+    adc_streaming = 1'b0;
+    adc_still = {10'(-425), 10'(-1)};
+    write_reg(REG_CARRIER_GAIN, 32'h0000_1F1F);
+    pulse_core_reset(8, 0);
+    repeat (8) axi_step();
+    repeat (500) @(posedge adc_dclk);
+    write_reg(REG_CAPTURE_START, 32'h0);
+    write_reg(REG_COMMAND, CAPTURE_ARM);
+    wait_capture_done(20000);
+    expect_reg(REG_CARRIER_FREQ, 32'h0, "CARRIER_FREQ on the still input");
+    wrong = 0;
+    for (int w = 0; w < 512; w += 8) begin
+      read_reg(REG_CAPTURE + 12'(4 * w), word);
+      if (word !== expected) begin
+        if (wrong == 0)
+          fail($sformatf("still input: capture word %0d reads %08x, the derotator gives %08x", w, word, expected));
+        wrong++;
+      end
+    end
+    note($sformatf("still input: %0d of 64 capture words differ from %08x", wrong, expected));
+    adc_still = '0;
+    write_reg(REG_CARRIER_GAIN, {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET});
   endtask
 
   // watchdog
