@@ -44,6 +44,9 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 3.6]
 
+# Sign-off picks each SRAM's Liberty by the corner role in its file name, so the
+# fast corner (cells at fast_1p32V_m40C) takes the SRAMs' fast_1p32V_m55C view,
+# as the flow's FAST_LIB_FILES do. The kit's default corners stand.
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
