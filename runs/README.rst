@@ -2,11 +2,14 @@ Runs
 ====
 
 Each row is one run of the flow at the slow corner (1.08 V, 125 C) with 5% OCV
-derates, scan flops and chains in, the RTL's clock gates, and the 0.2 ns of
-extra setup uncertainty that the flow carries until the clock tree is built.
-Clocks are ideal at placement, so hold is only indicative there. Slack is in
-ns, area in um2 of placed cells and macros, overflow is the global placer's
-final overflow. No run has reached routing, so there is no DRC count yet.
+derates, scan flops and chains in, and the RTL's clock gates. Up to placement
+the flow carries 0.2 ns of extra setup uncertainty for the missing clock tree,
+clocks are ideal and hold is only indicative, and overflow is the global
+placer's final overflow. Routed runs give sign-off's slack where sign-off was
+run (setup at the slow corner, hold at the fast one, both in the functional
+mode), else the flow's, and overflow in tracks over capacity after global
+routing. DRC counts markers of the router's own check. Slack is in ns, area in
+um2 of placed cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +34,46 @@ final overflow. No run has reached routing, so there is no DRC count yet.
      - not routed
      - 1,019,091
      - ``eq_taps_sweep.rst``
+   * - eq6 r1
+     - 6
+     - global route, stopped by the gate
+     - +0.576
+     - 0.00
+     - +0.103
+     - 2
+     - not routed
+     - 1,030,959
+     - ``routing_eq6.rst``
+   * - eq6 r2
+     - 6
+     - global route, stopped by the gate
+     - +0.560
+     - 0.00
+     - +0.104
+     - 1
+     - not routed
+     - 1,030,974
+     - ``routing_eq6.rst``
+   * - eq6 r3
+     - 6
+     - ECO and GDS
+     - +0.298
+     - 0.00
+     - +0.102
+     - 0
+     - 0
+     - 1,030,980
+     - ``routing_eq6.rst``
+   * - eq6 r4
+     - 6
+     - ECO and GDS, whole sign-off
+     - +0.241
+     - 0.00
+     - +0.101
+     - 0
+     - 0
+     - 1,029,040
+     - ``routing_eq6.rst``, ``signoff_eq6.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -72,4 +115,6 @@ final overflow. No run has reached routing, so there is no DRC count yet.
      - 1,260,628
      - ``eq_taps_sweep.rst``
 
-The runs are rebuilt with ``make place EQ_TAPS=N`` into ``build/flow/eqN``.
+The runs are rebuilt with ``make place EQ_TAPS=N`` into ``build/flow/eqN``,
+and the six-tap layout with ``make eco`` (``make signoff`` adds sign-off and
+the project's own checks).
