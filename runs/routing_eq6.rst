@@ -55,7 +55,7 @@ below.
      - pass
 
 Every overflowing edge lay in the equalizer, in the middle of the core, and
-the router reported free tracks under each of them ("all have free tracks"),
+the router reported free tracks under each of them,
 so the reserve was too large there rather than the placement too dense. We
 took five points off the Metal2 reserve and then five off Metal4, in the
 routing hook only, so the placer keeps its own values. The tightest area
