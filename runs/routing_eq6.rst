@@ -62,6 +62,14 @@ routing hook only, so the placer keeps its own values. The tightest area
 after that is at 88 to 90% of what detailed routing can fill, and 0.0% of
 the die is above 100%.
 
+At r4's global route the worst setup path runs from
+``u_timing_recovery.mu[2]`` through the interpolator's Horner step into
+``u_interp_q.horner3[14]`` (+0.39 ns at the slow corner), and the worst hold
+path is the AXI input ``s_axi_wdata[23]`` into ``write_data[23]`` (+0.10 ns).
+The picture of the routed layout (``doc/layout.png``) shows the equalizer's
+dense wiring in the middle of the core and the survivor banks clear of logic
+in the northeast corner.
+
 Detailed routing, fill and GDS
 ------------------------------
 
