@@ -7,6 +7,8 @@ and filled layout, its GDS and the scripted ECO (``make eco``, run folder
 before saved and leaves a DEF beside it. On eight threads the whole chain
 from global placement to the ECO's GDS takes about two and a half minutes,
 with the clock tree (20 s) and the GDS merges (16 s each) the longest steps.
+A rebuild from synthesis into an empty run folder (``make eco RUN=eq6clean``)
+took 2 min 47 s and gave the same final DEF, byte for byte.
 
 The clock tree stage now starts from ``3_6_place_repair_timing``. Before,
 ``3_place.odb`` was a copy of the detailed placement ahead of repair, so the
