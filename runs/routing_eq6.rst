@@ -130,7 +130,9 @@ stitched after it, so the scan ports had no buffers of their own. Repair
 had put hold cells or slew buffers on most of them by chance, but not on
 these three, where a flop pin met the port. The stitching step now puts a
 ``sg13g2_buf_4`` on every scan input and output and keeps it through repair
-(r4), and the electrical check passes.
+(r4), and the electrical check passes. r4 was also synthesized afresh from the
+traceback change of 06:39 UTC (decoder in the decode pass, 7 more registers),
+so its slacks differ from r3's by more than the buffers alone.
 
 .. list-table::
    :header-rows: 1
