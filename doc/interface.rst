@@ -82,7 +82,7 @@ delivered design uses 6, its default.
      - out
      - 2
      - ``axi_clk``
-     - write response (OKAY or SLVERR)
+     - write response, always OKAY
    * - ``s_axi_bvalid``, ``s_axi_bready``
      - out, in
      - 1
@@ -102,7 +102,7 @@ delivered design uses 6, its default.
      - out
      - 32, 2
      - ``axi_clk``
-     - read data and response
+     - read data and response (always OKAY)
    * - ``s_axi_rvalid``, ``s_axi_rready``
      - out, in
      - 1
