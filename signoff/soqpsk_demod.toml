@@ -1,4 +1,4 @@
-include = "signoff/soqpsk_demod.limits.toml"
+include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml"]
 design = "design.json"
 
 # At 59,000 cells on a 1.8 mm2 die some checks run close to their time-outs.
