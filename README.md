@@ -3,37 +3,64 @@
 Hangzhou-DEM (`soqpsk_demod`) is the SOQPSK-TG trellis demodulator of a
 flight-test telemetry receiver. It takes 10-bit complex baseband samples from
 the converter, recovers symbol timing and carrier phase, equalizes the
-channel, detects the bits with averaged matched filters and a 16-state
-Viterbi detector, and hands bytes to the frame synchronizer at up to
-30 Mbit/s. The block is implemented flat in IHP SG13G2 at 137.5 MHz with six
-SRAM macros.
+channel with a six-tap T/2 complex FIR, detects the bits with averaged
+matched filters and a 16-state Viterbi detector, and hands bytes to the frame
+synchronizer at up to 30 Mbit/s. The block is implemented flat in IHP SG13G2
+at 137.5 MHz, with six SRAM macros, on a 1890 by 945 um die.
+
+![routed layout](doc/layout.png)
 
 ## Status
 
-The design is not signed off. The specification, the review table and the
-RTL are in progress; no layout exists yet.
+The design is **not signed off**. The figures below come from the first whole
+sign-off run on the routed six-tap layout (run r4, built from commit
+`b490a09`, recorded in `runs/signoff_eq6.rst`). The functional mode meets
+setup and hold at every corner, and DRC, LVS, antenna, IR drop, crossings,
+equivalence and gate-level simulation pass. Shift-mode hold and removal, the
+port budgets of the scan ports and of shift mode, and the mutant score are
+open and listed in `signoff/pending`.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| setup and hold, both modes, slow and fast corners with OCV | met | not yet measured | |
-| `core_clk` insertion delay | 2.7 ns at most | not yet measured | |
-| skew within a domain, unscheduled flops | 0.6 ns at most | not yet measured | |
-| skew schedule groups | within 100 ps of plan | not yet measured | |
-| hold buffers | under 8% of cell area | not yet measured | |
-| static IR drop | 3% per rail at most | not yet measured | |
-| throughput (`bench_bit_rate_mbps`) | 29.9 Mbit/s at least | not yet measured | |
+| setup, func, slow corner with OCV | met | +0.241 ns | sign-off, r4 |
+| hold, func, slow and fast corners | met | +0.344 and +0.101 ns | sign-off, r4 |
+| setup and hold, shift mode | met | setup met, hold **-1.673 ns** (open) | sign-off, r4 |
+| `core_clk` insertion delay, slow | 2.7 ns at most | 2.094 ns | `make own-checks`, r4 |
+| skew among unscheduled flops (core, axi, adc) | 0.6 ns at most | 0.257, 0.132, 0.024 ns | `make own-checks`, r4 |
+| skew schedule groups, slow | within 100 ps of plan | within 53 ps | `make own-checks`, r4 |
+| hold buffers | under 8% of cell area | 0.38% (255 cells) | `make own-checks`, r4 |
+| static IR drop | 3% per rail at most | 0.07% | sign-off, r4 |
+| throughput (`bench_bit_rate_mbps`) | 29.9 Mbit/s at least | 30.002 | sign-off bench |
+| DRC, LVS, antenna | clean | clean | sign-off, r4 |
+| mutants caught | 85% | **63%** (open) | sign-off, r4 |
+
+The planned size was 31,000 placed cells. A tap costs about 3,400 placed
+cells rather than 2,100, so even six taps, the smallest accepted length,
+places 53,151 logic cells (58,919 with buffers and ties). The planned size is
+corrected to that figure in `runs/eq_taps_sweep.rst`, and the function is
+unchanged.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with floorplan, clocking and budgets.
+- `doc/plan.rst`: the specification, with the arithmetic of every unit,
+  floorplan, clocking, budgets and the skew schedule.
 - `doc/interface.rst`: ports, registers and their behaviour.
 - `doc/design_review.rst`: faults found in the plan and what covers each.
 - `runs/`: the table of runs and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, and their versions.
 
+## Building and testing
+
+`make ci` is the test command. It runs the sign-off's lock, design and bench
+checks, the model's tests, every unit testbench, then synthesis and placement
+with their checks, the equivalence proof and the early sign-off. `make eco`
+builds the layout to GDS, and `make signoff` rebuilds everything from a clean
+checkout and runs the whole sign-off and the project's own checks.
+
 ## Tools needed
 
 The installed `signoff` command is the project's sign-off; only its
-SIGNOFF PASS counts as signed off. The flow uses OpenROAD-flow-scripts on the
+SIGNOFF PASS counts as signed off. The flow is OpenROAD-flow-scripts on the
 ihp-sg13g2 platform, with the synthesis, place-and-route, simulation and
-equivalence tools that `tools/README.rst` lists.
+equivalence tools listed in `tools/README.rst`. The model needs Python 3 with
+NumPy and pytest.
