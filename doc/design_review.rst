@@ -138,7 +138,9 @@ named by their ``+test`` value.
      - Registers that feed another domain or an output port are cleared
        through their data input from the registered reset, so the change is
        a timed path.
-     - ``axi_reset`` and ``core_reset`` runs
+     - ``axi_reset`` and ``core_reset`` runs show the behaviour; the rule
+       itself was applied by reading the RTL, and no structural check
+       searches for a register that breaks it
    * - R2-4
      - The AXI side sees a core reset two axi cycles late, accepts a
        transfer while the core is in reset, and can repeat an old command.
@@ -147,3 +149,47 @@ named by their ``+test`` value.
        drops its readies, completes what it accepted, clears its toggles,
        and holds the core in reset until then.
      - ``core_reset`` run
+
+Faults found later
+------------------
+
+These came from the model, the testbench and the sign-off runs after the
+review, and are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - The matched filter sums reach about 160,000, so the branch metrics
+       wrap the 16-bit path metrics and the clean case decodes 132 errors in
+       297 bits.
+     - serious
+     - The filter output is rounded by a shift of 6 to 14 bits.
+     - model case tests, detector chain test against the model
+   * - F-2
+     - After an output overflow drops a block, the next block's first two
+       bits take their differential history from the last delivered block.
+     - moderate
+     - The decode pass reads two more words from the bank before, and each
+       block is decoded with its own history.
+     - ``backpressure`` run, traceback unit tests with one to three drops
+   * - F-3
+     - The interface asked for readies low within two axi_clk edges of a
+       core reset, which a two-flop synchronizer and registered readies
+       cannot give without an unsynchronized path.
+     - minor
+     - Three edges, stated in the interface.
+     - AXI unit test, ``core_reset`` run monitor
+   * - F-4
+     - Shift-mode port delays were counted from the ``scan_clk`` pin, so
+       after the tree every port path missed hold by the insertion delay
+       (431 endpoints, -1.673 ns at the slow corner).
+     - serious
+     - Port budgets count from the mean clock arrival in both modes.
+     - sign-off ``sdc`` and ``slack`` checks
