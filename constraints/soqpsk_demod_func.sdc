@@ -52,15 +52,17 @@ set_false_path -hold -from $reset_ports
 
 # scan ports
 # The chip holds the scan ports still outside shift mode, and scan_en keeps
-# every flop on its D input. They get half a core_clk period against core_clk
-# only so that no endpoint is left without a check; the adc_dclk chain's ends
-# fall under the crossing bounds above.
+# every flop on its D input. They get the frame synchronizer's 2.9 ns from the
+# mean core_clk arrival only so that no endpoint is left without a check. The
+# adc_dclk chain's ends fall under the crossing bounds above.
+source /opt/signoff/sdc.tcl
+set scan_clock [at_mean_arrival core_clk]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock core_clk -min 0.0 $scan_inputs
-set_input_delay -clock core_clk -max 3.6 $scan_inputs
-set_output_delay -clock core_clk -min 0.0 $scan_outputs
-set_output_delay -clock core_clk -max 3.6 $scan_outputs
+set_input_delay {*}$scan_clock -min 0.0 $scan_inputs
+set_input_delay {*}$scan_clock -max 2.9 $scan_inputs
+set_output_delay {*}$scan_clock -min 0.0 $scan_outputs
+set_output_delay {*}$scan_clock -max 2.9 $scan_outputs
 
 # converter interface, timed from adc_dclk at the pin
 set adc_inputs [get_ports {adc_i[*] adc_q[*]}]
@@ -68,7 +70,6 @@ set_input_delay -clock adc_dclk -min 1.0 $adc_inputs
 set_input_delay -clock adc_dclk -max 6.4 $adc_inputs
 
 # AXI4-Lite interface, timed from the mean clock arrival at the port registers
-source /opt/signoff/sdc.tcl
 set axi_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid}]
 set axi_clock [at_mean_arrival axi_clk]

@@ -32,17 +32,19 @@ name = ["scan_out*", "s_axi_*", "fs_*"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 
-# In the functional mode the chip holds the scan ports still; they keep half a
-# core_clk period so that they stay timed.
+# In the functional mode scan_en is low and the chip holds the scan ports
+# still, so they carry no data. They keep the frame synchronizer's 2.9 ns from
+# the mean clock arrival, which leaves room for the wire from the south-west
+# pins to a chain head across the die, so that they stay timed.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 3.6]
+input_ns = [0.0, 2.9]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 3.6]
+output_ns = [0.0, 2.9]
 
 # Sign-off picks each SRAM's Liberty by the corner role in its file name, so the
 # fast corner (cells at fast_1p32V_m40C) takes the SRAMs' fast_1p32V_m55C view,
