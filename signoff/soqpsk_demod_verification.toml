@@ -1,4 +1,4 @@
-# Coverage exclusions and mutants, merged into the sign-off configuration
+# Coverage exclusions for the sign-off configuration; no module is kept out of the mutant draw
 
 # saturation that no 10-bit converter sample can reach
 [[coverage.exclude]]
