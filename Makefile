@@ -25,7 +25,7 @@ SYNTH_DIR = $(RUN_DIR)/synth
 NETLIST = $(SYNTH_DIR)/soqpsk_demod.v
 RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/base
 LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/base
-OUTLINE = $(RUN_DIR)/outline.mk
+OUTLINE = flow/outline.mk
 FLOORPLAN_DEF = $(RESULTS)/2_floorplan.def
 PLACED_ODB = $(RESULTS)/3_6_place_repair_timing.odb
 PLACED_DEF = $(RESULTS)/3_place.def
@@ -48,7 +48,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-FLOW_FILES = flow/config.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOW_FILES = flow/config.mk flow/outline.mk flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/scan_swap.tcl \
   flow/macros.tcl flow/rows.tcl flow/pdn.tcl
 PLACE_FILES = flow/config.mk flow/scan_stitch.tcl $(SDC_FILES)
 CTS_FILES = flow/config.mk flow/cts/cts.mk flow/cts/trunk.tcl flow/cts/schedule.tcl doc/clock_schedule.csv \
@@ -57,14 +57,14 @@ GRT_FILES = flow/config.mk flow/fastroute.tcl flow/route/route.mk flow/route/pre
   flow/route/post_global_route.tcl flow/route/gate.py tools/clock_trunk_layers.tcl
 ROUTE_FILES = flow/config.mk flow/route/route.mk
 FINISH_FILES = flow/config.mk
-ECO_FILES = flow/config.mk flow/eco/eco.mk flow/eco/eco.tcl
+ECO_FILES = flow/config.mk flow/eco/eco.mk flow/eco/eco.tcl $(SDC_FILES)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
-  PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) OUTLINE_MK=$(CURDIR)/$(OUTLINE)
+  PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds signoff signoff-timing own-checks picture check check-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds signoff signoff-timing own-checks picture check check-fault check-outline-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps
@@ -77,7 +77,7 @@ $(STAMPS)/$(1).hash: $(filter build/%,$(2)) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call stamp_rule,synth,rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
-$(eval $(call stamp_rule,floorplan,$(NETLIST) $(FLOW_FILES) scripts/outline.py $(SDC_FILES)))
+$(eval $(call stamp_rule,floorplan,$(NETLIST) $(FLOW_FILES) flow/check_outline.py $(SDC_FILES)))
 $(eval $(call stamp_rule,place,$(FLOORPLAN_DEF) $(PLACE_FILES)))
 $(eval $(call stamp_rule,cts,$(PLACED_DEF) $(CTS_FILES)))
 $(eval $(call stamp_rule,grt,$(CTS_DEF) $(GRT_FILES)))
@@ -96,9 +96,11 @@ $(NETLIST): $(STAMPS)/synth.hash
 	python3 scripts/count_cells.py $@ --json $(SYNTH_DIR)/counts.json
 
 # floorplan, macros, keep-outs and power grid
+# The outline is fixed since RTL freeze; a netlist that no longer fills it to
+# 53% within 2 points stops here.
 floorplan: $(FLOORPLAN_DEF)
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.hash
-	python3 scripts/outline.py $(NETLIST) $(OUTLINE) $(addprefix --lef ,$(LEF_FILES))
+	python3 flow/check_outline.py $(NETLIST) $(OUTLINE) $(addprefix --lef ,$(LEF_FILES)) | tee $(RUN_DIR)/outline.txt
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp constraints/soqpsk_demod_func.sdc $(RESULTS)/1_2_yosys.sdc
@@ -205,6 +207,13 @@ check-fault: $(PLACED_DEF)
 	  > $(RUN_DIR)/flipped.txt
 	grep "FAIL  south survivor pair mirrored" $(RUN_DIR)/flipped.txt
 
+# The outline check must fail on a core 200 um narrower (about 0.59 full).
+check-outline-fault: $(NETLIST)
+	sed -E 's/^(export CORE_AREA = \S+ \S+) 1880.160/\1 1680.160/' $(OUTLINE) > $(RUN_DIR)/narrow_outline.mk
+	! python3 flow/check_outline.py $(NETLIST) $(RUN_DIR)/narrow_outline.mk $(addprefix --lef ,$(LEF_FILES)) \
+	  > $(RUN_DIR)/narrow_outline.txt
+	grep "outline: FAIL" $(RUN_DIR)/narrow_outline.txt
+
 # The placed netlist is proved against the RTL in two steps, through the
 # synthesized netlist: a direct proof did not finish in 15 minutes.
 equivalence: $(PLACED_DEF)
@@ -224,7 +233,7 @@ ci:
 	signoff run signoff/soqpsk_demod.toml --only lock,design,bench --out build/signoff-ci
 	$(MAKE) test-model test-units
 	$(MAKE) place
-	$(MAKE) check-placed paths equivalence signoff-early check-fault check
+	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check
 
 # sign-off
 # A whole sign-off run takes most of an hour and about 30 GB, so nothing else

@@ -27,8 +27,7 @@ export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 # floorplan
-OUTLINE_MK ?= $(PROJECT_DIR)/flow/outline.mk
-include $(OUTLINE_MK)
+include $(PROJECT_DIR)/flow/outline.mk
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
