@@ -135,6 +135,29 @@ proc pin_place {bterm} {
   return [list $x $y]
 }
 
+# Chain ends lie up to 2.5 mm from the scan pins in the south-west corner.
+# Each scan input gets repeaters at most 400 um apart on the way to the
+# chain's first flop, the last beside it, and each scan output the same from
+# the last flop back to its pin. They are kept through repair like the port
+# buffers.
+set ::repeat_step [ord::microns_to_dbu 400.0]
+proc repeat_towards {net name from to} {
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil($length / double($::repeat_step)))}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {round($from_x + ($to_x - $from_x) * $step / double($count))}]
+    set y [expr {round($from_y + ($to_y - $from_y) * $step / double($count))}]
+    set buffer [port_buffer ${name}_$step [list $x $y]]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_${step}_out]
+    [$buffer findITerm X] connect $net
+    $buffer setDoNotTouch 1
+  }
+  return $net
+}
+
 set chain_index 0
 set chain_lines {}
 foreach domain {adc_dclk axi_clk core_clk} {
@@ -152,6 +175,9 @@ foreach domain {adc_dclk axi_clk core_clk} {
     set previous [odb::dbNet_create $block scan_in_buffered_$chain_index]
     [$buffer findITerm X] connect $previous
     $buffer setDoNotTouch 1
+    set head_box [[lindex $chain 0] getBBox]
+    set previous [repeat_towards $previous scan_in_repeater_$chain_index [lrange [$buffer getLocation] 0 1] \
+      [list [$head_box xMin] [$head_box yMin]]]
     foreach inst $chain {
       set scan_data [$inst findITerm SCD]
       $scan_data disconnect
@@ -179,6 +205,8 @@ foreach domain {adc_dclk axi_clk core_clk} {
     [$buffer findITerm A] connect $previous
     set out_net [odb::dbNet_create $block scan_out_buffered_$chain_index]
     [$buffer findITerm X] connect $out_net
+    set out_net [repeat_towards $out_net scan_out_repeater_$chain_index [lrange [$buffer getLocation] 0 1] \
+      [pin_place $out_port]]
     $out_port connect $out_net
     $buffer setDoNotTouch 1
     lappend chain_lines [join [concat $chain_index $domain [lmap inst $chain {$inst getName}]]]

@@ -240,6 +240,25 @@ foreach port_name {axi_clk adc_dclk} {
   split_branch $net $port_name
 }
 
+# scan_clk root
+# The flow's port buffer on scan_clk is a buf_1 and feeds all three root muxes,
+# which stand up to 300 um apart, so it becomes a strong buffer that repairs
+# leave alone.
+set scan_root {}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    lappend scan_root $inst
+  }
+}
+if {[llength $scan_root] != 1} {
+  utl::error FLW 930 "expected one port buffer on scan_clk, found [llength $scan_root]"
+}
+set scan_root [lindex $scan_root 0]
+$scan_root swapMaster [[ord::get_db] findMaster $driver_cell]
+lappend ::clock_trunk_cells [$scan_root getName]
+utl::info FLW 931 "scan_clk root [$scan_root getName] is now $driver_cell"
+
 # trunk wiring rule
 create_ndr -name $trunk_ndr -spacing *2 -width *2
 foreach name $::clock_trunk_nets {
