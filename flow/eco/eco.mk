@@ -3,3 +3,5 @@
 
 export ECO_SOURCE_DIR ?= $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export ECO_HOLD_MARGIN ?= 0.05
+export ECO_FUNC_SDC ?= $(PROJECT_DIR)/constraints/soqpsk_demod_func.sdc
+export ECO_SHIFT_SDC ?= $(PROJECT_DIR)/constraints/soqpsk_demod_shift.sdc

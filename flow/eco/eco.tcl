@@ -16,9 +16,17 @@ proc extract {} {
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [file join $source_dir 6_final.odb]
-read_sdc [file join $source_dir 6_final.sdc]
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
+
+# modes
+# Each mode is timed at the slow and the fast corner, so hold repair sees the
+# shift paths too. The corners of read_liberty become the functional scenes.
+set_mode func
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+set_mode func
+
 if {[info exists ::env(ECO_SPEF)]} {
   # CORNER=FILE pairs, such as sign-off's extracted parasitics
   foreach entry $::env(ECO_SPEF) {
@@ -28,7 +36,23 @@ if {[info exists ::env(ECO_SPEF)]} {
 } else {
   extract
 }
-puts "before: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(ECO_FUNC_SDC)
+read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+foreach mode {shift func} {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set scenes [lmap scene [sta::scenes] {$scene name}]
+proc report_scenes {when} {
+  foreach scene $::scenes {
+    puts "$when $scene: setup [format %.3f [worst_slack -max -scene $scene]] ns,\
+      hold [format %.3f [worst_slack -min -scene $scene]] ns"
+  }
+}
+report_scenes before
 
 # snapshot of the placement
 set block [ord::get_db_block]
@@ -125,7 +149,7 @@ if {[info exists ::env(ECO_SPEF)]} {
 } else {
   extract
 }
-puts "after: setup [format %.3f [worst_slack -max]] ns, hold [format %.3f [worst_slack -min]] ns"
+report_scenes after
 
 write_db $results_dir/6_1_fill.odb
 write_sdc $results_dir/6_1_fill.sdc
