@@ -367,3 +367,6 @@ in CMA mode the equalizer starts from a unit tap at the cursor.
 
 An AXI reset does not disturb the datapath beyond the change of its settings
 to their reset values. No AXI reset is ever seen by the core as a command.
+The reset is released through two flops, so a transfer that is offered while
+``axi_aresetn`` rises is accepted at the fifth rising edge of ``axi_clk``
+after the release, and never earlier.
