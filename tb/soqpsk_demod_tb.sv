@@ -1324,6 +1324,44 @@ module soqpsk_demod_tb;
       expect_reg(REG_TAP + 12'(4 * k), 32'h0, when);
   endtask
 
+  // A read and a write offered before the AXI reset is released are both
+  // taken at the fifth axi_clk edge after the release: two edges for the
+  // synchronizer, one for the slave's reset, then the registered readies.
+  task automatic check_axi_release();
+    realtime edge_before;
+    logic [31:0] probe;
+    logic [1:0] resp;
+    logic [1:0] write_resp;
+    int edges [3];
+    @(posedge axi_clk);
+    #(core_period * 0.3);
+    axi_aresetn = 1'b0;
+    fork
+      axi_read(REG_ID, probe, resp);
+      axi_write(REG_LOCK_CONFIG, 32'h00C9_00C9, 4'hF, write_resp);
+      begin
+        repeat (10) @(posedge axi_clk);
+        edge_before = $realtime;
+        #(core_period * 0.3);
+        axi_aresetn = 1'b1;
+      end
+    join
+    edges[0] = int'((ar_time - edge_before) / (2.0 * core_period));
+    edges[1] = int'((aw_time - edge_before) / (2.0 * core_period));
+    edges[2] = int'((w_time - edge_before) / (2.0 * core_period));
+    note($sformatf("transfers held over the AXI reset release taken at axi_clk edges %0d (AR), %0d (AW), %0d (W)",
+                   edges[0], edges[1], edges[2]));
+    if (edges[0] != 5 || edges[1] != 5 || edges[2] != 5)
+      fail($sformatf("transfers held over the AXI reset release taken at edges %0d (AR), %0d (AW), %0d (W), not the fifth",
+                     edges[0], edges[1], edges[2]));
+    if (resp !== OKAY || probe !== ID_VALUE)
+      fail($sformatf("read held over the AXI reset release: %08x, %b", probe, resp));
+    if (write_resp !== OKAY)
+      fail($sformatf("write held over the AXI reset release answered %b", write_resp));
+    expect_reg(REG_LOCK_CONFIG, 32'h00C9_00C9, "write held over the AXI reset release");
+    write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, TIMING_LOCK_THRESHOLD_RESET});
+  endtask
+
   task automatic test_axi_reset();
     int check_bit;
     logic [31:0] saved [16];
@@ -1377,6 +1415,8 @@ module soqpsk_demod_tb;
     read_status(value);
     if (value[CAPTURE_BUSY] || value[CAPTURE_DONE] || value[TAP_LOAD_BUSY] || value[FIFO_OVERFLOW] || value[OUTPUT_OVERFLOW])
       fail($sformatf("STATUS %08x after the AXI reset", value));
+
+    check_axi_release();
 
     finish_case();
     read_status(value);
