@@ -1093,6 +1093,54 @@ module soqpsk_demod_tb;
     wait_lock("mmse, then CMA", sample_total / 2, check_bit);
     finish_case();
     check_stream("mmse, then CMA", check_bit, rx_count, 6);
+
+    echo_tap_pass();
+  endtask
+
+  // Third pass in MMSE mode: a tap of -2.0 three samples behind the cursor
+  // must reach the FIR and spoil the stream, and the case taps must bring
+  // it back. The blocks judged start three blocks after each load, so none
+  // holds bits that were detected before it.
+  task automatic wait_stream_blocks(input int blocks);
+    while (stream_bytes() < blocks * BLOCK_BYTES && adc_index < sample_total)
+      @(posedge core_clk);
+    if (stream_bytes() < blocks * BLOCK_BYTES)
+      fail($sformatf("the stream ended at byte %0d, before block %0d", stream_bytes(), blocks));
+  endtask
+
+  task automatic echo_tap_pass();
+    int check_bit;
+    int delta;
+    int block;
+    int errors;
+    load_mmse_taps();
+    start_stream();
+    wait_lock("echo tap", sample_total / 2, check_bit);
+    wait_stream_blocks((check_bit + BLOCK_BITS - 1) / BLOCK_BITS + 2);
+    check_stream("case taps before the echo tap", check_bit, rx_count, 2);
+    delta = checked_delta;
+
+    write_reg(REG_TAP + 12'(4 * (EQ_TAPS - 1)), 32'h0800_0000);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    wait_tap_load();
+    block = stream_bytes() / BLOCK_BYTES + 3;
+    wait_stream_blocks(block + 2);
+    errors = block_errors(block, delta) + block_errors(block + 1, delta);
+    note($sformatf("echo tap of -2.0 at tap %0d: %0d of %0d bits differ in blocks %0d and %0d", EQ_TAPS - 1, errors,
+                   2 * BLOCK_BITS, block, block + 1));
+    if (errors < BLOCK_BITS / 2)
+      fail($sformatf("a tap of -2.0 at tap %0d left %0d of %0d bits intact, so it never reached the equalizer",
+                     EQ_TAPS - 1, 2 * BLOCK_BITS - errors, 2 * BLOCK_BITS));
+
+    write_reg(REG_TAP + 12'(4 * (EQ_TAPS - 1)), case_taps[EQ_TAPS - 1]);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    wait_tap_load();
+    block = stream_bytes() / BLOCK_BYTES + 3;
+    wait_stream_blocks(block + 1);
+    errors = block_errors(block, delta);
+    note($sformatf("case taps again: %0d errors in block %0d", errors, block));
+    if (errors != 0)
+      fail($sformatf("%0d bit errors in block %0d after the case taps were loaded again", errors, block));
   endtask
 
   // clean case, long: CMA, then frozen taps halfway, and the counters
