@@ -2,7 +2,7 @@ include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verificatio
 design = "design.json"
 
 # At 59,000 cells on a 1.8 mm2 die some checks run close to their time-outs.
-patience = 6
+patience = 2
 
 # axi_clk is core_clk divided by two outside the block, with aligned rising
 # edges, and the SDC times the two together both ways.
