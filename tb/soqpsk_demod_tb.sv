@@ -2158,8 +2158,44 @@ module soqpsk_demod_tb;
       end
     end
     note($sformatf("still input: %0d of 64 capture words differ from %08x", wrong, expected));
+    check_metric_tie();
     adc_still = '0;
     write_reg(REG_CARRIER_GAIN, {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET});
+  endtask
+
+  // Branch metric tie on the still input. A cursor tap of 199/1024 in MMSE
+  // mode gives equalized rails of -165 (I) and 0 (Q), so z_0 on the I rail is
+  // -369. Holding that rail at 0 then scores -z_0 - 696 = -327 per bit, exactly
+  // the mean of alternating it (+-z_3 - 327), and the lower d wins the tie,
+  // which holds it. The Q rail alternates, so the bits alternate 0 and 1.
+  task automatic check_metric_tie();
+    int block;
+    int cycles;
+    logic [7:0] first;
+    for (int k = 0; k < EQ_TAPS; k++)
+      write_reg(REG_TAP + 12'(4 * k), k == CURSOR ? 32'h00C7_0000 : 32'h0);
+    write_reg(REG_CONTROL, 32'h1);
+    write_reg(REG_COMMAND, TAP_LOAD);
+    wait_tap_load();
+    block = stream_bytes() / BLOCK_BYTES + 3;
+    cycles = 0;
+    while (stream_bytes() < (block + 2) * BLOCK_BYTES && cycles < 40000) begin
+      @(posedge core_clk);
+      cycles++;
+    end
+    if (stream_bytes() < (block + 2) * BLOCK_BYTES) begin
+      fail("metric tie: fewer than two blocks came out on the still input");
+    end else begin
+      first = rx_bytes[stream_base + block * BLOCK_BYTES];
+      for (int b = 0; b < 2 * BLOCK_BYTES; b++)
+        if (rx_bytes[stream_base + block * BLOCK_BYTES + b] !== first || (first !== 8'h55 && first !== 8'hAA)) begin
+          fail($sformatf("metric tie: byte %0d of blocks %0d and %0d is %02x, the tie gives alternating bits",
+                         b, block, block + 1, rx_bytes[stream_base + block * BLOCK_BYTES + b]));
+          break;
+        end
+      note($sformatf("metric tie: blocks %0d and %0d start with %02x", block, block + 1, first));
+    end
+    write_reg(REG_CONTROL, 32'h0);
   endtask
 
   // watchdog
