@@ -291,12 +291,16 @@ module soqpsk_demod_tb;
   int          adc_index = 0;
   bit          adc_streaming = 1'b0;
   logic [19:0] adc_still = '0;
+  bit          adc_square = 1'b0;
+  int          square_offset = 0;
 
   always @(posedge adc_dclk) begin
     #(adc_period * 0.2);
     if (adc_streaming && adc_index < sample_total) begin
       {adc_i, adc_q} = adc_memory[adc_index];
       adc_index++;
+    end else if (adc_square) begin
+      {adc_i, adc_q} = ((adc_edges + square_offset) / 4) % 2 ? {10'(-511), 10'(-511)} : {10'(511), 10'(511)};
     end else begin
       {adc_i, adc_q} = adc_still;
     end
@@ -2113,6 +2117,63 @@ module soqpsk_demod_tb;
     write_reg(REG_STATUS, 32'h1 << CAPTURE_DONE);
 
     check_derotator();
+    check_timing_sum();
+  endtask
+
+  // Full-scale square wave on both rails, four converter samples per level,
+  // at 2.0 samples per bit: the model gives Gardner block means of 2,141 to
+  // 2,580, so the block sums pass 2^19. The timing lock flag must then stay
+  // low with a threshold of 2,048 and come up with 4,096. Some phases of the
+  // wave against the core reset let the loop settle where the error is near
+  // zero, so the next phase is tried until the sums are large.
+  task automatic check_timing_sum();
+    realtime block_time;
+    bit reached;
+    block_time = 256 * 2 * 16.667;
+    adc_streaming = 1'b0;
+    adc_period = 16.667;
+    adc_square = 1'b1;
+    write_reg(REG_TIMING_STEP, 32'h007F_FC00);
+    write_reg(REG_TIMING_STEP_INV, 32'h0000_4000);
+    write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd2048});
+    reached = 1'b0;
+    for (int phase = 0; phase < 4 && !reached; phase++) begin
+      square_offset = phase;
+      pulse_core_reset(8, 0);
+      wait_ns(3.0 * block_time);
+      reached = 1'b1;
+      repeat (int'(3.0 * block_time / core_period)) begin
+        @(posedge core_clk);
+        if (fs_timing_lock !== 1'b0)
+          reached = 1'b0;
+      end
+      note($sformatf("square wave at phase %0d: timing lock %s with a threshold of 2048", phase,
+                     reached ? "stays low" : "came up"));
+    end
+    if (!reached) begin
+      fail("square wave: no phase kept the Gardner block mean at 2048 or more");
+    end else begin
+      realtime start;
+      write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd4096});
+      start = $realtime;
+      while (fs_timing_lock !== 1'b1 && $realtime - start < 2.5 * block_time)
+        @(posedge core_clk);
+      if (fs_timing_lock !== 1'b1)
+        fail("square wave: timing lock stayed low with a threshold of 4096, above every block mean");
+      else
+        repeat (int'(4.0 * block_time / core_period)) begin
+          @(posedge core_clk);
+          if (fs_timing_lock !== 1'b1) begin
+            fail("square wave: timing lock fell with a threshold of 4096, above every block mean");
+            break;
+          end
+        end
+    end
+    adc_square = 1'b0;
+    adc_period = info_int("adc_period_ps", 15625) / 1000.0;
+    write_reg(REG_TIMING_STEP, 32'(TIMING_STEP_RESET));
+    write_reg(REG_TIMING_STEP_INV, 32'(TIMING_STEP_INV_RESET));
+    write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, TIMING_LOCK_THRESHOLD_RESET});
   endtask
 
   // Derotator arithmetic on a still input. A core reset puts the carrier
