@@ -249,7 +249,8 @@ signoff-timing: $(ECO_GDS)
 	signoff run signoff/soqpsk_demod.toml --only slack,electrical,clocks --out build/signoff-timing
 
 # The project's own checks on the final layout: clock tree and schedule,
-# hold buffer area at each corner, scan flush and the four-state reset check.
+# hold buffer area and worst hold in both modes at each corner, scan flush and
+# the four-state reset check.
 # Each writes its report and the target fails if any of them fails.
 OWN_DIR = $(RUN_DIR)/own
 SPEF_DIR ?=
@@ -259,7 +260,7 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 SLOW_CORNER = slow_1p08V_125C
 FAST_CORNER = fast_1p32V_m40C
-own_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_func.sdc \
+own_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_$(or $(2),func).sdc \
   RC_TCL=$(PLATFORM_DIR)/setRC.tcl CORNER=$(1) LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
   SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER)).spef)
 own-checks: $(ECO_DEF)
@@ -273,11 +274,15 @@ own-checks: $(ECO_DEF)
 	  > $(OWN_DIR)/hold_buffer_report_slow.txt 2>&1 || status=1; \
 	$(call own_env,fast) openroad -exit -no_init scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_fast.txt 2>&1 || status=1; \
+	$(call own_env,slow,shift) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	  > $(OWN_DIR)/hold_buffer_report_shift_slow.txt 2>&1 || status=1; \
+	$(call own_env,fast,shift) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	  > $(OWN_DIR)/hold_buffer_report_shift_fast.txt 2>&1 || status=1; \
 	scripts/scan_flush $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --out $(CURDIR)/$(OWN_DIR)/scan_flush \
 	  > $(OWN_DIR)/scan_flush.txt 2>&1 || status=1; \
 	scripts/reset_xcheck $(ECO_RESULTS)/6_final.v --out $(CURDIR)/$(OWN_DIR)/reset_xcheck \
 	  > $(OWN_DIR)/reset_xcheck.txt 2>&1 || status=1; \
-	grep -h -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
+	grep -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
 	exit $$status
 
 clean:
