@@ -74,6 +74,16 @@ um2 of placed cells and macros.
      - 0
      - 1,029,040
      - ``routing_eq6.rst``, ``signoff_eq6.rst``
+   * - eq6 r5
+     - 6
+     - ECO and GDS, whole sign-off
+     - +0.405
+     - 0.00
+     - +0.086
+     - 0
+     - 0
+     - 1,032,048
+     - ``closure_eq6.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -118,3 +128,9 @@ um2 of placed cells and macros.
 The runs are rebuilt with ``make place EQ_TAPS=N`` into ``build/flow/eqN``,
 and the six-tap layout with ``make eco`` (``make signoff`` adds sign-off and
 the project's own checks).
+
+The RTL is frozen at commit ``bb89e1c``. From r5 on, the outline is the fixed
+1890.0 by 945.0 um die (1,786,050 um2) of ``flow/outline.mk``, sized from the
+frozen netlist at 53%, and the floorplan stage checks that a netlist still
+fills it to within 2 points. A netlist with another ``EQ_TAPS`` is held to
+the same outline.
