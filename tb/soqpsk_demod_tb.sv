@@ -2220,6 +2220,7 @@ module soqpsk_demod_tb;
     end
     note($sformatf("still input: %0d of 64 capture words differ from %08x", wrong, expected));
     check_metric_tie();
+    check_cma_still();
     adc_still = '0;
     write_reg(REG_CARRIER_GAIN, {19'd0, CARRIER_KI_RESET, 3'd0, CARRIER_KP_RESET});
   endtask
@@ -2230,33 +2231,50 @@ module soqpsk_demod_tb;
   // the mean of alternating it (+-z_3 - 327), and the lower d wins the tie,
   // which holds it. The Q rail alternates, so the bits alternate 0 and 1.
   task automatic check_metric_tie();
-    int block;
-    int cycles;
-    logic [7:0] first;
     for (int k = 0; k < EQ_TAPS; k++)
       write_reg(REG_TAP + 12'(4 * k), k == CURSOR ? 32'h00C7_0000 : 32'h0);
     write_reg(REG_CONTROL, 32'h1);
     write_reg(REG_COMMAND, TAP_LOAD);
     wait_tap_load();
-    block = stream_bytes() / BLOCK_BYTES + 3;
+    expect_alternating("metric tie", 3);
+    write_reg(REG_CONTROL, 32'h0);
+  endtask
+
+  // two whole blocks, from the given number of blocks on, of alternating bits
+  task automatic expect_alternating(input string label, input int skip);
+    int block;
+    int cycles;
+    logic [7:0] first;
+    block = stream_bytes() / BLOCK_BYTES + skip;
     cycles = 0;
-    while (stream_bytes() < (block + 2) * BLOCK_BYTES && cycles < 40000) begin
+    while (stream_bytes() < (block + 2) * BLOCK_BYTES && cycles < 20000 * (skip + 2)) begin
       @(posedge core_clk);
       cycles++;
     end
     if (stream_bytes() < (block + 2) * BLOCK_BYTES) begin
-      fail("metric tie: fewer than two blocks came out on the still input");
-    end else begin
-      first = rx_bytes[stream_base + block * BLOCK_BYTES];
-      for (int b = 0; b < 2 * BLOCK_BYTES; b++)
-        if (rx_bytes[stream_base + block * BLOCK_BYTES + b] !== first || (first !== 8'h55 && first !== 8'hAA)) begin
-          fail($sformatf("metric tie: byte %0d of blocks %0d and %0d is %02x, the tie gives alternating bits",
-                         b, block, block + 1, rx_bytes[stream_base + block * BLOCK_BYTES + b]));
-          break;
-        end
-      note($sformatf("metric tie: blocks %0d and %0d start with %02x", block, block + 1, first));
+      fail($sformatf("%s: fewer than two blocks came out on the still input", label));
+      return;
     end
+    first = rx_bytes[stream_base + block * BLOCK_BYTES];
+    for (int b = 0; b < 2 * BLOCK_BYTES; b++)
+      if (rx_bytes[stream_base + block * BLOCK_BYTES + b] !== first || (first !== 8'h55 && first !== 8'hAA)) begin
+        fail($sformatf("%s: byte %0d of blocks %0d and %0d is %02x, not alternating bits", label, b, block, block + 1,
+                       rx_bytes[stream_base + block * BLOCK_BYTES + b]));
+        break;
+      end
+    note($sformatf("%s: blocks %0d and %0d start with %02x", label, block, block + 1, first));
+  endtask
+
+  // CMA at step shift 0 on the still input, from the unit tap. Every tap sees
+  // the same sample (-850, -1), so the CMA only scales the I rail towards the
+  // modulus, where the dispersion and the error vanish, and the Q rail stays
+  // near zero. The I rail then holds and the Q rail alternates.
+  task automatic check_cma_still();
+    write_reg(REG_EQ_CONFIG, {4'd0, CMA_MODULUS_RESET, 16'd0});
+    write_reg(REG_CONTROL, 32'h1);
     write_reg(REG_CONTROL, 32'h0);
+    expect_alternating("CMA on the still input", 7);
+    write_reg(REG_EQ_CONFIG, {4'd0, CMA_MODULUS_RESET, 11'd0, EQ_MU_RESET});
   endtask
 
   // watchdog
