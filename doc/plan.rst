@@ -482,9 +482,12 @@ along the long side.
   blockages.
 
 The block routes on Metal1 to TopMetal1 and leaves TopMetal2 to the chip
-grid. The grid has Metal1 rails, Metal5 horizontal straps, which also cross
-the SRAMs' Metal4 supply pins, and TopMetal1 vertical straps, which are the
-block's VDD and VSS pins. The block's share of the static IR drop is 3% per
+grid. The grid has Metal1 rails tied by via stacks to TopMetal1 vertical
+straps (3 um wide, a VDD and VSS pair every 75.6 um), which are the block's
+VDD and VSS pins. Over each SRAM, Metal5 straps 15.12 um apart cross the
+macro's Metal4 supply pins and carry them up to TopMetal1. The core needs no
+Metal5 straps of its own: the static drop measured at sign-off is well under
+0.1%. The block's share of the static IR drop is 3% per
 rail, because the chip grid above adds its own.
 
 Clock tree and skew schedule
