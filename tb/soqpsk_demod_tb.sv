@@ -293,6 +293,7 @@ module soqpsk_demod_tb;
   logic [19:0] adc_still = '0;
   bit          adc_square = 1'b0;
   int          square_offset = 0;
+  int          square_origin = 0;
 
   always @(posedge adc_dclk) begin
     #(adc_period * 0.2);
@@ -300,7 +301,8 @@ module soqpsk_demod_tb;
       {adc_i, adc_q} = adc_memory[adc_index];
       adc_index++;
     end else if (adc_square) begin
-      {adc_i, adc_q} = ((adc_edges + square_offset) / 4) % 2 ? {10'(-511), 10'(-511)} : {10'(511), 10'(511)};
+      {adc_i, adc_q} = ((adc_edges - square_origin + square_offset) / 4) % 2 ? {10'(-511), 10'(-511)}
+                                                                              : {10'(511), 10'(511)};
     end else begin
       {adc_i, adc_q} = adc_still;
     end
@@ -1101,10 +1103,6 @@ module soqpsk_demod_tb;
     echo_tap_pass();
   endtask
 
-  // Third pass in MMSE mode: a tap of -2.0 three samples behind the cursor
-  // must reach the FIR and spoil the stream, and the case taps must bring
-  // it back. The blocks judged start three blocks after each load, so none
-  // holds bits that were detected before it.
   task automatic wait_stream_blocks(input int blocks);
     while (stream_bytes() < blocks * BLOCK_BYTES && adc_index < sample_total)
       @(posedge core_clk);
@@ -1112,6 +1110,10 @@ module soqpsk_demod_tb;
       fail($sformatf("the stream ended at byte %0d, before block %0d", stream_bytes(), blocks));
   endtask
 
+  // Third pass in MMSE mode: a tap of -2.0 three samples behind the cursor
+  // must reach the FIR and spoil the stream, and the case taps must bring
+  // it back. The blocks judged start three blocks after each load, so none
+  // holds bits that were detected before it.
   task automatic echo_tap_pass();
     int check_bit;
     int delta;
@@ -2125,7 +2127,8 @@ module soqpsk_demod_tb;
   // 2,580, so the block sums pass 2^19. The timing lock flag must then stay
   // low with a threshold of 2,048 and come up with 4,096. Some phases of the
   // wave against the core reset let the loop settle where the error is near
-  // zero, so the next phase is tried until the sums are large.
+  // zero, so the wave starts at the release and is moved on by one sample
+  // until the sums are large.
   task automatic check_timing_sum();
     realtime block_time;
     bit reached;
@@ -2137,9 +2140,10 @@ module soqpsk_demod_tb;
     write_reg(REG_TIMING_STEP_INV, 32'h0000_4000);
     write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd2048});
     reached = 1'b0;
-    for (int phase = 0; phase < 4 && !reached; phase++) begin
+    for (int phase = 0; phase < 8 && !reached; phase++) begin
       square_offset = phase;
       pulse_core_reset(8, 0);
+      square_origin = adc_edges;
       wait_ns(3.0 * block_time);
       reached = 1'b1;
       repeat (int'(3.0 * block_time / core_period)) begin
@@ -2147,8 +2151,10 @@ module soqpsk_demod_tb;
         if (fs_timing_lock !== 1'b0)
           reached = 1'b0;
       end
-      note($sformatf("square wave at phase %0d: timing lock %s with a threshold of 2048", phase,
-                     reached ? "stays low" : "came up"));
+      if (reached)
+        note($sformatf("square wave at phase %0d: timing lock stays low with a threshold of 2048", phase));
+      else
+        note($sformatf("square wave at phase %0d: timing lock came up with a threshold of 2048", phase));
     end
     if (!reached) begin
       fail("square wave: no phase kept the Gardner block mean at 2048 or more");
