@@ -1,0 +1,15 @@
+name,figure,value
+soqpsk_demod,bench_bit_rate_mbps,30.002
+soqpsk_demod,cell_area_um2,820562
+soqpsk_demod,core_area_um2,1.72525e+06
+soqpsk_demod,die_area_um2,1.78605e+06
+soqpsk_demod,excepted_endpoints,218
+soqpsk_demod,exceptions,10
+soqpsk_demod,hold_slack_ns,0.086061
+soqpsk_demod,max_delays_ns,7.27
+soqpsk_demod,period_ns,7.27
+soqpsk_demod,power_mw,50.6769
+soqpsk_demod,setup_slack_ns,0.404933
+soqpsk_demod,synth_cells,53655
+soqpsk_demod,timed_endpoints,27474
+soqpsk_demod,wire_length_um,2.16676e+06
