@@ -149,8 +149,8 @@ $(FINAL_DEF): $(STAMPS)/finish.hash
 $(FINAL_GDS): $(FINAL_DEF)
 	$(ORFS) do-gds
 
-# Scripted ECO on the routed database: hold repair with margin, new cells
-# legalised around the locked ones, touched nets rerouted, then its own
+# Scripted ECO on the routed database: hold repair with margin in both modes
+# at the slow and fast corners, new cells legalised around the locked ones, touched nets rerouted, then its own
 # final reports and GDS. The chain list takes the netlist's names, without the
 # database's escapes.
 eco: $(ECO_GDS)

@@ -28,10 +28,11 @@ define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
 set_mode func
 
 if {[info exists ::env(ECO_SPEF)]} {
-  # CORNER=FILE pairs, such as sign-off's extracted parasitics
+  # CORNER=FILE pairs, such as sign-off's extracted parasitics, for both modes
   foreach entry $::env(ECO_SPEF) {
     lassign [split $entry =] corner spef
     read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
   }
 } else {
   extract
