@@ -59,12 +59,11 @@ pins in the south-west corner. Stitching now puts ``sg13g2_buf_4`` repeaters
 at most 400 um apart between each scan input's port buffer and its chain's
 first flop, and between each chain's last flop and its scan output pin (59
 repeaters in all, kept through repair like the port buffers). At the slow
-corner the worst scan input path is now ``scan_in[0]`` with +1.417 ns, and
-no scan input is among the five worst setup paths of its clock. A timing
-session with sign-off's parasitics, set up as the ECO's, puts ``scan_in[6]``
-at +2.109 ns of functional setup at the slow corner (-1.534 ns in the trial)
-and every scan input between +0.128 and +0.544 ns of shift-mode hold at the
-fast corner.
+corner sign-off's worst scan input path is now ``scan_in[0]`` with +1.417 ns.
+A timing session with sign-off's parasitics, set up as the ECO's, puts
+``scan_in[6]`` at +2.109 ns of functional setup at the slow corner (-1.534 ns
+in the trial), and every scan input between +0.128 and +0.544 ns of
+shift-mode hold at the fast corner.
 
 *scan_clk root.* The flow's port buffer on ``scan_clk`` was a ``buf_1``
 feeding the three root muxes, which stand up to 300 um apart. The clock tree
@@ -87,9 +86,9 @@ constraint files after extraction, and repairs hold in all four scenes with
     after shift_fast: setup 27.258 ns, hold 0.108 ns
 
 The ECO also resized 34 cells, rerouted 308 nets with no router markers, and
-found no antenna violation. Run again after a change to its script that does not touch
-this path, it gave the same final DEF, byte for byte, and a GDS that differs
-only in its time stamps.
+found no antenna violation. Run again after a change to its script that
+this build does not use, it gave the same final DEF, byte for byte, and a GDS
+that differs only in its time stamps.
 
 Sign-off timing
 ---------------
@@ -201,20 +200,6 @@ The check lines of the runs are in ``signoff_r5.txt``. Mutants belong to the
 testbench, which was being changed during the run, and the control draw
 passed (16 of 20).
 
-The figures were then written to ``signoff.csv`` by a second whole run with
-``--record`` (08:02 to 08:21 UTC, same layout). It passed the same 28 checks,
-caught 24 of 30 mutants (80%) with the testbench as it stood then, and
-failed only on the pending row for the record, which it had just made
-obsolete::
-
-    FAIL  record       0 of 1 items passed, 0 s
-            fail pending/run: nothing fails under the pending row soqpsk_demod:record:run: remove the row
-    SIGNOFF FAIL soqpsk_demod (not signed off): 28 passed; failed: record; open: mutants
-
-The row is gone, and ``--only slack,record`` then passed the record check
-(4 of 4 items) against the committed file. So the last open item is mutants,
-5 points short of the 85% bar.
-
 .. list-table::
    :header-rows: 1
 
@@ -245,6 +230,20 @@ The row is gone, and ``--only slack,record`` then passed the record check
    * - bench bit rate
      - 30.002 Mbit/s
      - 30.002 Mbit/s
+
+The figures were then written to ``signoff.csv`` by a second whole run with
+``--record`` (08:02 to 08:21 UTC, same layout). It passed the same 28 checks,
+caught 24 of 30 mutants (80%) with the testbench as it stood then, and
+failed only on the pending row for the record, which it had just made
+obsolete::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/run: nothing fails under the pending row soqpsk_demod:record:run: remove the row
+    SIGNOFF FAIL soqpsk_demod (not signed off): 28 passed; failed: record; open: mutants
+
+The row is gone, and ``--only slack,record`` then passed the record check
+(4 of 4 items) against the committed file. So the last open item is mutants,
+5 points short of the 85% bar.
 
 The project's own checks
 ------------------------
