@@ -230,7 +230,7 @@ test-units:
 	tests/run_units.sh
 
 ci:
-	signoff run signoff/soqpsk_demod.toml --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/soqpsk_demod.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) test-model test-units
 	$(MAKE) place
 	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check
