@@ -12,27 +12,27 @@ at 137.5 MHz, with six SRAM macros, on a 1890 by 945 um die.
 
 ## Status
 
-The design is **not signed off**. The figures below come from the first whole
-sign-off run on the routed six-tap layout (run r4, built from commit
-`b490a09`, recorded in `runs/signoff_eq6.rst`). The functional mode meets
-setup and hold at every corner, and DRC, LVS, antenna, IR drop, crossings,
-equivalence and gate-level simulation pass. Shift-mode hold and removal, the
-port budgets of the scan ports and of shift mode, and the mutant score are
-open and listed in `signoff/pending`.
+The design is **not signed off yet**: the whole sign-off run on the routed
+six-tap layout (run r5, built from commit `5b7da2a` with the RTL frozen at
+`bb89e1c`, recorded in `runs/closure_eq6.rst` and `runs/signoff.csv`) gives
+SIGNOFF OPEN. Every check passes except the mutant score, which is listed in
+`signoff/pending`. Both modes meet setup and hold at every corner, and DRC,
+LVS, antenna, IR drop, crossings, equivalence, gate-level simulation and
+coverage pass.
 
-| target | limit | measured | source |
+| target | limit | measured (r5) | source |
 |---|---|---|---|
-| setup, func, slow corner with OCV | met | +0.241 ns | sign-off, r4 |
-| hold, func, slow and fast corners | met | +0.344 and +0.101 ns | sign-off, r4 |
-| setup and hold, shift mode | met | setup met, hold **-1.673 ns** (open) | sign-off, r4 |
-| `core_clk` insertion delay, slow | 2.7 ns at most | 2.094 ns | `make own-checks`, r4 |
-| skew among unscheduled flops (core, axi, adc) | 0.6 ns at most | 0.257, 0.132, 0.024 ns | `make own-checks`, r4 |
-| skew schedule groups, slow | within 100 ps of plan | within 53 ps | `make own-checks`, r4 |
-| hold buffers | under 8% of cell area | 0.38% (255 cells) | `make own-checks`, r4 |
-| static IR drop | 3% per rail at most | 0.07% | sign-off, r4 |
+| setup, both modes, slow corner with OCV | met | +0.405 ns (func), +21.8 ns (shift) | sign-off |
+| hold, both modes, slow and fast corners | met | +0.346 and +0.086 ns in both modes | sign-off |
+| `core_clk` insertion delay, slow | 2.7 ns at most | 2.190 ns | `make own-checks` |
+| skew among unscheduled flops (core, axi, adc) | 0.6 ns at most | 0.298, 0.120, 0.017 ns | `make own-checks` |
+| skew schedule groups, slow | within 100 ps of plan | within 48 ps | `make own-checks` |
+| hold buffers | under 8% of cell area | 0.49% (364 cells) | `make own-checks` |
+| static IR drop | 3% per rail at most | 0.12% | sign-off |
 | throughput (`bench_bit_rate_mbps`) | 29.9 Mbit/s at least | 30.002 | sign-off bench |
-| DRC, LVS, antenna | clean | clean | sign-off, r4 |
-| mutants caught | 85% | **63%** (open) | sign-off, r4 |
+| DRC, LVS, antenna | clean | clean | sign-off |
+| coverage, lines and branches | 90% | 99.6%, 98.8% | sign-off |
+| mutants caught, all and control | 85% and 70% | **80%** (open) and 80% | sign-off |
 
 The planned size was 31,000 placed cells. A tap costs about 3,400 placed
 cells rather than 2,100, so even six taps, the smallest accepted length,
