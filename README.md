@@ -36,7 +36,7 @@ coverage pass.
 
 The planned size was 31,000 placed cells. A tap costs about 3,400 placed
 cells rather than 2,100, so even six taps, the smallest accepted length,
-places 53,151 logic cells (58,919 with buffers and ties). The planned size is
+places 53,151 logic cells (59,078 cells in all after routing, run r5). The planned size is
 corrected to that figure in `runs/eq_taps_sweep.rst`, and the function is
 unchanged.
 
