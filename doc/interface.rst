@@ -187,7 +187,10 @@ The slave takes one read and one write at a time. Address and data of a write
 may arrive in either order or together. No output depends combinationally on
 an input; every ready and valid comes from a register. Byte strobes apply to
 every writable register. Accesses to addresses that hold no register read zero
-and ignore writes, both with OKAY.
+and ignore writes, both with OKAY. A read of the capture window goes through
+the core domain and its SRAM, so its data come later than a register's:
+``s_axi_rvalid`` rises at the sixth rising edge of ``axi_clk`` after the edge
+that takes the read address, whichever core slot the request meets.
 
 Registers
 ~~~~~~~~~
