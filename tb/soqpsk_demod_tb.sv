@@ -492,6 +492,9 @@ module soqpsk_demod_tb;
   realtime b_time;
   realtime ar_time;
   realtime r_time;
+  realtime rvalid_time;
+  bit      read_reset_seen;
+  int      capture_reads_timed = 0;
 
   task automatic axi_step();
     @(posedge axi_clk);
@@ -632,9 +635,15 @@ module soqpsk_demod_tb;
           s_axi_rready = (read_delays[1] == 0);
           cycles = 0;
           held = 0;
+          rvalid_time = 0;
+          read_reset_seen = 1'b0;
           forever begin
             @(posedge axi_clk);
             cycles++;
+            if (!core_rst_n || !axi_aresetn)
+              read_reset_seen = 1'b1;
+            if (s_axi_rvalid === 1'b1 && rvalid_time == 0)
+              rvalid_time = $realtime;
             if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
               read_value = s_axi_rdata;
               read_response = s_axi_rresp;
@@ -659,6 +668,14 @@ module soqpsk_demod_tb;
       join
       if (r_time <= ar_time)
         fail($sformatf("read data for 0x%03x came before its address was taken", read_address));
+
+      // capture-window reads answer at the sixth axi_clk edge after the address
+      if (read_address >= REG_CAPTURE && !read_reset_seen && rvalid_time > 0) begin
+        capture_reads_timed++;
+        if (int'((rvalid_time - ar_time) / (2.0 * core_period)) != 6)
+          fail($sformatf("capture read of 0x%03x answered %0.1f axi_clk cycles after its address, expected 6",
+                         read_address, (rvalid_time - ar_time) / (2.0 * core_period)));
+      end
       if (read_check && read_response !== OKAY)
         fail($sformatf("read of 0x%03x answered %b", read_address, read_response));
       if (read_check && $isunknown(read_value))
@@ -2370,6 +2387,8 @@ module soqpsk_demod_tb;
     #0.001;
     if (test_name == "capture") begin
       test_capture();
+      if (capture_reads_timed < 512)
+        fail($sformatf("only %0d capture reads had their latency checked", capture_reads_timed));
       finish_run();
     end
   end
