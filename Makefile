@@ -64,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds signoff signoff-timing own-checks picture check check-fault check-outline-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds handoff handoff-fault signoff signoff-timing own-checks picture check check-fault check-outline-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps
@@ -284,6 +284,76 @@ own-checks: $(ECO_DEF)
 	  > $(OWN_DIR)/reset_xcheck.txt 2>&1 || status=1; \
 	grep -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
 	exit $$status
+
+# hand-off views from the ECO's final database
+# Each corner's parasitics and timing model come from a session of their own
+# with only that corner's libraries loaded. The models are written from a copy
+# of the functional constraints without set_driving_cell, because the driving
+# cell would otherwise be counted into every arc of the model.
+HANDOFF_DIR = $(RUN_DIR)/handoff
+HANDOFF_WORK = $(RUN_DIR)/handoff_work
+HANDOFF_CHECK = $(HANDOFF_WORK)/check_views.txt
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SCENES = $(foreach corner,$(HANDOFF_CORNERS),$(corner):func $(corner):shift)
+HANDOFF_FILES = flow/handoff/abstract.tcl flow/handoff/timing_view.tcl flow/handoff/hold_table.py \
+  flow/handoff/check_views.tcl scripts/clock_report.tcl scripts/hold_buffer_report.tcl doc/clock_schedule.csv \
+  $(SDC_FILES)
+HANDOFF_LIBS_slow = $(SLOW_LIBS)
+HANDOFF_LIBS_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+HANDOFF_LIBS_fast = $(FAST_LIBS)
+# The platform's rules file holds a single RC model, so the max (slow), nominal
+# (typical) and min (fast) extractions all take model 0.
+HANDOFF_RC_MODEL_slow = 0
+HANDOFF_RC_MODEL_typical = 0
+HANDOFF_RC_MODEL_fast = 0
+VIEW_SDC = $(HANDOFF_WORK)/soqpsk_demod_func_views.sdc
+$(eval $(call stamp_rule,handoff,$(ECO_DEF) $(ECO_GDS) $(HANDOFF_FILES)))
+
+timing_view = NUM_CORES=8 ODB_FILE=$(ECO_RESULTS)/6_final.odb CORNER=$(1) LIB_FILES="$(HANDOFF_LIBS_$(1))" \
+  RC_MODEL=$(HANDOFF_RC_MODEL_$(1)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SDC=$(VIEW_SDC) \
+  SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef LIB_OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).lib \
+  $(LAYOUT_TOOL) flow/handoff/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1
+handoff_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_$(2).sdc CORNER=$(1) \
+  LIBS="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef
+check_views = VIEW_DIR=$(1) WORK_DIR=$(2) CORNERS="$(HANDOFF_CORNERS)" \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef openroad -exit -no_init flow/handoff/check_views.tcl
+
+handoff: $(HANDOFF_CHECK)
+$(HANDOFF_CHECK): $(STAMPS)/handoff.hash
+	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	cp $(ECO_GDS) $(HANDOFF_DIR)/soqpsk_demod.gds
+	cp $(SDC_FILES) $(HANDOFF_DIR)/
+	NUM_CORES=8 ODB_FILE=$(ECO_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
+	  NETLIST_OUT=$(HANDOFF_DIR)/soqpsk_demod.v $(LAYOUT_TOOL) flow/handoff/abstract.tcl \
+	  > $(HANDOFF_WORK)/abstract.log 2>&1
+	sed '/^\s*set_driving_cell/d' constraints/soqpsk_demod_func.sdc > $(VIEW_SDC)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call timing_view,$(corner)) && ) true
+	$(call handoff_env,slow,func) GROUPS_CSV=$(HANDOFF_DIR)/clock_schedule.csv \
+	  openroad -exit -no_init scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_report_slow.txt 2>&1 & \
+	$(foreach scene,$(HANDOFF_SCENES),$(call handoff_env,$(word 1,$(subst :, ,$(scene))),$(word 2,$(subst :, ,$(scene)))) \
+	  openroad -exit -no_init scripts/hold_buffer_report.tcl > $(HANDOFF_WORK)/hold_$(subst :,_,$(scene)).txt 2>&1 & ) \
+	wait
+	grep -q "clock_report: PASS" $(HANDOFF_WORK)/clock_report_slow.txt \
+	  || { tail -3 $(HANDOFF_WORK)/clock_report_slow.txt; exit 1; }
+	python3 flow/handoff/hold_table.py --out $(HANDOFF_DIR)/hold_buffers.txt \
+	  $(foreach scene,$(HANDOFF_SCENES),$(scene)=$(HANDOFF_WORK)/hold_$(subst :,_,$(scene)).txt)
+	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)) > $(HANDOFF_WORK)/check_views.log 2>&1 \
+	  || { grep -E "^(FAIL|check_views)" $(HANDOFF_WORK)/check_views.log; exit 1; }
+	grep -E "^(lef|timing|check_views):" $(HANDOFF_WORK)/check_views.log | tee $@
+
+# The read-back check must fail on a copy of the views whose LEF lacks one pin.
+handoff-fault: $(HANDOFF_CHECK)
+	rm -rf $(HANDOFF_WORK)/fault
+	mkdir -p $(HANDOFF_WORK)/fault
+	cp $(HANDOFF_DIR)/soqpsk_demod.v $(HANDOFF_DIR)/soqpsk_demod_*.lib $(HANDOFF_WORK)/fault/
+	sed '/^  PIN s_axi_rdata\[0\]$$/,/^  END s_axi_rdata\[0\]$$/d' $(HANDOFF_DIR)/soqpsk_demod.lef \
+	  > $(HANDOFF_WORK)/fault/soqpsk_demod.lef
+	! $(call check_views,$(HANDOFF_WORK)/fault,$(HANDOFF_WORK)/fault) > $(HANDOFF_WORK)/fault.log 2>&1
+	grep -E "^(FAIL|check_views)" $(HANDOFF_WORK)/fault.log
+	grep -q "^FAIL  LEF and netlist ports differ: .*s_axi_rdata\[0\]" $(HANDOFF_WORK)/fault.log
 
 clean:
 	rm -rf $(RUN_DIR)
