@@ -100,8 +100,36 @@ the final database. Hold ``scan_mode`` and ``scan_en`` low in functional use.
 Views
 -----
 
-The flow writes the GDS, the netlist, the SPEF of each corner, the SDC of
-both modes (``constraints/``), an abstract LEF and a Liberty view for each
-corner. The skew schedule with its achieved latencies is in
-``doc/clock_schedule.csv``, and the hold-buffer area and slack per corner are
-in ``runs/``.
+``make handoff`` writes the views of the final layout into
+``build/flow/eq6/handoff/`` (the run folder of ``EQ_TAPS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``soqpsk_demod.gds``
+     - the final GDS
+   * - ``soqpsk_demod.lef``
+     - abstract with the signal pins on their layers, VDD and VSS as the
+       TopMetal1 straps, and Metal1 to TopMetal1 obstructed over the block
+   * - ``soqpsk_demod_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models, one for each corner
+   * - ``soqpsk_demod.v``
+     - final netlist, without supply pins
+   * - ``soqpsk_demod_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics of each corner
+   * - ``soqpsk_demod_func.sdc``, ``soqpsk_demod_shift.sdc``
+     - the constraints of both modes, as in ``constraints/``
+   * - ``clock_schedule.csv``
+     - planned and achieved latency of each skew schedule group at the slow
+       corner
+   * - ``hold_buffers.txt``
+     - hold-buffer area and worst hold slack for each corner and mode
+
+The timing models carry the block's clock insertion delay, so the chip's
+tree should be built with propagated clocks and no extra latency for the
+block. They are written without a driving cell on the ports, so the chip's
+own drivers count once. The models cover the functional mode only. The
+platform's extraction rules hold one RC model, so the three SPEF files
+describe the same wiring with values that differ only in rounding.
