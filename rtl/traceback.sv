@@ -106,7 +106,7 @@ module traceback (
   // The merge bank is the one just filled. Its last word is written at the
   // same edge that starts the sequencer, one edge before the first read.
   // A pass reads 256 words of the merge bank, 256 of the decode bank and
-  // the last two of the lead bank.
+  // the last two of the bank before the decode bank.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
@@ -266,7 +266,7 @@ module traceback (
   // Symbols arrive newest first, so each one waits two steps for the symbol
   // two places before it, and their xor is stored at the waiting symbol's
   // address. The first two decode symbols only fill the history, and the two
-  // lead symbols complete the block. In the first pass after reset the lead
+  // lead symbols complete the block. In the first pass after reset that
   // bank was never written, so its symbols are forced to 0 and no unknown
   // value reaches a buffer.
   always_ff @(posedge clk or negedge rst_n) begin

@@ -415,7 +415,7 @@ module tb_equalizer;
     end
   end
 
-  // stimulus helpers
+  // stimulus tasks
   function automatic int random_gap(int full_rate_percent);
     if (int'($urandom_range(99)) < full_rate_percent) return 0;
     return int'($urandom_range(3, 1));
