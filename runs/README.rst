@@ -84,6 +84,16 @@ um2 of placed cells and macros.
      - 0
      - 1,032,048
      - ``closure_eq6.rst``
+   * - eq6 r5, final bench
+     - 6
+     - whole sign-off, SIGNOFF PASS
+     - +0.405
+     - 0.00
+     - +0.086
+     - 0
+     - 0
+     - 1,032,048
+     - ``signoff_final.rst``
    * - eq8
      - 8
      - detailed placement with repair
