@@ -77,5 +77,13 @@ Not checked
 
 The kit's extra DRC rules and density rules were not run, and the SRAMs are
 black boxes to DRC and LVS. The stricter antenna deck for macro pins was not
-run. Sign-off does not search crossings in shift mode. No ``--release`` run
-was made.
+run. Sign-off does not search crossings in shift mode.
+
+Release run
+-----------
+
+``signoff run signoff/soqpsk_demod.toml --release`` at commit ``e314a0a``
+(09:39 to 10:00 UTC, same layout, nothing open) also ended
+``SIGNOFF PASS soqpsk_demod: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``. Its DRC ran the kit's main rules; it leaves out the extra
+rules above 10,000 cells, as the sign-off does at a release.

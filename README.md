@@ -16,8 +16,9 @@ The design is **signed off**. `make signoff` at commit `e25728f` gave
 SIGNOFF PASS on the routed six-tap layout (run r5, layout from commit
 `5b7da2a`, RTL frozen at `bb89e1c`), and every check of the project's own
 passed on the same layout. The run is recorded in `runs/signoff_final.rst`,
-its figures in `runs/signoff.csv`. Not run: the kit's extra DRC and density
-rules, the stricter antenna deck for macro pins, and a `--release` run.
+its figures in `runs/signoff.csv`. A `signoff run --release` at commit
+`e314a0a` also passed. Not run: the kit's extra DRC and density rules, and
+the stricter antenna deck for macro pins.
 
 | target | limit | measured (r5) | source |
 |---|---|---|---|
