@@ -144,3 +144,8 @@ The RTL is frozen at commit ``bb89e1c``. From r5 on, the outline is the fixed
 frozen netlist at 53%, and the floorplan stage checks that a netlist still
 fills it to within 2 points. A netlist with another ``EQ_TAPS`` is held to
 the same outline.
+
+Since the freeze the RTL has changed once, in ``7b9a18e``: two comments of
+``rtl/traceback.sv`` were reworded, with no change to any statement. The
+signed-off layout was built before that edit and has not been rebuilt from
+it.
