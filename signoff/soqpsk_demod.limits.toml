@@ -73,3 +73,15 @@ load_ff = 10
 [[goal]]
 figure = "bench_bit_rate_mbps"
 min = 29.9
+
+# outline fixed at RTL freeze: 1890.0 by 945.0 um, from 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1786050
+
+# a rectangle twice as wide as it is tall
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
