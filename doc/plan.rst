@@ -6,6 +6,12 @@ It demodulates one IRIG-106 SOQPSK-TG channel at up to 30 Mbit/s from 10-bit
 complex baseband samples. The block ``soqpsk_demod`` is implemented flat in
 IHP SG13G2 at 137.5 MHz (7.27 ns), with six single-port SRAM macros.
 
+Measured figures in this plan name their run. r5 is the signed-off layout,
+and its figures come from the sign-off runs of that layout, recorded in
+*Timing closure and second sign-off of the six-tap layout* and *Sign-off of
+r5 with the final testbench* (``make signoff`` at commit ``e25728f``). eq6 to
+eq12 are the placements of *Equalizer length against the planned size*.
+
 Signal and precoding
 --------------------
 
@@ -146,12 +152,12 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    Taps are 24-bit signed accumulators for each of the real and imaginary
    parts; the FIR uses their top 12 bits (``w[23:12]``, 1.0 is 1,024). The
    output is ``y_n = sat12(round(sum_j w_j x_(n-j) >>> 10))``. The cursor
-   index is ``CURSOR = 2 * (EQ_TAPS / 4)`` (integer division): 4 for eight
-   taps. Since it is even, ``ontime`` and ``rail`` travel unchanged from
-   ``x_(n-CURSOR)`` to ``y_n``. The flags are delayed by ``CURSOR`` samples
-   through a line that starts cleared, so the first ``CURSOR`` outputs after a
-   core reset are mid samples and on-time output k comes from capture index
-   2k.
+   index is ``CURSOR = 2 * (EQ_TAPS / 4)`` (integer division), which is 2
+   for the six taps of the delivered design. Since it is even, ``ontime``
+   and ``rail`` travel unchanged from ``x_(n-CURSOR)`` to ``y_n``. The flags
+   are delayed by ``CURSOR`` samples through a line that starts cleared, so
+   the first ``CURSOR`` outputs after a core reset are mid samples and
+   on-time output k comes from capture index 2k.
 
    After a core reset, or on a CMA start, the taps hold 1.0 at the cursor and
    zero elsewhere. In CMA mode with ``EQ_FREEZE`` low, each on-time output
@@ -172,10 +178,13 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    CMA is inactive (frozen or MMSE). The output leaves five cycles after
    its input for every ``EQ_TAPS``.
 
-   Each tap costs about 2,870 cells after synthesis, because a registered
-   12 by 12 signed multiplier alone takes about 595. The design therefore
-   uses ``EQ_TAPS`` = 6, the size nearest the planned cell count; the
-   count itself is corrected in ``runs/``.
+   A tap costs far more cells than planned. In the equalizer length sweep
+   (runs eq6 to eq12) each tap added about 3,400 placed logic cells, and
+   even six taps placed 53,151 logic cells against the estimate of 31,000
+   for the whole block. The design therefore uses ``EQ_TAPS`` = 6, the
+   smallest accepted length and the one nearest the planned count, and
+   keeps its full function at the larger size. The signed-off layout r5 has
+   59,078 placed cells (820,562 um2), from 53,655 cells after synthesis.
 
 ``matched_filter``
    Four averaged matched filters per rail, after *Hardware-based SOQPSK
@@ -438,34 +447,49 @@ Budgets
 
 *Stage.* At the slow corner a register-to-register stage has 7.27 ns, less
 0.22 ns of uncertainty, 0.80 ns of scan flop clock-to-output and setup, 0.15
-ns of variation on the unshared clock path, 0.2 ns of skew between connected
-registers and a 5% derate, which leaves about 5.6 ns of logic and wire. One
-12 by 12 multiply with its adder fits in a stage, two in a row do not. Before
-the clock tree the flow adds 0.2 ns of setup uncertainty for that skew, and
-the placed design must reach a worst slack of -0.36 ns (5% of the period)
-before the RTL is frozen.
+ns of variation on the clock paths past their common point, 0.2 ns of skew
+between connected registers and a 5% derate, which leaves about 5.6 ns of
+logic and wire. One 12 by 12 multiply with its adder fits in a stage, two in
+a row do not. Before the clock tree the flow adds 0.2 ns of setup
+uncertainty for that skew, and the placed design must reach a worst slack of
+-0.36 ns (5% of the period) before the RTL is frozen. The six-tap design
+reached +0.42 ns after placement (run eq6), and the routed layout r5 signed
+off with +0.405 ns of setup slack at the slow corner.
 
 *Ports.* The AXI and frame synchronizer budgets count from the mean clock
 arrival at the port registers, because the other side sits on the chip's
 balanced tree. The converter's budget counts from the pin, because its
 clock and data travel together, so the ``adc_dclk`` tree must stay short for
 input hold. With 1.0 ns of minimum input delay and 0.05 ns of hold
-uncertainty the tree may be at most about 1.2 ns long, and a port buffer,
-the root mux and two buffer levels give about 0.9 ns.
+uncertainty the tree may be at most about 1.2 ns long. We estimated about
+0.9 ns for a port buffer, the root mux and two buffer levels, and the
+``adc_dclk`` insertion delay of r5 is 1.017 ns at the slow corner.
+
+The scan ports count from the mean clock arrival too. In ``func`` they get
+the frame synchronizer's 2.9 ns, because the chip holds them still while
+``scan_en`` is low. In ``shift`` every port gets 8 ns from the mean
+``scan_clk`` arrival. Counted from the pin, a built tree would take its
+insertion delay out of these budgets, which is how r4 missed shift-mode hold
+by 1.673 ns.
 
 *Hold buffers.* Hold buffers are budgeted at 8% of the standard-cell area.
-Most hold work is at the SRAM inputs, which the skew schedule handles.
+We expected most hold work at the SRAM inputs, which the skew schedule
+handles. On r5 the hold cells take 0.49% of the cell area (364 cells). Shift
+mode needed hold repair of its own at the ``adc_dclk`` to ``core_clk``
+synchronizer inputs, where the ECO inserted 155 hold buffers.
 
 Floorplan
 ---------
 
 The outline is a rectangle twice as wide as it is tall, fixed at RTL freeze
 so that the cells entering the floorplan plus the six macros fill 53% of the
-core. For a cell area ``A`` and the macros' 211,516 um2 (four 236.8 by 118.78
+core. For a cell area ``A`` and the macros' 211,485 um2 (four 236.8 by 118.78
 um survivor banks and two 416.64 by 118.78 um capture banks), the core
-height is ``sqrt((A + 211,516) / 0.53 / 2)`` and its width twice that. The
-figures for the frozen netlist are in ``runs/``. Data flows from west to east
-along the long side.
+height is ``sqrt((A + 211,485) / 0.53 / 2)`` and its width twice that. The
+frozen netlist has 699,399 um2 of cells, and the outline was fixed at a die
+of 1890.0 by 945.0 um with a core of 1870.56 by 922.32 um, which it fills to
+52.8% (outline check of r5). Data flows from west to east along the long
+side.
 
 * The four survivor banks stand in the northeast corner as two facing pairs,
   about 504 um wide. The north pair has its pins facing south, the pair below
@@ -486,19 +510,20 @@ grid. The grid has Metal1 rails tied by via stacks to TopMetal1 vertical
 straps (3 um wide, a VDD and VSS pair every 75.6 um), which are the block's
 VDD and VSS pins. Over each SRAM, Metal5 straps 15.12 um apart cross the
 macro's Metal4 supply pins and carry them up to TopMetal1. The core needs no
-Metal5 straps of its own: the static drop measured at sign-off is well under
-0.1%. The block's share of the static IR drop is 3% per
+Metal5 straps of its own, because sign-off measured a static drop of only
+0.12% (1.43 mV) on r5. The block's share of the static IR drop is 3% per
 rail, because the chip grid above adds its own.
 
 Clock tree and skew schedule
 ----------------------------
 
-``core_clk`` enters at the southwest corner, about 2,450 um from the farthest
-sinks, so the trunk is designed rather than left to the tree builder. The
-root mux and a strong buffer sit at the pin. A trunk of placed buffers on
-TopMetal1 and Metal5, at double width and spacing, runs to the centre of the
-core and splits into four taps, one per quadrant. The tree builder makes only
-the leaf trees below the taps.
+``core_clk`` enters at the southwest corner. On the frozen 1890 by 945 um
+outline the sinks in the northeast corner lie about 2,800 um of Manhattan
+distance from the pin, so the trunk is designed rather than left to the tree
+builder. The root mux and a strong buffer sit at the pin. A trunk of placed
+buffers on TopMetal1 and Metal5, at double width and spacing, runs to the
+centre of the core and splits into four taps, one per quadrant. The tree
+builder makes only the leaf trees below the taps.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +548,10 @@ registers, within 150 ps, because a mismatch there turns into hold buffers.
 
 The schedule is relative to L0, the mean ``core_clk`` latency of the
 unscheduled flops. Each group's achieved latency must lie within 100 ps of
-plan at the slow corner. ``runs/`` keeps the schedule with absolute latencies
-after the first tree.
+plan at the slow corner. ``doc/clock_schedule.csv`` holds the offsets, which
+the tree stage and the clock report read. Its absolute latencies are those
+of the first six-tap tree on global routes (L0 1.961 ns, commit
+``0e8d982``) and serve only as a reference.
 
 .. list-table::
    :header-rows: 1
@@ -549,6 +576,28 @@ after the first tree.
      - L0
      - skew inside a pipelined loop shifts time between its stages
 
+On r5 the tree met every figure at the slow corner, and its insertion delay
+stayed 0.21 ns inside the 2.40 ns budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, slow corner
+     - limit
+     - r5
+   * - ``core_clk`` insertion delay, 4,362 sinks
+     - 2.7 ns
+     - 2.190 ns
+   * - skew among unscheduled flops (``core_clk``, ``axi_clk``, ``adc_dclk``)
+     - 0.6 ns
+     - 0.298, 0.120, 0.017 ns
+   * - ``axi_clk`` against ``core_clk`` at 1,359 crossing registers
+     - 150 ps
+     - 28 ps early
+   * - schedule groups against plan, with L0 at 2.015 ns
+     - 100 ps
+     - 48 ps at most
+
 Test
 ----
 
@@ -558,4 +607,6 @@ inside one clock domain, so no lockup latches are needed: one for
 ``adc_dclk``, one for ``axi_clk`` and six for ``core_clk``, balanced within a
 domain. No chain ends on the first stage of a synchronizer. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, which gets a buffer
-tree.
+tree. On r5 the chains hold 184 flops (``adc_dclk``), 453 (``axi_clk``) and
+725 each (``core_clk``), and the scan flush passed all eight in 13 passes of
+749 shifts.
