@@ -15,6 +15,12 @@ The RTL is frozen at commit ``bb89e1c``, the commit that was current when
 this work started. The RTL itself last changed in ``281cc4a`` (the traceback
 decoder), and r5 synthesizes to the same netlist as r4, byte for byte.
 
+.. note::
+
+   Since then ``7b9a18e`` has reworded two comments of ``rtl/traceback.sv``,
+   with no change to any statement. r5 was built before that commit and has
+   not been rebuilt from it.
+
 .. list-table::
    :header-rows: 1
 
@@ -60,7 +66,7 @@ at most 400 um apart between each scan input's port buffer and its chain's
 first flop, and between each chain's last flop and its scan output pin (59
 repeaters in all, kept through repair like the port buffers). At the slow
 corner sign-off's worst scan input path is now ``scan_in[0]`` with +1.417 ns.
-A timing session with sign-off's parasitics, set up as the ECO's, puts
+A timing run with sign-off's parasitics, set up as the ECO's, puts
 ``scan_in[6]`` at +2.109 ns of functional setup at the slow corner (-1.534 ns
 in the trial), and every scan input between +0.128 and +0.544 ns of
 shift-mode hold at the fast corner.
@@ -244,6 +250,13 @@ obsolete::
 The row is gone, and ``--only slack,record`` then passed the record check
 (4 of 4 items) against the committed file. So the last open item is mutants,
 5 points short of the 85% bar.
+
+.. note::
+
+   New testbench cases closed the mutant item. With them, ``make signoff``
+   at ``e25728f`` caught 26 of 30 (86.7%) on the same layout and gave
+   SIGNOFF PASS, and the release run at ``e314a0a`` passed too (*Sign-off of
+   r5 with the final testbench*).
 
 The project's own checks
 ------------------------

@@ -65,6 +65,17 @@ foresees where even 6 taps lies well above: the planned size is corrected and
 the function stays. The choice of ``EQ_TAPS`` and the corrected size are not
 made here; until then the flow's default stays at the RTL's 8.
 
+.. note::
+
+   The choice was made on these figures. ``EQ_TAPS`` = 6 became the
+   default of the RTL and the model in ``d8e899c`` and of the flow in
+   ``b3903e6``, and the bench has run at six taps since ``e15bf51``. The
+   corrected size is that of the signed-off layout r5, 59,078 placed cells
+   (*Timing closure and second sign-off of the six-tap layout*) from 53,655
+   after synthesis (sign-off's recorded figures of r5). From r5 on the
+   outline is fixed at this sweep's six-tap die of 1890.0 by 945.0 um
+   rather than sized from each netlist.
+
 Timing does not decide between them: every length meets the placement gate
 of -0.36 ns with about 0.4 ns to spare after repair.
 

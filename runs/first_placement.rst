@@ -37,6 +37,12 @@ rebuilt 1,036 cones of logic. It also put 139 hold buffers on SRAM inputs,
 because the flow holds 0.1 ns of hold margin at ideal clocks; the clock
 tree's early SRAM branches will make most of them unnecessary.
 
+.. note::
+
+   No later record counts the hold cells at the SRAM inputs separately.
+   The signed-off layout r5 has 364 hold cells in all, 0.49% of the
+   cell area (*Timing closure and second sign-off of the six-tap layout*).
+
 Worst paths
 -----------
 
@@ -46,6 +52,13 @@ Before repair the worst path ran from the equalizer's common
 The select fans out to all taps, and one ``o21ai_1`` drove 94 fF at 1.4 ns
 of slew. Repair buffered the net. A copy of ``update_fourth`` in each tap
 would take this off the critical list for good.
+
+.. note::
+
+   No copy was made. The RTL was frozen at ``bb89e1c`` with one register
+   for all taps, and the six-tap layout r5 signed off with +0.405 ns of
+   setup slack at the slow corner (*Timing closure and second sign-off of
+   the six-tap layout*).
 
 After repair every ``core_clk`` path has at least the repair's 0.46 ns in
 hand. The longest are:
@@ -138,4 +151,5 @@ Not run
 
 No clock tree, routing, extraction or fast-corner hold was run here, and
 the shift mode was not repaired by the flow, which times the functional mode
-only.
+only. From r5 on, the ECO repairs hold in both modes at the slow and fast
+corners (``744e7aa``).

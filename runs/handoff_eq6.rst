@@ -18,7 +18,7 @@ constraints, the clock schedule or its own scripts change.
        TopMetal1 straps, Metal1 to TopMetal1 obstructed over the whole block,
        nothing on TopMetal2
    * - ``soqpsk_demod_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models, one session and one corner each
+     - timing models, one timing run and one corner each
    * - ``soqpsk_demod.v``
      - final netlist, without supply pins
    * - ``soqpsk_demod_slow.spef``, ``_typical.spef``, ``_fast.spef``
@@ -33,11 +33,11 @@ constraints, the clock schedule or its own scripts change.
 The timing models are written from a copy of the functional constraints
 without the ``set_driving_cell`` line. The driving cell would otherwise be
 counted into every arc of the model, and the chip would read its hold from the
-block too optimistically. Each corner's session loads only that corner's
+block too optimistically. Each corner's run loads only that corner's
 libraries and extracts the layout itself. The platform's rules file holds a
 single RC model, so the max, nominal and min extractions are all the same
 model and the three SPEF files differ only in rounding. The slow, typical and
-fast sessions read +0.48, +2.55 and +3.08 ns of setup and +0.34, +0.19 and
+fast runs read +0.48, +2.55 and +3.08 ns of setup and +0.34, +0.19 and
 +0.11 ns of hold before writing their models. Sign-off's own extraction sets
 the via resistances itself and reads +0.086 ns of hold at the fast corner, so
 the figures here are about 0.02 ns kinder.
@@ -83,7 +83,7 @@ its plan (limit 0.1), with L0 at 1.986 ns::
 Read-back
 ---------
 
-The last step of the stage reads the views back in a fresh session of the
+The last step of the stage reads the views back in a fresh run of the
 open timer (``flow/handoff/check_views.tcl``). It loads the technology LEF and
 the block's LEF, checks the supply pins, the obstructed layers and that the
 LEF's pins are exactly the netlist's ports, and loads the three Liberty views

@@ -172,6 +172,15 @@ The constraint's own statement, that the tester drives and strobes every data
 port 8 ns after ``scan_clk``, would meet hold with 5 ns to spare. These items
 stay open in ``signoff/pending``.
 
+.. note::
+
+   These items were closed in r5. Every port in shift mode now counts from
+   the mean ``scan_clk`` arrival, stitching adds scan repeaters at most
+   400 um apart, and the ECO repairs hold in shift mode. Sign-off timing of
+   r5 passed them (shift hold +0.346 ns at the slow corner), the pending rows
+   went in ``ed13d0e`` and the pending list in ``e25728f`` (*Timing closure
+   and second sign-off of the six-tap layout*).
+
 Not checked here
 ----------------
 
@@ -179,3 +188,11 @@ The ECO was run only with the flow's extraction, not with sign-off's
 parasitics. The stricter antenna deck for macro pins was not run. Shift-mode
 setup and hold were not repaired by the flow, which times the functional mode
 only.
+
+.. note::
+
+   From r5 on, the ECO times and repairs hold in both modes (``744e7aa``).
+   r5 itself was built with the flow's extraction. With sign-off's
+   parasitics given to it, the ECO's timing run reads r5 within 0.07 ns
+   of sign-off
+   (``1a84e21``). The stricter antenna deck was not run on r5 either.

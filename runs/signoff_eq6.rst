@@ -123,6 +123,16 @@ The record check could not run, since ``runs/signoff.csv`` has no row for the
 design yet. It is written by a ``--record`` run once the shift-mode items are
 mended, because the hold figure will then move by far more than 2%.
 
+.. note::
+
+   The row was written by the recording run of r5 and committed in
+   ``44b7903``, after r5 had mended the shift-mode hold, removal and port
+   delay items. The record check then passed against the committed file
+   (*Timing closure and second sign-off of the six-tap layout*). The mutant
+   score reached 26 of 30 (86.7%) with later testbench cases, and
+   ``make signoff`` at ``e25728f`` gave SIGNOFF PASS on r5 (*Sign-off of r5
+   with the final testbench*).
+
 The project's own checks
 ------------------------
 
