@@ -111,7 +111,8 @@ named by their ``+test`` value.
      - A 0.6 ns ``adc_dclk`` tree is out of reach for about 180 sinks.
      - minor
      - Expect about 0.9 ns and keep the tree under 1.2 ns.
-     - insertion delay script, ``adc_`` hold in sign-off
+     - insertion delay script (1.017 ns on r5, own checks of the sign-off
+       at e25728f), ``adc_`` hold in sign-off
    * - R2-1
      - Ahead of the derotator a rotation-invariant Gardner error averages
        almost to zero for SOQPSK-TG, so the timing loop cannot hold lock.
