@@ -64,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds handoff handoff-fault signoff signoff-timing own-checks picture check check-fault check-outline-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds handoff handoff-fault signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps
@@ -234,6 +234,26 @@ ci:
 	$(MAKE) test-model test-units
 	$(MAKE) place
 	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check
+
+# reset domains of the synthesized netlist
+RESET_DOMAIN_ARGS = $(addprefix --liberty ,$(SLOW_LIBS)) --sdc constraints/soqpsk_demod_func.sdc \
+  --allow scripts/reset_domain_check.txt
+reset-domain: $(NETLIST)
+	python3 scripts/reset_domain_check.py $(NETLIST) $(RESET_DOMAIN_ARGS) | tee $(RUN_DIR)/reset_domain.txt
+
+# The check must fail on a copy in which fs_data[0] takes the core reset on its
+# clear pin. The same copy clears the FIFO's Gray write pointer bit 0 from the
+# converter reset, which must pass because it only reaches a synchronizer.
+RESET_FAULT_NETLIST = $(RUN_DIR)/reset_domain_fault.v
+reset-domain-fault: $(NETLIST)
+	sed -E \
+	  -e '/^ *sg13g2_dfrbpq_[12] \\u_byte_output\.fs_data\[0\]\$$/,/\);/ s/\.RESET_B\([^)]*\)/.RESET_B(\\u_clock_reset.u_core_sync.held )/' \
+	  -e '/^ *sg13g2_dfrbpq_[12] \\u_adc_fifo\.wr_gray\[0\]\$$/,/\);/ s/\.RESET_B\([^)]*\)/.RESET_B(\\u_clock_reset.u_fifo_wr_sync.held )/' \
+	  $(NETLIST) > $(RESET_FAULT_NETLIST)
+	! python3 scripts/reset_domain_check.py $(RESET_FAULT_NETLIST) $(RESET_DOMAIN_ARGS) > $(RUN_DIR)/reset_domain_fault.txt
+	grep -E "^ +FAIL +u_byte_output\.fs_data\[0\] +core_clk -> port fs_data\[0\]$$" $(RUN_DIR)/reset_domain_fault.txt
+	grep -E "^ +sync +u_adc_fifo\.wr_gray\[0\] +adc_dclk -> core_clk u_adc_fifo\.u_wr_gray_sync\.meta\[0\]/D$$" \
+	  $(RUN_DIR)/reset_domain_fault.txt
 
 # sign-off
 # A whole sign-off run takes most of an hour and about 30 GB, so nothing else
