@@ -139,9 +139,9 @@ named by their ``+test`` value.
      - Registers that feed another domain or an output port are cleared
        through their data input from the registered reset, so the change is
        a timed path.
-     - ``axi_reset`` and ``core_reset`` runs show the behaviour; the rule
-       itself was applied by reading the RTL, and no structural check
-       searches for a register that breaks it
+     - ``axi_reset`` and ``core_reset`` runs show the behaviour, and the
+       reset-domain check on the synthesized netlist holds every register
+       to the rule, with two listed exceptions (see F-5)
    * - R2-4
      - The AXI side sees a core reset two axi cycles late, accepts a
        transfer while the core is in reset, and can repeat an old command.
@@ -194,3 +194,19 @@ review, and are kept in the same form.
      - serious
      - Port budgets count from the mean clock arrival in both modes.
      - sign-off ``sdc`` and ``slack`` checks
+   * - F-5
+     - No structural check searched for a register that breaks the R2-3
+       rule. The rule was applied by reading the RTL, and the sign-off
+       crossing check leaves reset-domain crossings out.
+     - moderate
+     - A check on the synthesized netlist finds every register with a live
+       asynchronous clear or set whose output reaches, through logic alone,
+       a data or enable pin in another clock domain or an output port. Such
+       a path passes only into the first flop of a two-flop synchronizer,
+       which takes a change at any time, or from a register listed with a
+       written reason. Its first run found the core and AXI-on-core reset
+       synchronizer outputs gating the AXI readies. Both are listed,
+       because they assert asynchronously only while the AXI reset clears
+       the readies or after ``core_hold`` has already pulled ``allow`` low.
+     - ``make reset-domain``, and ``make reset-domain-fault``, which must
+       fail on a copy with ``fs_data[0]`` asynchronously cleared
