@@ -233,7 +233,8 @@ ci:
 	signoff run signoff/soqpsk_demod.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) test-model test-units
 	$(MAKE) place
-	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check
+	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check \
+	  reset-domain reset-domain-fault
 
 # reset domains of the synthesized netlist
 RESET_DOMAIN_ARGS = $(addprefix --liberty ,$(SLOW_LIBS)) --sdc constraints/soqpsk_demod_func.sdc \
@@ -263,6 +264,7 @@ signoff: $(ECO_GDS)
 	status=0; \
 	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) reset-domain || status=1; \
 	exit $$status
 
 signoff-timing: $(ECO_GDS)
