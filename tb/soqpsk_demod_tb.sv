@@ -1263,10 +1263,21 @@ module soqpsk_demod_tb;
     wait_samples(sample_total * 3 / 4 - adc_index);
     reset_byte = rx_count;
 
+    // No port belongs to the converter domain, so from the first edge of its
+    // reset the slave stays ready and the locks keep their values.
     @(posedge adc_dclk);
     #(adc_period * 0.4);
     adc_rst_n = 1'b0;
-    wait_ns(2000.0);
+    for (realtime start = $realtime; $realtime - start < 2000.0; ) begin
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111 || fs_timing_lock !== 1'b1
+          || fs_carrier_lock !== 1'b1) begin
+        fail($sformatf("converter reset: readies %b, locks %b%b, expected all 1",
+                       {s_axi_awready, s_axi_wready, s_axi_arready}, fs_timing_lock, fs_carrier_lock));
+        break;
+      end
+    end
     @(posedge adc_dclk);
     #(adc_period * 0.4);
     adc_rst_n = 1'b1;
@@ -1377,6 +1388,94 @@ module soqpsk_demod_tb;
     read_status(value);
     if (value[CAPTURE_BUSY] || value[CAPTURE_DONE])
       fail($sformatf("a capture armed before the core reset ran after it, STATUS %08x", value));
+    core_reset_outputs();
+  endtask
+
+  // byte port stalled on a nonzero byte, both locks high
+  task automatic hold_byte(output bit held);
+    int tries;
+    tries = 0;
+    do begin
+      ready_mode = READY_ALWAYS;
+      @(posedge core_clk);
+      ready_mode = READY_LOW;
+      repeat (3) @(posedge core_clk);
+      held = fs_valid === 1'b1 && fs_data !== 8'h00 && fs_timing_lock === 1'b1 && fs_carrier_lock === 1'b1;
+      tries++;
+    end while (!held && tries < 1000);
+  endtask
+
+  // A core reset with the slave idle, seen at the ports edge by edge from a
+  // pin edge 0.3 core periods after an axi_clk edge: the readies fall at the
+  // third axi_clk edge (core edge 6), the core enters reset at the fourth
+  // (core edge 8), and the byte port and locks read 0 from core edge 9.
+  // Then a core reset during an AXI reset, which the core follows at once.
+  task automatic core_reset_outputs();
+    logic [7:0] held_byte;
+    bit held;
+    int check_bit;
+    start_stream();
+    wait_samples(sample_total / 2);
+    hold_byte(held);
+    if (!held) begin
+      fail("core reset outputs: no nonzero byte held with both locks high");
+      return;
+    end
+    held_byte = fs_data;
+
+    @(posedge axi_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+      @(posedge core_clk);
+      #(core_period * 0.1);
+      if (edge_number < 9 && !(fs_valid === 1'b1 && fs_data === held_byte && fs_timing_lock === 1'b1
+                               && fs_carrier_lock === 1'b1))
+        fail($sformatf("core reset: byte port or locks changed at core edge %0d, before the core entered reset",
+                       edge_number));
+      if (edge_number >= 9 && {fs_valid, fs_data, fs_timing_lock, fs_carrier_lock} !== 11'd0)
+        fail($sformatf("core reset: fs_valid %b, fs_data %02x, locks %b%b at core edge %0d, expected all 0",
+                       fs_valid, fs_data, fs_timing_lock, fs_carrier_lock, edge_number));
+      if (edge_number < 6 && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+        fail($sformatf("core reset: a ready fell at core edge %0d, before the third axi_clk edge", edge_number));
+      if (edge_number >= 6 && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+        fail($sformatf("core reset: readies %b at core edge %0d, expected low from the third axi_clk edge",
+                       {s_axi_awready, s_axi_wready, s_axi_arready}, edge_number));
+    end
+    wait_core(8);
+    #(core_period * 0.3);
+    core_rst_n = 1'b1;
+    ready_mode = READY_ALWAYS;
+    repeat (8) axi_step();
+
+    start_stream();
+    wait_lock("core reset during an AXI reset", sample_total / 2, check_bit);
+    hold_byte(held);
+    if (!held) begin
+      fail("core reset during an AXI reset: no nonzero byte held with both locks high");
+      return;
+    end
+    held_byte = fs_data;
+    @(posedge axi_clk);
+    #(core_period * 0.3);
+    axi_aresetn = 1'b0;
+    repeat (4) @(posedge axi_clk);
+    if (!(fs_valid === 1'b1 && fs_data === held_byte && fs_timing_lock === 1'b1 && fs_carrier_lock === 1'b1))
+      fail("core reset during an AXI reset: the AXI reset alone changed the byte port or the locks");
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(core_period * 0.1);
+    if ({fs_valid, fs_data, fs_timing_lock, fs_carrier_lock} !== 11'd0)
+      fail($sformatf("core reset during an AXI reset: fs_valid %b, fs_data %02x, locks %b%b at the first core edge",
+                     fs_valid, fs_data, fs_timing_lock, fs_carrier_lock));
+    wait_core(8);
+    #(core_period * 0.3);
+    axi_aresetn = 1'b1;
+    core_rst_n = 1'b1;
+    ready_mode = READY_ALWAYS;
+    repeat (8) axi_step();
   endtask
 
   // AXI reset alone in mid-traffic
@@ -1463,10 +1562,28 @@ module soqpsk_demod_tb;
       write_reg(REG_TAP + 12'(4 * k), 32'h0123_0456 + k);
     write_reg(REG_CONTROL, 32'h0);
 
+    // A read answer is left waiting at the port (RREADY low), so the reset
+    // must take RVALID and RDATA down at its first axi_clk edge, together
+    // with every ready.
     @(posedge axi_clk);
+    #(axi_skew);
+    s_axi_araddr = REG_ID;
+    s_axi_arvalid = 1'b1;
+    do @(posedge axi_clk); while (s_axi_arready !== 1'b1);
+    #(axi_skew);
+    s_axi_arvalid = 1'b0;
+    do @(posedge axi_clk); while (s_axi_rvalid !== 1'b1);
+    if (s_axi_rdata !== ID_VALUE)
+      fail($sformatf("read answer held before the AXI reset: %08x", s_axi_rdata));
+
     #(core_period * 0.3);
     axi_aresetn = 1'b0;
-    repeat (10) @(posedge axi_clk);
+    @(posedge axi_clk);
+    #(axi_skew);
+    if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} !== 5'b0 || s_axi_rdata !== 32'h0)
+      fail($sformatf("first axi_clk edge of the AXI reset: readies and valids %b, RDATA %08x, expected all 0",
+                     {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}, s_axi_rdata));
+    repeat (9) @(posedge axi_clk);
     #(core_period * 0.3);
     axi_aresetn = 1'b1;
 
