@@ -64,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units all synth floorplan place cts grt route finish eco gds handoff handoff-fault signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units bench-sram bench-sram-fault all synth floorplan place cts grt route finish eco gds handoff handoff-fault signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps
@@ -229,9 +229,20 @@ test-model:
 test-units:
 	tests/run_units.sh
 
+# Every run of the top-level testbench with the SRAM pin checks bound to the
+# macros. Sign-off's testbench may not reach inside the design, so these runs
+# are the project's own.
+bench-sram:
+	tests/run_sram_pins.sh
+
+# The pin checks must fail on capture banks whose read enable stays on in
+# write cycles.
+bench-sram-fault:
+	tests/run_sram_pins.sh fault
+
 ci:
 	signoff run signoff/soqpsk_demod.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
-	$(MAKE) test-model test-units
+	$(MAKE) test-model test-units bench-sram bench-sram-fault
 	$(MAKE) place
 	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check \
 	  reset-domain reset-domain-fault
