@@ -6,9 +6,10 @@ SIM_DIR = build/sim
 TEST ?= workload
 PERIOD_NS ?= 7.27
 
-$(SIM_DIR)/bench.f: rtl/files.f tb/soqpsk_demod_tb.sv
+$(SIM_DIR)/bench.f: rtl/files.f tb/sram_access_check.sv tb/soqpsk_demod_tb.sv
 	mkdir -p $(SIM_DIR)
 	sed 's|^|$(CURDIR)/|' rtl/files.f > $@
+	echo $(CURDIR)/tb/sram_access_check.sv >> $@
 	echo $(CURDIR)/tb/soqpsk_demod_tb.sv >> $@
 	for model in sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	    sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
