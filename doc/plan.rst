@@ -232,6 +232,12 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    neighbours intact. Decoded blocks are written, reversed, into one of two
    256-bit block buffers and read forward.
 
+   A survivor bank is enabled only in a cycle in which it is written or read
+   by a pass. Writes fill a bank in address order from address 0, and a pass
+   reads a bank from address 255 downward, one address per cycle. In any
+   cycle at most one bank is written and at most one is read, never the same
+   one.
+
    The differential decoder gives the output bit ``b(n) xor b(n - 2)`` (with
    1 as +1), with no inversion: ``b(n)`` is ``d_n`` up to a sign per rail, so
    the output is the data bit ``a_n`` for every carrier phase the receiver
@@ -255,6 +261,18 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    the core reset. An armed capture writes 512 consecutive samples, 0 to 255
    into bank 0 and 256 to 511 into bank 1, in the first cycle of a slot. AXI
    reads use the second cycle.
+
+   A capture bank is enabled only to write a captured sample, in address
+   order from address 0, or to read the word that a capture-window read asks
+   for. The two banks are never enabled in the same cycle, and every read at
+   a bank answers exactly one AXI read.
+
+   In both memories the read enable is asserted only in a read cycle
+   (``enable & ~write`` in ``sram_256x16`` and ``sram_256x32``), so a bank's
+   read data keep the word of its last read through write and idle cycles.
+   No port would show a read enable left on in a write cycle, because the
+   units use read data only from the cycle after a read, so these rules are
+   checked at the macro pins (``make bench-sram``).
 
 ``axi_regs``
    AXI4-Lite slave, register bank and shadow taps on ``axi_clk``. A command
