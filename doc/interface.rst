@@ -354,6 +354,38 @@ high the synchronizers are bypassed.
        between the AXI and core domains from both sides
      - datapath, on the reset values of the registers
 
+The outputs show the following from the first edge of their clock after a
+reset pin falls, until that reset is released. ``s_axi_bresp`` and
+``s_axi_rresp`` always read OKAY, and ``scan_out`` carries no data in
+functional use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - ``adc_rst_n`` low
+     - ``core_rst_n`` low
+     - ``axi_aresetn`` low
+   * - ``fs_valid``, ``fs_data``
+     - go on, and the bytes of samples taken before the reset still leave
+     - go on until the core enters reset, then 0 from the next ``core_clk``
+       edge
+     - go on
+   * - ``fs_timing_lock``, ``fs_carrier_lock``
+     - keep their values until a block of 256 on-time samples ends
+     - as ``fs_valid``
+     - go on, judged against the reset thresholds at the next block end
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - go on
+     - low from the third ``axi_clk`` edge, except to take the second half
+       of a write whose first half was taken
+     - low from the first ``axi_clk`` edge
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``, ``s_axi_rdata``
+     - go on
+     - answer a transfer already taken, and then stay low, with
+       ``s_axi_rdata`` unchanged
+     - low, and ``s_axi_rdata`` 0, from the first ``axi_clk`` edge
+
 A core reset is seen first by the AXI side. Within three ``axi_clk`` edges of
 ``core_rst_n`` falling, the slave stops accepting transfers (ready low), two
 for the synchronizer and one for the registered readies. An
@@ -363,6 +395,14 @@ cleared its command toggles. The slave accepts transfers again only once the
 core domain is out of reset. No transfer is accepted while the logic behind
 it is in reset, and no command from before the reset is repeated after it.
 The first access accepted after a core reset completes normally.
+
+With no transfer in flight, the core enters reset at the fourth ``axi_clk``
+edge after ``core_rst_n`` falls, one edge after the readies. For example, a
+pin that falls 2 ns after an ``axi_clk`` edge leaves ``fs_valid``, ``fs_data``
+and both lock flags as they were at the first eight ``core_clk`` edges and
+clears them at the ninth. While the AXI domain is itself in reset, the core
+follows its pin and the byte port and lock flags read 0 from the first
+``core_clk`` edge.
 
 After a core reset in MMSE mode the equalizer reloads the shadow taps through
 its load path, so the datapath and the tap registers agree. After a core reset
