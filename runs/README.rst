@@ -94,6 +94,16 @@ um2 of placed cells and macros.
      - 0
      - 1,032,048
      - ``signoff_final.rst``
+   * - eq6 r5, SRAM and reset checks
+     - 6
+     - RTL bench, coverage and mutants only (26 of 30 caught)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``mutants_r5.rst``
    * - eq8
      - 8
      - detailed placement with repair
