@@ -271,8 +271,8 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    (``enable & ~write`` in ``sram_256x16`` and ``sram_256x32``), so a bank's
    read data keep the word of its last read through write and idle cycles.
    No port would show a read enable left on in a write cycle, because the
-   units use read data only from the cycle after a read, so these rules are
-   checked at the macro pins (``make bench-sram``).
+   units use read data only from the cycle after a read. These rules are
+   therefore checked at the macro pins (``make bench-sram``).
 
 ``axi_regs``
    AXI4-Lite slave, register bank and shadow taps on ``axi_clk``. A command
