@@ -293,23 +293,28 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 SLOW_CORNER = slow_1p08V_125C
 FAST_CORNER = fast_1p32V_m40C
+# The clock and hold reports run in openroad, whose timer sign-off uses. The
+# layout tool's timer put the clock trees up to 5 ps earlier, and in shift mode
+# read 45 ps less hold through other reference pins (tools notes, "Steps
+# kept in openroad").
+TIMER = openroad -exit -no_init
 own_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_$(or $(2),func).sdc \
   RC_TCL=$(PLATFORM_DIR)/setRC.tcl CORNER=$(1) LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
   SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER)).spef)
 own-checks: $(ECO_DEF)
 	@mkdir -p $(OWN_DIR)
 	status=0; \
-	$(call own_env,slow) openroad -exit -no_init scripts/clock_report.tcl \
+	$(call own_env,slow) $(TIMER) scripts/clock_report.tcl \
 	  > $(OWN_DIR)/clock_report_slow.txt 2>&1 || status=1; \
-	$(call own_env,fast) openroad -exit -no_init scripts/clock_report.tcl \
+	$(call own_env,fast) $(TIMER) scripts/clock_report.tcl \
 	  > $(OWN_DIR)/clock_report_fast.txt 2>&1 || status=1; \
-	$(call own_env,slow) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	$(call own_env,slow) $(TIMER) scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_slow.txt 2>&1 || status=1; \
-	$(call own_env,fast) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	$(call own_env,fast) $(TIMER) scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_fast.txt 2>&1 || status=1; \
-	$(call own_env,slow,shift) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	$(call own_env,slow,shift) $(TIMER) scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_shift_slow.txt 2>&1 || status=1; \
-	$(call own_env,fast,shift) openroad -exit -no_init scripts/hold_buffer_report.tcl \
+	$(call own_env,fast,shift) $(TIMER) scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_shift_fast.txt 2>&1 || status=1; \
 	scripts/scan_flush $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --out $(CURDIR)/$(OWN_DIR)/scan_flush \
 	  > $(OWN_DIR)/scan_flush.txt 2>&1 || status=1; \
@@ -319,74 +324,141 @@ own-checks: $(ECO_DEF)
 	exit $$status
 
 # hand-off views from the ECO's final database
-# Each corner's parasitics and timing model come from a session of their own
-# with only that corner's libraries loaded. The models are written from a copy
-# of the functional constraints without set_driving_cell, because the driving
-# cell would otherwise be counted into every arc of the model.
+# One extraction serves the three corners, because sign-off times the slow
+# corner with the kit's nominal capacitance scaled by 1.12 and the fast corner
+# with it scaled by 0.88, and we match it. Each mode's constraints are written
+# out with the reference pins that at_mean_arrival gives with the three corners
+# loaded, and each corner alone is asked for its own pins to compare. Each
+# corner and mode gets its timing model from a session of its own with only that
+# corner's libraries loaded. The models are written from those constraints
+# without set_driving_cell, because the driving cell would otherwise be counted
+# into every arc of the model.
 HANDOFF_DIR = $(RUN_DIR)/handoff
 HANDOFF_WORK = $(RUN_DIR)/handoff_work
 HANDOFF_CHECK = $(HANDOFF_WORK)/check_views.txt
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_SCENES = $(foreach corner,$(HANDOFF_CORNERS),$(corner):func $(corner):shift)
-HANDOFF_FILES = flow/handoff/abstract.tcl flow/handoff/timing_view.tcl flow/handoff/hold_table.py \
-  flow/handoff/check_views.tcl scripts/clock_report.tcl scripts/hold_buffer_report.tcl doc/clock_schedule.csv \
-  $(SDC_FILES)
+HANDOFF_MODES = func shift
+HANDOFF_SCENES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner):$(mode)))
+HANDOFF_FILES = flow/handoff/abstract.tcl flow/handoff/extract.tcl flow/handoff/standalone_sdc.tcl \
+  flow/handoff/timing_view.tcl flow/handoff/hold_table.py flow/handoff/check_views.tcl \
+  scripts/clock_report.tcl scripts/hold_buffer_report.tcl doc/clock_schedule.csv $(SDC_FILES)
 HANDOFF_LIBS_slow = $(SLOW_LIBS)
 HANDOFF_LIBS_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast = $(FAST_LIBS)
-# The platform's rules file holds a single RC model, so the max (slow), nominal
-# (typical) and min (fast) extractions all take model 0.
-HANDOFF_RC_MODEL_slow = 0
-HANDOFF_RC_MODEL_typical = 0
-HANDOFF_RC_MODEL_fast = 0
-VIEW_SDC = $(HANDOFF_WORK)/soqpsk_demod_func_views.sdc
+HANDOFF_CAPACITANCE = slow 1.12 typical 1 fast 0.88
 $(eval $(call stamp_rule,handoff,$(ECO_DEF) $(ECO_GDS) $(HANDOFF_FILES)))
 
-timing_view = NUM_CORES=8 ODB_FILE=$(ECO_RESULTS)/6_final.odb CORNER=$(1) LIB_FILES="$(HANDOFF_LIBS_$(1))" \
-  RC_MODEL=$(HANDOFF_RC_MODEL_$(1)) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SDC=$(VIEW_SDC) \
-  SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef LIB_OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).lib \
-  $(LAYOUT_TOOL) flow/handoff/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(1).log 2>&1
-handoff_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_$(2).sdc CORNER=$(1) \
+# The extraction and the constraints run in openroad too. The layout tool's
+# extractor gave 5% more capacitance than sign-off's, and its sessions take the
+# other branch of the sign-off helper, which picked other pins in one-corner
+# sessions. The hold reports on the written constraints gave the same figures
+# in both tools, so they run in the layout tool.
+corners_env = CORNERS="$(1)" DEF=$(ECO_DEF) LEFS="$(OWN_LEFS)" $(foreach corner,$(1),\
+  LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" SPEF_$(corner)=$(HANDOFF_DIR)/soqpsk_demod_$(corner).spef)
+standalone_sdc = $(call corners_env,$(HANDOFF_CORNERS)) SDC=constraints/soqpsk_demod_$(1).sdc \
+  OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).sdc DUMP=$(HANDOFF_WORK)/resolved_$(1).sdc \
+  RESOLVED_BY="make handoff on $(ECO_DEF)" $(TIMER) flow/handoff/standalone_sdc.tcl \
+  > $(HANDOFF_WORK)/standalone_$(1).log 2>&1
+pin_check = $(call corners_env,$(1)) MODE=$(2) SDC=constraints/soqpsk_demod_$(2).sdc \
+  WRITTEN_SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc $(TIMER) flow/handoff/standalone_sdc.tcl \
+  > $(HANDOFF_WORK)/pins_$(2)_$(1).log 2>&1
+timing_view = NUM_CORES=4 ODB_FILE=$(ECO_RESULTS)/6_final.odb CORNER=$(1) MODE=$(2) \
+  LIB_FILES="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef \
+  MODEL_SDC=$(HANDOFF_WORK)/model_$(2).sdc LIB_OUT=$(HANDOFF_DIR)/soqpsk_demod_$(2)_$(1).lib \
+  $(LAYOUT_TOOL) flow/handoff/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(2)_$(1).log 2>&1
+handoff_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc CORNER=$(1) \
   LIBS="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef
-check_views = VIEW_DIR=$(1) WORK_DIR=$(2) CORNERS="$(HANDOFF_CORNERS)" \
-  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef openroad -exit -no_init flow/handoff/check_views.tcl
+hold_report = $(call handoff_env,$(1),$(2)) $(LAYOUT_TOOL) scripts/hold_buffer_report.tcl \
+  > $(HANDOFF_WORK)/hold_$(1)_$(2).txt 2>&1
+check_views = VIEW_DIR=$(1) WORK_DIR=$(2) PART=$(3) MODE=$(4) CORNERS="$(HANDOFF_CORNERS)" \
+  TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef LEFS="$(OWN_LEFS)" LIBS="$(SLOW_LIBS)" \
+  RESOLVED_DUMP=$(HANDOFF_WORK)/resolved_$(4).sdc $(LAYOUT_TOOL) flow/handoff/check_views.tcl \
+  > $(2)/check_$(3)_$(4).log 2>&1
+scene_corner = $(word 1,$(subst :, ,$(1)))
+scene_mode = $(word 2,$(subst :, ,$(1)))
+# jobs started side by side with '& pids="$$pids $$!"', then all awaited
+await = status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
 
 handoff: $(HANDOFF_CHECK)
 $(HANDOFF_CHECK): $(STAMPS)/handoff.hash
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	cp $(ECO_GDS) $(HANDOFF_DIR)/soqpsk_demod.gds
-	cp $(SDC_FILES) $(HANDOFF_DIR)/
-	NUM_CORES=8 ODB_FILE=$(ECO_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
+	@echo "abstract, netlist and parasitics"
+	@pids=""; \
+	NUM_CORES=4 ODB_FILE=$(ECO_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
 	  NETLIST_OUT=$(HANDOFF_DIR)/soqpsk_demod.v $(LAYOUT_TOOL) flow/handoff/abstract.tcl \
-	  > $(HANDOFF_WORK)/abstract.log 2>&1
-	sed '/^\s*set_driving_cell/d' constraints/soqpsk_demod_func.sdc > $(VIEW_SDC)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call timing_view,$(corner)) && ) true
+	  > $(HANDOFF_WORK)/abstract.log 2>&1 & pids="$$pids $$!"; \
+	DEF=$(ECO_DEF) LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(HANDOFF_WORK) \
+	  CAPACITANCE_FACTORS="$(HANDOFF_CAPACITANCE)" SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_CORNER.spef \
+	  $(TIMER) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 & pids="$$pids $$!"; \
+	$(await) || { tail -3 $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/extract.log; exit 1; }
+	@echo "standalone constraints"
+	@pids=""; \
+	$(foreach mode,$(HANDOFF_MODES),$(call standalone_sdc,$(mode)) & pids="$$pids $$!"; ) \
+	$(await) || { grep -h "FAIL\|Error" $(HANDOFF_WORK)/standalone_*.log; exit 1; }
+	grep -h "^reference" $(HANDOFF_WORK)/standalone_*.log
+	$(foreach mode,$(HANDOFF_MODES),sed '/^\s*set_driving_cell/d' $(HANDOFF_DIR)/soqpsk_demod_$(mode).sdc \
+	  > $(HANDOFF_WORK)/model_$(mode).sdc && ) true
+	@echo "pins of each corner alone, timing models, clock and hold reports"
+	@pids=""; \
+	$(foreach scene,$(HANDOFF_SCENES),$(call pin_check,$(call scene_corner,$(scene)),$(call scene_mode,$(scene))) \
+	  & pids="$$pids $$!"; ) \
 	$(call handoff_env,slow,func) GROUPS_CSV=$(HANDOFF_DIR)/clock_schedule.csv \
-	  openroad -exit -no_init scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_report_slow.txt 2>&1 & \
-	$(foreach scene,$(HANDOFF_SCENES),$(call handoff_env,$(word 1,$(subst :, ,$(scene))),$(word 2,$(subst :, ,$(scene)))) \
-	  openroad -exit -no_init scripts/hold_buffer_report.tcl > $(HANDOFF_WORK)/hold_$(subst :,_,$(scene)).txt 2>&1 & ) \
-	wait
-	grep -q "clock_report: PASS" $(HANDOFF_WORK)/clock_report_slow.txt \
-	  || { tail -3 $(HANDOFF_WORK)/clock_report_slow.txt; exit 1; }
+	  $(TIMER) scripts/clock_report.tcl > $(HANDOFF_WORK)/clock_report_slow.txt 2>&1 & pids="$$pids $$!"; \
+	( $(foreach scene,$(HANDOFF_SCENES),$(call timing_view,$(call scene_corner,$(scene)),$(call scene_mode,$(scene))) && ) \
+	  true ) & pids="$$pids $$!"; \
+	( $(foreach scene,$(HANDOFF_SCENES),$(call hold_report,$(call scene_corner,$(scene)),$(call scene_mode,$(scene))) && ) \
+	  true ) & pids="$$pids $$!"; \
+	$(await) || { grep -h "FAIL\|Error" $(HANDOFF_WORK)/pins_*.log $(HANDOFF_WORK)/timing_view_*.log \
+	  $(HANDOFF_WORK)/clock_report_slow.txt $(HANDOFF_WORK)/hold_*.txt; exit 1; }
+	grep -h "^pin_check:" $(HANDOFF_WORK)/pins_*.log | tee $(HANDOFF_WORK)/reference_pins.txt
+	head -1 $(HANDOFF_DIR)/clock_schedule.csv | grep -qx "group,corner,plan_ns,achieved_ns,error_ns"
+	diff <(cut -d, -f1 doc/clock_schedule.csv | tail -n +2) <(cut -d, -f1 $(HANDOFF_DIR)/clock_schedule.csv | tail -n +2)
+	awk -F, 'NR > 1 && ($$3 !~ /^-?[0-9.]+$$/ || $$4 !~ /^-?[0-9.]+$$/) {exit 1}' $(HANDOFF_DIR)/clock_schedule.csv
 	python3 flow/handoff/hold_table.py --out $(HANDOFF_DIR)/hold_buffers.txt \
 	  $(foreach scene,$(HANDOFF_SCENES),$(scene)=$(HANDOFF_WORK)/hold_$(subst :,_,$(scene)).txt)
-	$(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK)) > $(HANDOFF_WORK)/check_views.log 2>&1 \
-	  || { grep -E "^(FAIL|check_views)" $(HANDOFF_WORK)/check_views.log; exit 1; }
-	grep -E "^(lef|timing|check_views):" $(HANDOFF_WORK)/check_views.log | tee $@
+	@echo "read-back"
+	@pids=""; \
+	$(foreach part,views constraints,$(foreach mode,$(HANDOFF_MODES),\
+	  $(call check_views,$(HANDOFF_DIR),$(HANDOFF_WORK),$(part),$(mode)) & pids="$$pids $$!"; )) \
+	$(await) || { grep -h "^FAIL\|^check_views" $(HANDOFF_WORK)/check_*.log; exit 1; }
+	grep -h -E "^(lef|timing|sdc|check_views):" \
+	  $(foreach part,views constraints,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_$(part)_$(mode).log)) | tee $@
 
-# The read-back check must fail on a copy of the views whose LEF lacks one pin.
+# The read-back check must fail on a copy of the views whose LEF lacks one pin,
+# and on a copy whose functional constraints source a file that is not there.
+HANDOFF_FAULT = $(HANDOFF_WORK)/fault
 handoff-fault: $(HANDOFF_CHECK)
-	rm -rf $(HANDOFF_WORK)/fault
-	mkdir -p $(HANDOFF_WORK)/fault
-	cp $(HANDOFF_DIR)/soqpsk_demod.v $(HANDOFF_DIR)/soqpsk_demod_*.lib $(HANDOFF_WORK)/fault/
+	rm -rf $(HANDOFF_FAULT)
+	mkdir -p $(HANDOFF_FAULT)
+	cp $(HANDOFF_DIR)/soqpsk_demod.v $(HANDOFF_DIR)/soqpsk_demod_*.lib $(HANDOFF_FAULT)/
 	sed '/^  PIN s_axi_rdata\[0\]$$/,/^  END s_axi_rdata\[0\]$$/d' $(HANDOFF_DIR)/soqpsk_demod.lef \
-	  > $(HANDOFF_WORK)/fault/soqpsk_demod.lef
-	! $(call check_views,$(HANDOFF_WORK)/fault,$(HANDOFF_WORK)/fault) > $(HANDOFF_WORK)/fault.log 2>&1
-	grep -E "^(FAIL|check_views)" $(HANDOFF_WORK)/fault.log
-	grep -q "^FAIL  LEF and netlist ports differ: .*s_axi_rdata\[0\]" $(HANDOFF_WORK)/fault.log
+	  > $(HANDOFF_FAULT)/soqpsk_demod.lef
+	sed '3i source constraints/port_budgets.tcl' $(HANDOFF_DIR)/soqpsk_demod_func.sdc > $(HANDOFF_FAULT)/soqpsk_demod_func.sdc
+	! $(call check_views,$(HANDOFF_FAULT),$(HANDOFF_FAULT),views,func)
+	! $(call check_views,$(HANDOFF_FAULT),$(HANDOFF_FAULT),constraints,func)
+	grep -h -E "^(FAIL|check_views)" $(HANDOFF_FAULT)/check_views_func.log $(HANDOFF_FAULT)/check_constraints_func.log
+	grep -q "^FAIL  LEF and netlist ports differ: .*s_axi_rdata\[0\]" $(HANDOFF_FAULT)/check_views_func.log
+	grep -q "^FAIL  soqpsk_demod_func.sdc does not read: .*port_budgets.tcl" $(HANDOFF_FAULT)/check_constraints_func.log
+
+# Worst slack from the hand-off views (the DEF stands for the GDS) beside the
+# figures of a sign-off run on the same database, corner by corner.
+HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
+HANDOFF_SIGNOFF_CORNERS = slow=$(SLOW_CORNER) typical=typ_1p20V_25C fast=$(FAST_CORNER)
+handoff_slack = $(call handoff_env,$(1),$(2)) MODE=$(2) DEF=$(ECO_DEF) $(TIMER) flow/handoff/slack.tcl \
+  > $(HANDOFF_WORK)/slack_$(1)_$(2).log 2>&1
+handoff-slack: $(HANDOFF_CHECK)
+	@pids=""; \
+	$(foreach scene,$(HANDOFF_SCENES),$(call handoff_slack,$(call scene_corner,$(scene)),$(call scene_mode,$(scene))) \
+	  & pids="$$pids $$!"; ) \
+	$(await) || { tail -3 $(HANDOFF_WORK)/slack_*.log; exit 1; }
+	python3 flow/handoff/slack_table.py --report $(HANDOFF_SIGNOFF)/report.json \
+	  $(addprefix --corner ,$(HANDOFF_SIGNOFF_CORNERS)) \
+	  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/slack_$(subst :,_,$(scene)).log) \
+	  | tee $(HANDOFF_WORK)/slack_comparison.txt
 
 clean:
 	rm -rf $(RUN_DIR)
