@@ -101,35 +101,98 @@ Views
 -----
 
 ``make handoff`` writes the views of the final layout into
-``build/flow/eq6/handoff/`` (the run folder of ``EQ_TAPS``):
+``build/flow/eq6/handoff/`` (the run folder of ``EQ_TAPS``). Every view below
+comes from r5, the ECO's final database, and all but the GDS were written by
+one ``make handoff`` run on its DEF (sha256 ``adc268ed``), which the run
+record "Hand-off views of r5" describes.
 
 .. list-table::
    :header-rows: 1
 
    * - file
-     - content
+     - corner
+     - mode
+     - made by
+     - leaves out
    * - ``soqpsk_demod.gds``
-     - the final GDS
+     - all
+     - all
+     - the flow's GDS merge in ``make gds``, copied
+     - nothing we know of; the kit's density rules were not run on it
    * - ``soqpsk_demod.lef``
-     - abstract with the signal pins on their layers, VDD and VSS as the
-       TopMetal1 straps, and Metal1 to TopMetal1 obstructed over the block
-   * - ``soqpsk_demod_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models, one for each corner
+     - all
+     - all
+     - ``flow/handoff/abstract.tcl`` (``write_abstract_lef``), layout tool
+     - the wiring under the obstructions, which cover Metal1 to TopMetal1
+       over the whole block
    * - ``soqpsk_demod.v``
-     - final netlist, without supply pins
+     - all
+     - all
+     - ``flow/handoff/abstract.tcl`` (``write_verilog``), layout tool
+     - supply pins and supply nets
    * - ``soqpsk_demod_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - extracted parasitics of each corner
+     - each its own
+     - both
+     - ``flow/handoff/extract.tcl``, OpenRCX with the kit's nominal rules,
+       capacitance scaled by ``*C_UNIT`` (1.12, 1, 0.88)
+     - corner scaling of resistance, which stays nominal
    * - ``soqpsk_demod_func.sdc``, ``soqpsk_demod_shift.sdc``
-     - the constraints of both modes, as in ``constraints/``
+     - all
+     - each its own
+     - ``flow/handoff/standalone_sdc.tcl`` from ``constraints/``, openroad
+     - the flow's extra setup margin before the clock tree
+   * - ``soqpsk_demod_func_slow.lib`` and the five others
+       (``MODE_CORNER``)
+     - each its own
+     - each its own
+     - ``flow/handoff/timing_view.tcl`` (``write_timing_model``), layout
+       tool, one session for each
+     - the driving cell, exceptions with ``-to`` or ``-through``, and all
+       paths between the block's own registers
    * - ``clock_schedule.csv``
-     - planned and achieved latency of each skew schedule group at the slow
-       corner
+     - slow
+     - func
+     - ``scripts/clock_report.tcl``, openroad
+     - the typical and fast corners
    * - ``hold_buffers.txt``
-     - hold-buffer area and worst hold slack for each corner and mode
+     - each
+     - each
+     - ``scripts/hold_buffer_report.tcl``, layout tool, tabled by
+       ``flow/handoff/hold_table.py``
+     - the failing or nearest paths themselves
+
+The corners are those of sign-off. The slow corner takes the cells at
+1.08 V and 125 C with the SRAMs' slow view, the typical one 1.2 V and 25 C,
+and the fast one the cells at 1.32 V and -40 C with the SRAMs' view at
+-55 C. The kit's extraction rules are nominal only, so one extraction serves
+all three. The slow and fast files differ from the typical one only in their
+``*C_UNIT`` line, which scales every capacitance, coupling included, by 1.12
+or 0.88 as sign-off does. The three files are identical, line for line apart
+from the date, to those of a whole sign-off run on the same DEF.
+
+The two SDC files need nothing else loaded, and the read-back reads them in
+a session of their own with only the netlist and the cell libraries. They
+hold the clocks, case analysis, uncertainty, drive, load, derates and
+exceptions of ``constraints/`` with their comments, and every port budget
+that counts from the mean clock arrival is written out against the register
+clock pin nearest that mean. For example, the AXI inputs of the functional
+mode read::
+
+    set_input_delay -clock axi_clk -reference_pin [get_pins {u_axi_regs.u_axi_slave.write_data\[25\]$_SDFFE_PP0P_/CLK}] -max 7.3 $axi_inputs
+
+The reference pins name cells inside the block, so these files apply to the
+block's netlist with its SPEF, where the chip times the block flat. With the
+Liberty models, the chip writes its own constraints at the block's pins. The
+pins were chosen with the three corners loaded together, and a session of
+each corner alone picks another register for ``core_clk`` and
+``scan_clk`` (and for ``axi_clk`` at the fast corner), at most 5.6 ps from the
+written pin. The budgets therefore count from at most 5.6 ps away from where
+sign-off, which loads one corner at a time, counts them.
 
 The timing models carry the block's clock insertion delay, so the chip's
 tree should be built with propagated clocks and no extra latency for the
 block. They are written without a driving cell on the ports, so the chip's
-own drivers count once. The models cover the functional mode only. The
-platform's extraction rules hold one RC model, so the three SPEF files
-describe the same wiring with values that differ only in rounding.
+own drivers count once. The timer leaves out exceptions that have ``-to`` or
+``-through`` when it writes a model. In our constraints these are the
+``adc_dclk`` and ``core_clk`` crossing bounds of the functional mode, which
+lie inside the block, so a model is tighter there than the block itself.
