@@ -352,8 +352,8 @@ $(eval $(call stamp_rule,handoff,$(ECO_DEF) $(ECO_GDS) $(HANDOFF_FILES)))
 
 # The extraction and the constraints run in openroad too. The layout tool's
 # extractor gave 5% more capacitance than sign-off's, and its sessions take the
-# other branch of the sign-off helper, which picked other pins in one-corner
-# sessions. The hold reports on the written constraints gave the same figures
+# other branch of sign-off's SDC procedures, which picked other pins in
+# one-corner sessions. The hold reports on the written constraints gave the same figures
 # in both tools, so they run in the layout tool.
 corners_env = CORNERS="$(1)" DEF=$(ECO_DEF) LEFS="$(OWN_LEFS)" $(foreach corner,$(1),\
   LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" SPEF_$(corner)=$(HANDOFF_DIR)/soqpsk_demod_$(corner).spef)

@@ -41,7 +41,7 @@ VDD and VSS are the block's TopMetal1 vertical straps, 3 um wide, one pair
 every 75.6 um across the whole width. The chip grid on TopMetal2 should drop
 vias onto every strap it crosses. The block's own static drop at the workload
 is 0.07% (0.83 mV) when fed at every strap. The chip-level budget of 3% per
-rail is shared between the block and the grid above it, so the grid above
+rail is split between the block and the grid above it, so the grid above
 has almost all of it.
 
 Clocks and resets

@@ -4,7 +4,8 @@ Hand-off views of r5
 These are the views of r5 that chip integration reads, written again by
 ``make handoff`` from the ECO's final database after ``make gds`` rebuilt it
 (DEF sha256 ``adc268ed``, the same DEF as the whole sign-off run in
-``build/signoff-full``). The run took 5 min 10 s of wall time. The steps of
+``build/signoff-full``). The last two runs took 5 min 10 s and 5 min 22 s of
+wall time, and ``make handoff-slack`` 56 s more. The steps of
 the first hand-off of r5 ("Hand-off views of the six-tap layout") took
 1 min 40 s on the same database, and most of the difference is the two
 three-corner sessions that resolve the constraints (about three minutes).
@@ -15,11 +16,11 @@ What changed
 The first hand-off had three faults that an integrator would have met.
 
 Its SDC files were copies of ``constraints/``, which source sign-off's own
-helper and place the AXI, frame-synchronizer and scan budgets at the mean
-clock arrival through ``at_mean_arrival``. Outside this machine they do not
-read. We now write each mode's constraints out with the reference pins that
-the helper gives on the built tree, from a session with the slow, typical and
-fast corners loaded (``flow/handoff/standalone_sdc.tcl``). The generator also
+SDC procedures and place the AXI, frame-synchronizer and scan budgets at the
+mean clock arrival through ``at_mean_arrival``. Outside this machine they do
+not read. We now write each mode's constraints out with the reference pins
+that ``at_mean_arrival`` gives on the built tree, from a session with the
+slow, typical and fast corners loaded (``flow/handoff/standalone_sdc.tcl``). The generator also
 asks each corner alone for its pins, and the three-corner pins differ from
 them by a few picoseconds:
 
@@ -123,7 +124,7 @@ each mode's three Liberty models and a wrapper top that times the block
 through them. The other two read each mode's SDC with only the netlist and
 the slow cell libraries loaded, write the constraints back and compare them,
 command for command, with those that the resolving session had read from
-``constraints/`` through the helper::
+``constraints/`` through ``at_mean_arrival``::
 
     lef: 1890.0 by 945.0 um, 163 signal pins, supply pins VDD VSS
     timing: func  slow     max worst slack +3.284 ns
@@ -173,8 +174,7 @@ both, so they run in the layout tool. The tools notes list the figures
 ("Tools", section "Steps kept in openroad").
 
 ``make own-checks SPEF_DIR=build/signoff-full/parasitics``, whose clock and
-hold reports read ``constraints/`` through the helper and so stay in
-openroad, was run once after the change and passed in 7 min 7 s. It read
+hold reports read ``constraints/`` and stay in openroad, was run once after the change and passed in 7 min 7 s. It read
 2.190 ns of ``core_clk`` insertion and L0 at 2.015 ns at the slow corner, and
 worst hold of +0.346 and +0.086 ns at the slow and fast corners in both
 modes.

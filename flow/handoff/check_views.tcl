@@ -40,7 +40,7 @@ proc read_constraints {views mode} {
   close $channel
   foreach {pattern what} {
     {^\s*source\s+\S+} "sources a file"
-    {at_mean_arrival|mean_clock_arrival} "calls the sign-off helper"
+    {at_mean_arrival|mean_clock_arrival} "calls sign-off's SDC procedures"
     {::env\(} "reads the environment"
   } {
     if {[regexp -line $pattern $text match]} {

@@ -123,7 +123,7 @@ proc main {} {
     }
     set words [regexp -inline -all {\S+} $command]
 
-    # the helper, and each variable that holds its answer
+    # sign-off's procedures, and each variable that holds their answer
     if {[lindex $words 0] eq "source"} {
       if {![string match */sdc.tcl [lindex $words 1]]} {
         fail_to_run "the SDC sources [lindex $words 1]"
