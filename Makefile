@@ -64,7 +64,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units bench-sram bench-sram-fault all synth floorplan place cts grt route finish eco gds handoff handoff-fault signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units bench-sram bench-sram-fault all synth floorplan place cts grt route finish eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps

@@ -40,7 +40,8 @@ Power
 VDD and VSS are the block's TopMetal1 vertical straps, 3 um wide, one pair
 every 75.6 um across the whole width. The chip grid on TopMetal2 should drop
 vias onto every strap it crosses. The block's own static drop at the workload
-is 0.07% (0.83 mV) when fed at every strap. The chip-level budget of 3% per
+is 0.12% (1.43 mV) when fed at every strap (sign-off of r5, ``make signoff``
+at ``e25728f``). The chip-level budget of 3% per
 rail is split between the block and the grid above it, so the grid above
 has almost all of it.
 
@@ -50,11 +51,12 @@ Clocks and resets
 ``core_clk`` (137.5 MHz) and ``axi_clk`` (``core_clk`` divided by two) must
 come from the same source with their rising edges aligned at the pins, since
 every path between them is timed as an ordinary synchronous path. The
-block's trees put about 1.9 ns of insertion delay on both at the slow corner,
-so the chip's tree must deliver both pins within the skew the port budgets
-allow. ``adc_dclk`` is asynchronous to both and has a short tree (about
-0.9 ns at the slow corner), because the converter's input budget counts
-from the pin. ``scan_clk`` drives every flop through the three root muxes
+block's trees put the mean register clock arrival at 1.916 ns for
+``core_clk`` and 1.874 ns for ``axi_clk`` at the slow corner (r5, with
+2.190 ns of largest ``core_clk`` insertion delay), so the chip's tree must
+deliver both pins within the skew the port budgets allow. ``adc_dclk`` is
+asynchronous to both and has a short tree (1.017 ns of insertion delay at the
+slow corner on r5), because the converter's input budget counts from the pin. ``scan_clk`` drives every flop through the three root muxes
 when ``scan_mode`` is high.
 
 Each reset may be asserted at any time. ``core_clk`` and ``axi_clk`` must run
@@ -82,9 +84,12 @@ Timing budgets
    * - ``fs_*``
      - 2.9 ns in and out
      - the mean clock arrival at the port registers
-   * - ``scan_in``, ``scan_out`` (shift mode)
-     - 8 ns
-     - the mean ``scan_clk`` arrival
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - 2.9 ns in and out
+     - the mean ``core_clk`` arrival at the registers
+   * - every port (shift mode)
+     - 8 ns in and out
+     - the mean ``scan_clk`` arrival at the registers
 
 Every port is characterized with a ``sg13g2_buf_4`` driver and a 10 fF load.
 
