@@ -94,6 +94,17 @@ um2 of placed cells and macros.
      - 0
      - 1,032,048
      - ``signoff_final.rst``
+   * - eq6 r5, rebuilt
+     - 6
+     - ECO and GDS from the committed files, whole sign-off, failed only
+       the run record (``die_aspect`` not yet recorded)
+     - +0.405
+     - 0.00
+     - +0.086
+     - 0
+     - 0
+     - 1,032,048
+     - this table's notes below
    * - eq6 r5, SRAM and reset checks
      - 6
      - RTL bench, coverage and mutants only (26 of 30 caught)
@@ -157,5 +168,13 @@ the same outline.
 
 Since the freeze the RTL has changed once, in ``7b9a18e``: two comments of
 ``rtl/traceback.sv`` were reworded, with no change to any statement. The
-signed-off layout was built before that edit and has not been rebuilt from
-it.
+signed-off layout was built before that edit. The rebuild below includes it
+and gave the same layout figures.
+
+On a new machine at ``f2c82ab`` the flow rebuilt r5 from the committed files
+in 3 minutes 29 seconds (``make gds``, eight threads) with the same ECO
+figures (after slow: setup 0.280 ns, hold 0.342 ns). A whole sign-off of that
+layout at ``4d94792`` (``signoff run``, 21 minutes) passed 29 checks and failed only the
+record, since the limits' new ``die_aspect`` goal had no row in
+``signoff.csv``. A run of ``bench,placement,goals,record`` with ``--record``
+then wrote it, at ``fee8303``.

@@ -17,8 +17,11 @@ SIGNOFF PASS on the routed six-tap layout (run r5, layout from commit
 `5b7da2a`, RTL frozen at `bb89e1c`), and every check of the project's own
 passed on the same layout. The run is recorded in `runs/signoff_final.rst`,
 its figures in `runs/signoff.csv`. A `signoff run --release` at commit
-`e314a0a` also passed. Not run: the kit's extra DRC and density rules, and
-the stricter antenna deck for macro pins.
+`e314a0a` also passed. The limits have since gained two outline goals (die
+area at most 1,786,050 um2, aspect 2.000 within 0.001). Rebuilt from the
+committed files on a new machine at `f2c82ab`, the layout came out with the
+same figures, and a whole sign-off at `4d94792` passed every check but the run record,
+which lacked the new `die_aspect` figure until it was recorded at `fee8303`.
 
 | target | limit | measured (r5) | source |
 |---|---|---|---|
@@ -29,30 +32,39 @@ the stricter antenna deck for macro pins.
 | skew schedule groups, slow | within 100 ps of plan | within 48 ps | `make own-checks` |
 | hold buffers, both modes | under 8% of cell area | 0.49% (364 cells) | `make own-checks` |
 | static IR drop | 3% per rail at most | 0.12% | sign-off |
+| die area and aspect | 1,786,050 um2 at most, 1.999 to 2.001 | 1,786,050 um2, 2.000 | sign-off goals |
 | throughput (`bench_bit_rate_mbps`) | 29.9 Mbit/s at least | 30.002 | sign-off bench |
 | DRC, LVS, antenna | clean | clean | sign-off |
 | coverage, lines and branches | 90% | 99.6%, 98.8% | sign-off |
 | mutants caught, all and control | 85% and 70% | 86.7% and 80% | sign-off |
 
-The planned size was 31,000 placed cells. A tap costs about 3,400 placed
-cells rather than 2,100, so even six taps, the smallest accepted length,
-places 53,151 logic cells (59,078 cells in all after routing, run r5). The planned size is
-corrected to that figure in `runs/eq_taps_sweep.rst`, and the function is
-unchanged.
+The planned size was 31,000 placed cells. In the equalizer length sweep
+(record "Equalizer length against the planned size") a tap cost about 3,400
+placed logic cells rather than 2,100, and six taps, the smallest accepted
+length, placed 53,151 logic cells. The signed-off layout r5 has 59,078 placed
+cells (820,562 um2) from 53,655 after synthesis, and that is the corrected
+size. The function is unchanged.
 
 ## Known limitations
 
 - `TIMING_LOCK` cannot separate locked from unlocked below about 12 dB
   Eb/N0, because its Gardner-magnitude statistic overlaps there (see the
   Constants section of the plan). The threshold is set for lock at 14 dB.
-- The hand-off Liberty views cover the functional mode only, and the
-  flow's extraction rules have one RC model, so the three hand-off SPEFs
-  differ only by rounding. Sign-off extracts its own corners.
-- The rule that registers feeding another clock domain or a port are
-  cleared through their data input was applied by reading the RTL. No
-  structural check searches for a register that breaks it.
-- Four mutants survive that change nothing at the ports (two registers that
-  clear one clock into any reset, and SRAM read enables during writes).
+- The corner SPEFs scale capacitance only (1.12 slow, 0.88 fast), as
+  sign-off does, and resistance stays nominal. The standalone constraints
+  carry the reference pins that the three corners give together. Each
+  corner alone picks a register up to 5.6 ps away.
+- The reset-domain check passes with two reset synchronizer outputs listed
+  with their reasons, because they gate the AXI readies only while the
+  readies are already held low. Only functional mode is checked, on the
+  synthesized netlist.
+- Four mutants survive sign-off's mutant check. Two of them turn an SRAM
+  read enable on during writes, which no port shows. The SRAM pin checks of
+  `make bench-sram` catch them, but sign-off's bench may not reach inside
+  the design. The other two (`decoded_store`, `partial_valid` without reset)
+  cannot be seen at any port in functional use (record "Mutants of r5").
+- Not run: the kit's extra DRC and density rules, and the stricter antenna
+  deck for macro pins. The SRAMs are black boxes to DRC and LVS.
 
 ## Documents
 
@@ -66,13 +78,15 @@ unchanged.
 
 ## Building and testing
 
-`make ci` is the test command. It runs the sign-off's lock, design and bench
-checks, the model's tests, every unit testbench, then synthesis and placement
-with their checks, the equivalence proof and the early sign-off. `make eco`
-builds the layout to GDS, `make handoff` writes the hand-off views (GDS,
-LEF, Liberty, netlist, SPEF, SDC, skew schedule and hold-buffer report), and
-`make signoff` rebuilds everything from a clean
-checkout and runs the whole sign-off and the project's own checks.
+`make ci` is the test command. It runs the sign-off's lock, design, bench,
+coverage and mutant checks, the model's tests, every unit testbench, the SRAM
+pin checks with their fault case, then synthesis and placement with their
+checks, the equivalence proof, the early sign-off and the reset-domain check
+with its fault case. `make eco` builds the layout to GDS. `make signoff`
+builds every stage that is out of date, runs the whole sign-off, the
+project's own checks and the reset-domain check. `make handoff` writes the
+hand-off views into `build/flow/eq6/handoff/` (see the integration notes),
+and `make handoff-fault` shows its read-back failing on two bad copies.
 
 ## Tools needed
 
