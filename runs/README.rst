@@ -115,6 +115,17 @@ um2 of placed cells and macros.
      - not run
      - not run
      - ``mutants_r5.rst``
+   * - release 1.0 (r5)
+     - 6
+     - clean checkout of ``a252722``: synthesis to GDS, whole sign-off
+       (SIGNOFF PASS), own checks, hand-off, release run
+     - +0.405
+     - 0.00
+     - +0.086
+     - 0
+     - 0
+     - 1,032,048
+     - ``release_1.0.rst``
    * - eq8
      - 8
      - detailed placement with repair

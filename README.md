@@ -12,18 +12,39 @@ at 137.5 MHz, with six SRAM macros, on a 1890 by 945 um die.
 
 ## Status
 
-The design is **signed off**. `make signoff` at commit `e25728f` gave
-SIGNOFF PASS on the routed six-tap layout (run r5, layout from commit
-`5b7da2a`, RTL frozen at `bb89e1c`), and every check of the project's own
-passed on the same layout. The run is recorded in `runs/signoff_final.rst`,
-its figures in `runs/signoff.csv`. A `signoff run --release` at commit
-`e314a0a` also passed. The limits have since gained two outline goals (die
-area at most 1,786,050 um2, aspect 2.000 within 0.001). Rebuilt from the
-committed files on a new machine at `f2c82ab`, the layout came out with the
-same figures, and a whole sign-off at `4d94792` passed every check but the run record,
-which lacked the new `die_aspect` figure until it was recorded at `fee8303`.
+**Release 1.0** is commit `a252722`, tagged `v1.0`, and it is signed off.
+From a clean checkout of that commit with an empty `build/`, `make signoff`
+built every stage from synthesis to GDS (the routed six-tap layout r5, RTL
+frozen at `bb89e1c`), gave SIGNOFF PASS (30 checks passed) and passed every
+check of the project's own. `make handoff` then wrote the views and read them
+back, and `signoff run --release` at the same commit also gave SIGNOFF PASS.
+The figures below come from that `make signoff` run, recorded in the run
+record "Release 1.0" (`runs/release_1.0.rst`) and in `runs/signoff.csv`.
+They equal those of the r5 sign-off at `e25728f`.
 
-| target | limit | measured (r5) | source |
+`make handoff` writes the views into `build/flow/eq6/handoff/`: GDS,
+abstract LEF, netlist, the standalone SDC of each mode, a SPEF for each
+corner, Liberty models for each corner and mode, the clock schedule with its
+achieved latencies and the hold-buffer table. The integration notes list
+them with what each leaves out.
+
+Closed since the r5 sign-off:
+
+- The limits hold the outline goals (die area and aspect), and they pass.
+- A reset-domain check on the synthesized netlist runs in CI and in
+  `make signoff`.
+- The plan states when each SRAM bank is enabled, and `make bench-sram`
+  checks it at the macro pins.
+- The interface states what every output shows from the first clock edge of
+  each reset, and the bench checks it.
+- The hand-off views stand alone, with SPEF and Liberty for each corner and
+  Liberty for both modes.
+
+Still open, for the reasons under Known limitations: four mutants survive
+sign-off's mutant check, and the kit's extra DRC rules are not run at this
+size.
+
+| target | limit | measured (release 1.0) | source |
 |---|---|---|---|
 | setup, both modes, slow corner with OCV | met | +0.405 ns (func), +21.8 ns (shift) | sign-off |
 | hold, both modes, slow and fast corners | met | +0.346 and +0.086 ns in both modes | sign-off |
