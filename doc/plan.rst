@@ -250,11 +250,45 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    bit in bit 7, and holds up to four bytes for the frame synchronizer.
 
 ``lock_detect``
-   Over blocks of 256 on-time samples, ``timing = sum |e_gardner|`` and
-   ``carrier = sum (|R_on| - |R_off|)`` on the derotated samples, where
-   ``R_on`` is the rail of the sample and ``R_off`` the other rail. At the end
-   of each block ``TIMING_LOCK = (timing >>> 8) < timing threshold`` and
-   ``CARRIER_LOCK = (carrier >>> 8) > carrier threshold``.
+   Over blocks of 256 on-time samples we form two means on the derotated
+   samples: the eye opening ``c = sum (|R_on| - |R_off|) >>> 8``, where
+   ``R_on`` is the rail of the sample and ``R_off`` the other rail, and the
+   mean signed Gardner error ``g = sum e_gardner >>> 8``. At the end of each
+   block ``CARRIER_LOCK = c > carrier threshold`` and ``TIMING_LOCK = 2c -
+   4|g| > timing threshold``. A sampling phase off the eye centre shows up in
+   one of the two terms. Near a quarter bit off, the loop's detector still
+   has its slope, so ``g`` is large. Near half a bit off, ``g`` falls again but
+   both rails are sampled half-way through their transitions, so the eye
+   closes and ``c`` falls. Release 1.0 compared the mean of ``|e_gardner|``
+   instead, which at low Eb/N0 measures mostly noise (see Constants).
+
+   The timing flag must meet the following requirement. A block is *locked*
+   when the timing loop has settled and the sampling phase stays within 1/8
+   bit of the eye centre through the block. It is *unlocked* when the phase
+   error exceeds 1/4 bit throughout the block, either because the loop is
+   held at a wrong phase or because it is open with a rate offset. Between
+   the two, either answer is allowed. The phase error is taken modulo one
+   bit, since the receiver may lock with rail 0 on either rail, and the eye
+   centre is where the loop settles on that channel without noise.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - blocks
+        - channel and Eb/N0
+        - ``TIMING_LOCK``
+      * - locked
+        - AWGN and the workload channel, every Eb/N0 from 8 dB up
+        - set in at least 99% of them
+      * - unlocked
+        - every Eb/N0 from 8 dB up, and noiseless
+        - set in at most 1% of them
+
+   The loop counts as settled from the ninth block after a reset (2,048
+   on-time samples). In the model and the testbench the loop is opened by
+   ``TIMING_GAIN`` shifts of 31 and 31, which leave it only a slow drift.
+   ``CARRIER_LOCK`` keeps the statistic of release 1.0. Its figures at 8 dB
+   are in the Constants table.
 
 ``capture``
    A sample counter counts every derotated sample (the equalizer input) from
@@ -317,22 +351,358 @@ interpolants (carrier).
        starts at its target and only corrects the level
    * - ``LOCK_CONFIG`` timing threshold
      - 200
-     - mean Gardner magnitude per block: 46 to 62 locked and clean, 124 to
-       195 locked at 14 dB, 175 to 300 with the timing free-running, 203 to
-       265 locked at 8 dB. The detector cannot separate locked from unlocked
-       below about 12 dB; the threshold is set so that a locked loop at
-       14 dB reports lock
+     - timing margin ``2c - 4|g|`` per block, from ``model/lock_study.py``
+       (table below): 238 to 650 in locked blocks at 8 dB, above 238 in
+       every locked block from 8 dB up; at most 286 in unlocked blocks,
+       where at most one block in a row of the table sets the flag
    * - ``LOCK_CONFIG`` carrier threshold
      - 150
-     - mean ``|R_on| - |R_off|`` per block: 315 to 425 locked and clean, 277
-       to 381 at 14 dB, 212 to 322 at 8 dB, -94 to 48 with the carrier
-       free-running
+     - mean ``|R_on| - |R_off|`` per block: 164 to 333 in locked blocks at
+       8 dB on AWGN and 170 to 340 on the workload channel, -84 to 85 at
+       8 dB with the carrier loop open (no block sets the flag), from
+       ``model/lock_study.py``
    * - matched filter shift
      - 6
      - see ``matched_filter``
    * - decoder polarity
      - none
      - output bit ``b(n) xor b(n - 2)``
+
+The blocks of the lock requirement, as ``model/lock_study.py`` gives them
+(two runs of 60,000 bits for each row, at the thresholds above). The
+rate offsets are 300 ppm on AWGN and -150 ppm on the workload channel, and a
+held run starts half a bit off. The last column is the flag of release 1.0
+(mean ``|e_gardner|`` below 200) on the same blocks. The weights and
+thresholds were chosen on earlier model runs, some of which share seeds with
+this table, so it is no held-out test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - blocks
+     - channel
+     - Eb/N0
+     - count
+     - margin ``2c - 4|g|``
+     - ``c``
+     - ``TIMING_LOCK`` set
+     - ``CARRIER_LOCK`` set
+     - 1.0 flag set
+   * - locked
+     - AWGN
+     - 8 dB
+     - 452
+     - 246 to 650
+     - 164 to 333
+     - 452
+     - 452
+     - 3
+   * - locked
+     - AWGN
+     - 10 dB
+     - 452
+     - 324 to 694
+     - 195 to 357
+     - 452
+     - 452
+     - 267
+   * - locked
+     - AWGN
+     - 12 dB
+     - 452
+     - 394 to 724
+     - 218 to 372
+     - 452
+     - 452
+     - 452
+   * - locked
+     - AWGN
+     - 14 dB
+     - 452
+     - 446 to 742
+     - 239 to 383
+     - 452
+     - 452
+     - 452
+   * - locked
+     - AWGN
+     - none
+     - 452
+     - 564 to 886
+     - 282 to 445
+     - 452
+     - 452
+     - 452
+   * - locked
+     - workload
+     - 8 dB
+     - 452
+     - 238 to 640
+     - 170 to 340
+     - 452
+     - 452
+     - 1
+   * - locked
+     - workload
+     - 10 dB
+     - 452
+     - 288 to 686
+     - 205 to 356
+     - 452
+     - 452
+     - 140
+   * - locked
+     - workload
+     - 12 dB
+     - 452
+     - 362 to 728
+     - 230 to 377
+     - 452
+     - 452
+     - 429
+   * - locked
+     - workload
+     - 14 dB
+     - 452
+     - 426 to 768
+     - 248 to 395
+     - 452
+     - 452
+     - 452
+   * - locked
+     - workload
+     - none
+     - 452
+     - 538 to 850
+     - 279 to 431
+     - 452
+     - 452
+     - 452
+   * - unlocked, held
+     - AWGN
+     - 8 dB
+     - 134
+     - -1180 to 210
+     - -149 to 170
+     - 1
+     - 2
+     - 0
+   * - unlocked, held
+     - AWGN
+     - 10 dB
+     - 135
+     - -1190 to -44
+     - -181 to 174
+     - 0
+     - 4
+     - 0
+   * - unlocked, held
+     - AWGN
+     - 12 dB
+     - 131
+     - -1214 to -82
+     - -198 to 202
+     - 0
+     - 5
+     - 0
+   * - unlocked, held
+     - AWGN
+     - 14 dB
+     - 131
+     - -1218 to 84
+     - -203 to 178
+     - 0
+     - 3
+     - 0
+   * - unlocked, held
+     - AWGN
+     - none
+     - 141
+     - -1142 to 142
+     - -179 to 196
+     - 0
+     - 7
+     - 0
+   * - unlocked, held
+     - workload
+     - 8 dB
+     - 123
+     - -1044 to 102
+     - -126 to 195
+     - 0
+     - 3
+     - 0
+   * - unlocked, held
+     - workload
+     - 10 dB
+     - 126
+     - -1072 to 14
+     - -93 to 195
+     - 0
+     - 6
+     - 0
+   * - unlocked, held
+     - workload
+     - 12 dB
+     - 134
+     - -1130 to 286
+     - -131 to 213
+     - 1
+     - 8
+     - 0
+   * - unlocked, held
+     - workload
+     - 14 dB
+     - 138
+     - -1172 to 108
+     - -170 to 213
+     - 0
+     - 10
+     - 0
+   * - unlocked, held
+     - workload
+     - none
+     - 142
+     - -1158 to -54
+     - -161 to 185
+     - 0
+     - 10
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 8 dB
+     - 105
+     - -1090 to 140
+     - -118 to 184
+     - 0
+     - 1
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 10 dB
+     - 106
+     - -1148 to -54
+     - -135 to 149
+     - 0
+     - 0
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 12 dB
+     - 115
+     - -1140 to -378
+     - -176 to 159
+     - 0
+     - 2
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 14 dB
+     - 114
+     - -1146 to -378
+     - -179 to 159
+     - 0
+     - 2
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - none
+     - 112
+     - -1118 to -404
+     - -179 to 151
+     - 0
+     - 1
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 8 dB
+     - 128
+     - -994 to 248
+     - -110 to 186
+     - 1
+     - 3
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 10 dB
+     - 141
+     - -1024 to 224
+     - -90 to 204
+     - 1
+     - 8
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 12 dB
+     - 153
+     - -1108 to 120
+     - -137 to 219
+     - 0
+     - 16
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 14 dB
+     - 147
+     - -1114 to 262
+     - -131 to 222
+     - 1
+     - 14
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - none
+     - 141
+     - -1200 to 238
+     - -190 to 196
+     - 1
+     - 6
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 8 dB
+     - 451
+     - -348 to 154
+     - -84 to 85
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 10 dB
+     - 452
+     - -418 to 172
+     - -103 to 97
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 12 dB
+     - 451
+     - -396 to 108
+     - -83 to 106
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 14 dB
+     - 452
+     - -372 to 148
+     - -93 to 102
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - none
+     - 452
+     - -388 to 182
+     - -92 to 93
+     - 0
+     - 0
+     - 3
 
 The matched filters are the averaged rail waveforms of the model, at offsets
 -1, -1/2, 0, 1/2 and 1 bit around the on-time instant, scaled so that the

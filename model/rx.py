@@ -354,6 +354,10 @@ class Traceback:
 
 # ----------------------------------------------------------------- lock_detect
 class LockDetect:
+    """Per block of 256 on-time samples: the mean signed Gardner error g and
+    the mean eye opening c = |R_on| - |R_off|. TIMING_LOCK = 2c - 4|g| >
+    timing threshold; CARRIER_LOCK = c > carrier threshold."""
+
     def __init__(self, cfg):
         self.cfg = cfg
         self.count = 0
@@ -361,19 +365,20 @@ class LockDetect:
         self.c = 0
         self.timing_lock = 0
         self.carrier_lock = 0
-        self.history = []                  # (on-time index, timing mean, carrier mean, tl, cl)
+        self.history = []                  # (on-time index, timing margin, carrier mean, tl, cl, mean error)
         self.k = 0
 
     def step(self, y, rail, eg):
-        self.t += abs(eg)
+        self.t += eg
         self.c += abs(y[rail]) - abs(y[1 - rail])
         self.count += 1
         self.k += 1
         if self.count == 256:
             tm, cm = self.t >> 8, self.c >> 8
-            self.timing_lock = int(tm < self.cfg.timing_lock_thr)
+            margin = 2 * cm - 4 * abs(tm)
+            self.timing_lock = int(margin > self.cfg.timing_lock_thr)
             self.carrier_lock = int(cm > self.cfg.carrier_lock_thr)
-            self.history.append((self.k, tm, cm, self.timing_lock, self.carrier_lock))
+            self.history.append((self.k, margin, cm, self.timing_lock, self.carrier_lock, tm))
             self.count = self.t = self.c = 0
 
 
