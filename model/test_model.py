@@ -1,9 +1,12 @@
-"""Model tests: python3 -m pytest -q model/test_model.py  (under 60 s on 4 threads)
+"""Model tests: python3 -m pytest -q model/test_model.py  (under a minute on 4 workers)
 
 MODEL_FAULT=<name> injects a bad input, to see each test fail once:
   polarity  the differential decoder inverts its output
   cursor    the equalizer's on-time mark is delayed by an odd cursor
   rail      the rail Gardner reads the other rail
+  lock10    the timing lock flag is release 1.0's (mean |Gardner error| below the threshold)
+  eye       the timing lock flag leaves out the Gardner term (2c > threshold)
+  swap      the eye opening takes the other rail as the sample's own (c negated)
 """
 import dataclasses
 import os
@@ -17,6 +20,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import ber  # noqa: E402
 import cases  # noqa: E402
+import lock_study  # noqa: E402
 import rx  # noqa: E402
 import tx  # noqa: E402
 
@@ -30,6 +34,36 @@ def faulty(cfg):
     if FAULT == "polarity":
         cfg.polarity ^= 1
     return cfg
+
+
+# The lock faults rewrite each block's flags after the model's own step. The
+# patch is made at import, so worker processes that import this file get it.
+_lock_step = rx.LockDetect.step
+
+
+def _faulty_lock_step(self, y, rail, eg):
+    self.fault_error = getattr(self, "fault_error", 0) + abs(eg)
+    self.fault_swap = getattr(self, "fault_swap", 0) + abs(y[1 - rail]) - abs(y[rail])
+    _lock_step(self, y, rail, eg)
+    if self.count != 0:
+        return
+    k, margin, cm, tl, cl, tm = self.history[-1]
+    if FAULT == "lock10":
+        tl = int(self.fault_error >> 8 < self.cfg.timing_lock_thr)
+    elif FAULT == "eye":
+        tl = int(2 * cm > self.cfg.timing_lock_thr)
+    else:
+        cm = self.fault_swap >> 8
+        margin = 2 * cm - 4 * abs(tm)
+        tl = int(margin > self.cfg.timing_lock_thr)
+        cl = int(cm > self.cfg.carrier_lock_thr)
+    self.timing_lock, self.carrier_lock = tl, cl
+    self.history[-1] = (k, margin, cm, tl, cl, tm)
+    self.fault_error = self.fault_swap = 0
+
+
+if FAULT in ("lock10", "eye", "swap"):
+    rx.LockDetect.step = _faulty_lock_step
 
 
 def read_hex(path):
@@ -198,3 +232,78 @@ def test_gardner_placement():
     slope = (sc[taus.index(0.0625)][1] - sc[taus.index(-0.0625)][1]) / 0.125
     assert slope > 0.5                                    # positive when late
     assert all(er > 0 for t, er, _ in sc if t > 0) and all(er < 0 for t, er, _ in sc if t < 0)
+
+
+# Lock requirement: the first run of each row of model/lock_study.py's table,
+# shorter, at 8 dB, 10 dB and noiseless; the carrier loop open only at 8 dB.
+LOCK_BITS = 24000
+LOCK_EBN0 = (8.0, 10.0, None)
+LOCK_IDS = ["8dB", "10dB", "noiseless"]
+LOCK_RUNS = [r for r in lock_study.runs()
+             if r.seed < 1100 and r.ebn0_db in LOCK_EBN0 and (r.kind != "cfree" or r.ebn0_db == 8.0)]
+CHANNELS = ("awgn", "workload")
+TIMING = 6
+CARRIER = 7
+
+
+def _lock_job(args):
+    run, bl = lock_study.job(args)
+    return run, lock_study.classify(run, bl)
+
+
+@pytest.fixture(scope="module")
+def lock_blocks():
+    with ProcessPoolExecutor(WORKERS) as ex:
+        centres = dict(zip(CHANNELS, ex.map(lock_study.centre_of, CHANNELS, (LOCK_BITS,) * 2)))
+        results = list(ex.map(_lock_job, [(r, LOCK_BITS, centres[r.channel]) for r in LOCK_RUNS]))
+    table = {}
+    for run, judged in results:
+        table.setdefault((run.kind, run.channel, run.ebn0_db), []).extend(b for b, _ in judged)
+    return table
+
+
+def flag_count(blocks, field):
+    return sum(b[field] for b in blocks)
+
+
+@pytest.mark.parametrize("ebn0", LOCK_EBN0, ids=LOCK_IDS)
+@pytest.mark.parametrize("channel", CHANNELS)
+def test_timing_lock_locked_blocks(lock_blocks, channel, ebn0):
+    """TIMING_LOCK set in at least 99% of locked blocks."""
+    blocks = lock_blocks[("locked", channel, ebn0)]
+    n = len(blocks)
+    hits = flag_count(blocks, TIMING)
+    print(f"locked, {channel}, Eb/N0 {ebn0}: TIMING_LOCK set in {hits} of {n} blocks")
+    assert n >= 50
+    assert n - hits <= n // 100
+
+
+@pytest.mark.parametrize("ebn0", LOCK_EBN0, ids=LOCK_IDS)
+def test_timing_lock_unlocked_blocks(lock_blocks, ebn0):
+    """TIMING_LOCK set in at most 1% of the unlocked blocks at each Eb/N0,
+    held and rate offset on both channels together."""
+    n = 0
+    hits = 0
+    for kind in ("held", "slip"):
+        for channel in CHANNELS:
+            blocks = lock_blocks[(kind, channel, ebn0)]
+            print(f"unlocked {kind}, {channel}, Eb/N0 {ebn0}: TIMING_LOCK set in "
+                  f"{flag_count(blocks, TIMING)} of {len(blocks)} blocks")
+            n += len(blocks)
+            hits += flag_count(blocks, TIMING)
+    assert n >= 100
+    assert hits <= n // 100
+
+
+def test_carrier_lock_8db(lock_blocks):
+    """CARRIER_LOCK set in at least 99% of locked blocks at 8 dB, and in at
+    most 1% of the blocks with the carrier loop open."""
+    locked = lock_blocks[("locked", "awgn", 8.0)] + lock_blocks[("locked", "workload", 8.0)]
+    free = lock_blocks[("cfree", "awgn", 8.0)]
+    on = flag_count(locked, CARRIER)
+    off = flag_count(free, CARRIER)
+    print(f"8 dB: CARRIER_LOCK set in {on} of {len(locked)} locked blocks, "
+          f"in {off} of {len(free)} blocks with the carrier loop open")
+    assert len(locked) >= 100 and len(free) >= 50
+    assert len(locked) - on <= len(locked) // 100
+    assert off <= len(free) // 100

@@ -1090,6 +1090,124 @@ module soqpsk_demod_tb;
     expect_flag_clear(OUTPUT_OVERFLOW, "OUTPUT_OVERFLOW");
   endtask
 
+  // judged blocks of a lock case: read point and expected flags (-1 not judged)
+  localparam int MAX_LOCK_BLOCKS = 256;
+  localparam int MIN_LOCK_BLOCKS = 16;
+
+  int lock_block_count = 0;
+  int lock_block [MAX_LOCK_BLOCKS];
+  int lock_read_sample [MAX_LOCK_BLOCKS];
+  int lock_expect_timing [MAX_LOCK_BLOCKS];
+  int lock_expect_carrier [MAX_LOCK_BLOCKS];
+
+  task automatic load_lock_blocks(input string name);
+    int    handle;
+    string line;
+    string path;
+    string carrier;
+    int    block;
+    int    sample;
+    int    timing;
+
+    lock_block_count = 0;
+    path = {"tests/cases/", name, ".blocks"};
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      return;
+    end
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if (line.len() < 2 || line.substr(0, 0) == "#" || line.substr(0, 1) == "//")
+        continue;
+      carrier = "";
+      if ($sscanf(line, "%d %d %d %s", block, sample, timing, carrier) != 4 || timing < 0 || timing > 1
+          || !(carrier == "0" || carrier == "1" || carrier == "-") || sample >= sample_total
+          || (lock_block_count > 0 && sample <= lock_read_sample[lock_block_count - 1])
+          || lock_block_count == MAX_LOCK_BLOCKS) begin
+        fail($sformatf("%s: unreadable line: %s", path, line));
+        continue;
+      end
+      lock_block[lock_block_count] = block;
+      lock_read_sample[lock_block_count] = sample;
+      lock_expect_timing[lock_block_count] = timing;
+      lock_expect_carrier[lock_block_count] = carrier == "-" ? -1 : carrier.atoi();
+      lock_block_count++;
+    end
+    $fclose(handle);
+    if (lock_block_count < MIN_LOCK_BLOCKS)
+      fail($sformatf("%s: %0d judged blocks, %0d needed", path, lock_block_count, MIN_LOCK_BLOCKS));
+  endtask
+
+  // Lock requirement on one case: the ports are read at each judged block's
+  // read point, and a flag that differs from the block's class is a miss. At
+  // most 1% of the judged blocks may miss, so none below 100 blocks.
+  task automatic test_lock(input string name);
+    logic [31:0] gain;
+    logic [31:0] thresholds;
+    int timing_misses;
+    int timing_set;
+    int carrier_judged;
+    int carrier_misses;
+    int allowed;
+    string lock_class;
+
+    load_case(name);
+    load_lock_blocks(name);
+    reset_all();
+    thresholds = {CARRIER_LOCK_THRESHOLD_RESET, TIMING_LOCK_THRESHOLD_RESET};
+    expect_reg(REG_LOCK_CONFIG, thresholds, "LOCK_CONFIG at reset");
+    if (info_int("lock_config", 0) != thresholds)
+      fail($sformatf("case %s is classed at LOCK_CONFIG %08x, the reset value is %08x", name,
+                     info_int("lock_config", 0), thresholds));
+    program_case();
+    if (!info.exists("timing_gain"))
+      fail($sformatf("case %s gives no timing_gain", name));
+    gain = info_int("timing_gain", 0);
+    write_reg(REG_TIMING_GAIN, gain);
+    expect_reg(REG_TIMING_GAIN, gain & 32'h0000_1F1F, "TIMING_GAIN");
+    ready_mode = READY_ALWAYS;
+    start_stream();
+
+    timing_misses = 0;
+    timing_set = 0;
+    carrier_judged = 0;
+    carrier_misses = 0;
+    for (int k = 0; k < lock_block_count; k++) begin
+      while (adc_index <= lock_read_sample[k] && adc_streaming)
+        @(posedge adc_dclk);
+      if (fs_timing_lock === 1'b1)
+        timing_set++;
+      if (fs_timing_lock !== 1'(lock_expect_timing[k])) begin
+        timing_misses++;
+        note($sformatf("%s: block %0d, sample %0d: fs_timing_lock %b, expected %0d", name, lock_block[k],
+                       lock_read_sample[k], fs_timing_lock, lock_expect_timing[k]));
+      end
+      if (lock_expect_carrier[k] >= 0) begin
+        carrier_judged++;
+        if (fs_carrier_lock !== 1'(lock_expect_carrier[k])) begin
+          carrier_misses++;
+          note($sformatf("%s: block %0d, sample %0d: fs_carrier_lock %b, expected %0d", name, lock_block[k],
+                         lock_read_sample[k], fs_carrier_lock, lock_expect_carrier[k]));
+        end
+      end
+    end
+
+    allowed = lock_block_count / 100;
+    lock_class = info.exists("lock_class") ? info["lock_class"] : "?";
+    $display("LOCK %s: %s blocks, fs_timing_lock set in %0d of %0d, %0d misses (%0d allowed); %s",
+             name, lock_class, timing_set, lock_block_count, timing_misses, allowed,
+             $sformatf("fs_carrier_lock %0d misses in %0d", carrier_misses, carrier_judged));
+    if (lock_class != "locked" && lock_class != "unlocked")
+      fail($sformatf("case %s has no lock_class", name));
+    if (timing_misses > allowed)
+      fail($sformatf("%s: fs_timing_lock missed in %0d of %0d %s blocks, at most %0d allowed", name, timing_misses,
+                     lock_block_count, lock_class, allowed));
+    if (carrier_misses > carrier_judged / 100)
+      fail($sformatf("%s: fs_carrier_lock missed in %0d of %0d locked blocks", name, carrier_misses, carrier_judged));
+  endtask
+
   task automatic test_mmse();
     int check_bit;
     logic [31:0] value;
@@ -2435,7 +2553,9 @@ module soqpsk_demod_tb;
     note($sformatf("test %s, core_clk %0.3f ns, seed %0d", test_name, core_period, seed));
     case (test_name)
       "workload", "sps4", "sps2", "adc_reset", "core_reset", "axi_reset", "mmse", "capture",
-      "backpressure", "fifo_overflow", "axi", "clean_long": ;
+      "backpressure", "fifo_overflow", "axi", "clean_long", "lock_locked_8db", "lock_locked_10db",
+      "lock_locked_noiseless", "lock_locked_workload_8db", "lock_held_8db", "lock_held_noiseless",
+      "lock_slip_8db", "lock_slip_10db": ;
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2538,6 +2658,15 @@ module soqpsk_demod_tb;
     #0.001;
     if (test_name == "clean_long") begin
       test_clean_long();
+      finish_run();
+    end
+  end
+
+  // every lock case has a test of its own name
+  initial begin : run_lock
+    #0.001;
+    if (test_name.len() > 5 && test_name.substr(0, 4) == "lock_") begin
+      test_lock(test_name);
       finish_run();
     end
   end
