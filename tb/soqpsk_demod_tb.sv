@@ -1056,7 +1056,7 @@ module soqpsk_demod_tb;
       realtime fall_time;
       realtime rise_time;
       name = flag == 0 ? "TIMING_LOCK" : "CARRIER_LOCK";
-      write_reg(REG_LOCK_CONFIG, flag == 0 ? {CARRIER_LOCK_THRESHOLD_RESET, 16'h0000}
+      write_reg(REG_LOCK_CONFIG, flag == 0 ? {CARRIER_LOCK_THRESHOLD_RESET, 16'hFFFF}
                                            : {16'h7FFF, TIMING_LOCK_THRESHOLD_RESET});
       fall_time = $realtime;
       while ((flag == 0 ? fs_timing_lock : fs_carrier_lock) === 1'b1 && $realtime - fall_time < 3.0 * block_time)
@@ -2371,26 +2371,28 @@ module soqpsk_demod_tb;
     write_reg(REG_STATUS, 32'h1 << CAPTURE_DONE);
 
     check_derotator();
-    check_timing_sum();
+    check_timing_margin();
   endtask
 
   // Full-scale square wave on both rails, four converter samples per level,
-  // at 2.0 samples per bit: the model gives Gardner block means of 2,141 to
-  // 2,580, so the block sums pass 2^19. The timing lock flag must then stay
-  // low with a threshold of 2,048 and come up with 4,096. Some phases of the
-  // wave against the core reset let the loop settle where the error is near
-  // zero, so the wave starts at the release and is moved on by one sample
-  // until the sums are large.
-  task automatic check_timing_sum();
+  // at 2.0 samples per bit. Where the loop settles on the wave's edges the
+  // model gives an eye opening of about 720 and a mean Gardner error near
+  // zero, a timing margin of about 1,430 (about 50 where it settles between
+  // them). The timing flag must then be up with a threshold of 1,024, and
+  // fall with 2,048 and with 0x8000, which a signed compare would take as
+  // negative. The wave starts at the core reset release and is moved on by
+  // one sample until the flag holds.
+  task automatic check_timing_margin();
     realtime block_time;
     bit reached;
+    logic [15:0] high_thresholds [2] = '{16'd2048, 16'h8000};
     block_time = 256 * 2 * 16.667;
     adc_streaming = 1'b0;
     adc_period = 16.667;
     adc_square = 1'b1;
     write_reg(REG_TIMING_STEP, 32'h007F_FC00);
     write_reg(REG_TIMING_STEP_INV, 32'h0000_4000);
-    write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd2048});
+    write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd1024});
     reached = 1'b0;
     for (int phase = 0; phase < 8 && !reached; phase++) begin
       square_offset = phase;
@@ -2400,32 +2402,36 @@ module soqpsk_demod_tb;
       reached = 1'b1;
       repeat (int'(3.0 * block_time / core_period)) begin
         @(posedge core_clk);
-        if (fs_timing_lock !== 1'b0)
+        if (fs_timing_lock !== 1'b1)
           reached = 1'b0;
       end
       if (reached)
-        note($sformatf("square wave at phase %0d: timing lock stays low with a threshold of 2048", phase));
+        note($sformatf("square wave at phase %0d: timing lock holds with a threshold of 1024", phase));
       else
-        note($sformatf("square wave at phase %0d: timing lock came up with a threshold of 2048", phase));
+        note($sformatf("square wave at phase %0d: timing lock not held with a threshold of 1024", phase));
     end
     if (!reached) begin
-      fail("square wave: no phase kept the Gardner block mean at 2048 or more");
+      fail("square wave: no phase held the timing lock with a threshold of 1024");
     end else begin
-      realtime start;
-      write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd4096});
-      start = $realtime;
-      while (fs_timing_lock !== 1'b1 && $realtime - start < 2.5 * block_time)
-        @(posedge core_clk);
-      if (fs_timing_lock !== 1'b1)
-        fail("square wave: timing lock stayed low with a threshold of 4096, above every block mean");
-      else
-        repeat (int'(4.0 * block_time / core_period)) begin
+      foreach (high_thresholds[k]) begin
+        realtime start;
+        write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, high_thresholds[k]});
+        start = $realtime;
+        while (fs_timing_lock !== 1'b0 && $realtime - start < 2.5 * block_time)
           @(posedge core_clk);
-          if (fs_timing_lock !== 1'b1) begin
-            fail("square wave: timing lock fell with a threshold of 4096, above every block mean");
+        if (fs_timing_lock !== 1'b0) begin
+          fail($sformatf("square wave: timing lock stayed up with a threshold of %0d", high_thresholds[k]));
+          continue;
+        end
+        repeat (int'(3.0 * block_time / core_period)) begin
+          @(posedge core_clk);
+          if (fs_timing_lock !== 1'b0) begin
+            fail($sformatf("square wave: timing lock came back with a threshold of %0d", high_thresholds[k]));
             break;
           end
         end
+        write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd1024});
+      end
     end
     adc_square = 1'b0;
     adc_period = info_int("adc_period_ps", 15625) / 1000.0;
