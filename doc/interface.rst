@@ -297,8 +297,8 @@ The two lock flags are updated at the end of every block of 256 on-time
 samples. ``CARRIER_LOCK`` is set when the mean eye opening ``c`` exceeds the
 carrier threshold. ``TIMING_LOCK`` is set when the timing margin ``2c -
 4|g|`` exceeds the timing threshold, where ``g`` is the mean signed Gardner
-error of the block (the plan's ``lock_detect``). Both thresholds are
-unsigned. From release 1.1 the timing threshold bounds this margin from
+error of the block (the plan's ``lock_detect``). The timing threshold is
+unsigned and the carrier threshold is signed, as in release 1.0. From release 1.1 the timing threshold bounds this margin from
 below. In release 1.0 it bounded the mean Gardner error magnitude from
 above. The register, its fields and its reset value (200) are unchanged, so
 firmware that leaves the threshold at reset needs no change, but firmware

@@ -353,7 +353,7 @@ interpolants (carrier).
      - 200
      - timing margin ``2c - 4|g|`` per block, from ``model/lock_study.py``
        (table below): 238 to 650 in locked blocks at 8 dB, above 238 in
-       every locked block from 8 dB up; at most 286 in unlocked blocks,
+       every locked block from 8 dB up; at most 262 in unlocked blocks,
        where at most one block in a row of the table sets the flag
    * - ``LOCK_CONFIG`` carrier threshold
      - 150
@@ -371,7 +371,7 @@ interpolants (carrier).
 The blocks of the lock requirement, as ``model/lock_study.py`` gives them
 (two runs of 60,000 bits for each row, at the thresholds above). The
 rate offsets are 300 ppm on AWGN and -150 ppm on the workload channel, and a
-held run starts half a bit off. The last column is the flag of release 1.0
+held run starts half a bit off and then drifts slowly. The last column is the flag of release 1.0
 (mean ``|e_gardner|`` below 200) on the same blocks. The weights and
 thresholds were chosen on earlier model runs, some of which share seeds with
 this table, so it is no held-out test.
@@ -481,90 +481,90 @@ this table, so it is no held-out test.
    * - unlocked, held
      - AWGN
      - 8 dB
-     - 134
-     - -1180 to 210
-     - -149 to 170
-     - 1
-     - 2
+     - 140
+     - -1088 to 96
+     - -128 to 224
+     - 0
+     - 3
      - 0
    * - unlocked, held
      - AWGN
      - 10 dB
-     - 135
-     - -1190 to -44
-     - -181 to 174
-     - 0
-     - 4
-     - 0
-   * - unlocked, held
-     - AWGN
-     - 12 dB
-     - 131
-     - -1214 to -82
-     - -198 to 202
+     - 141
+     - -1146 to 74
+     - -161 to 205
      - 0
      - 5
      - 0
    * - unlocked, held
      - AWGN
-     - 14 dB
-     - 131
-     - -1218 to 84
-     - -203 to 178
+     - 12 dB
+     - 156
+     - -1210 to -190
+     - -158 to 203
      - 0
-     - 3
+     - 10
+     - 0
+   * - unlocked, held
+     - AWGN
+     - 14 dB
+     - 155
+     - -1208 to -76
+     - -202 to 200
+     - 0
+     - 10
      - 0
    * - unlocked, held
      - AWGN
      - none
-     - 141
-     - -1142 to 142
-     - -179 to 196
+     - 158
+     - -1182 to -182
+     - -175 to 177
      - 0
-     - 7
+     - 8
      - 0
    * - unlocked, held
      - workload
      - 8 dB
-     - 123
-     - -1044 to 102
-     - -126 to 195
-     - 0
-     - 3
+     - 141
+     - -1012 to 216
+     - -130 to 213
+     - 1
+     - 11
      - 0
    * - unlocked, held
      - workload
      - 10 dB
-     - 126
-     - -1072 to 14
-     - -93 to 195
-     - 0
-     - 6
-     - 0
-   * - unlocked, held
-     - workload
-     - 12 dB
-     - 134
-     - -1130 to 286
-     - -131 to 213
+     - 143
+     - -1022 to 220
+     - -165 to 237
      - 1
      - 8
      - 0
    * - unlocked, held
      - workload
-     - 14 dB
-     - 138
-     - -1172 to 108
-     - -170 to 213
+     - 12 dB
+     - 143
+     - -1190 to 142
+     - -140 to 249
      - 0
      - 10
      - 0
    * - unlocked, held
      - workload
+     - 14 dB
+     - 141
+     - -1100 to 76
+     - -192 to 215
+     - 0
+     - 12
+     - 0
+   * - unlocked, held
+     - workload
      - none
-     - 142
-     - -1158 to -54
-     - -161 to 185
+     - 147
+     - -1238 to 98
+     - -148 to 260
      - 0
      - 10
      - 0

@@ -104,7 +104,7 @@ def runs():
             for ch in ("awgn", "workload"):
                 base = 1000 + 100 * s + (0 if ch == "awgn" else 10)
                 out.append(Run("locked", ch, e, base + 1, ppm=0.0 if ch == "awgn" else 40.0))
-                out.append(Run("held", ch, e, base + 2, t0_bits=0.87))
+                out.append(Run("held", ch, e, base + 2, t0_bits=0.5))
                 out.append(Run("slip", ch, e, base + 3, ppm=300.0 if ch == "awgn" else -150.0))
             out.append(Run("cfree", "awgn", e, 1000 + 100 * s + 4))
     return out
