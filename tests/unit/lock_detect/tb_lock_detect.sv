@@ -150,12 +150,13 @@ module tb_lock_detect;
       drot_rail = ~drot_rail;
     end
 
-    // the plan's statistic: arithmetic shifts, thresholds unsigned
+    // the plan's statistic: arithmetic shifts, timing threshold unsigned,
+    // carrier threshold signed
     timing_mean = timing_sum >>> 8;
     carrier_mean = carrier_sum >>> 8;
     margin = 2 * carrier_mean - 4 * magnitude(timing_mean);
     expect_timing = margin > longint'(new_timing_threshold);
-    expect_carrier = carrier_mean > longint'(new_carrier_threshold);
+    expect_carrier = carrier_mean > longint'($signed(new_carrier_threshold));
 
     repeat (UPDATE_CYCLES - 1) next_cycle();
     $display("%s: g %0d c %0d margin %0d, thresholds %0d %0d, flags %b%b, expected %b%b", label, timing_mean,
@@ -234,11 +235,15 @@ module tb_lock_detect;
     make_block(CONSTANT, 0, -2048, 0);
     run_block("smallest margin", 16'd0, 16'd0, 0, 0);
 
-    // unsigned thresholds: 0x8000 and above are never reached
+    // timing threshold unsigned: 0x8000 and above are never reached;
+    // carrier threshold signed: 0x8000 and 0xFFFF are negative
     make_block(CONSTANT, -2048, 0, 0);
-    run_block("thresholds 0x8000", 16'h8000, 16'h8000, 0, 0);
+    run_block("thresholds 0x8000", 16'h8000, 16'h8000, 0, 1);
     run_block("thresholds 0x0000", 16'h0000, 16'h0000, 1, 1);
-    run_block("thresholds 0xFFFF", 16'hFFFF, 16'hFFFF, 0, 0);
+    run_block("thresholds 0xFFFF", 16'hFFFF, 16'hFFFF, 0, 1);
+    make_block(CONSTANT, 0, -2048, 0);
+    run_block("carrier threshold -2049", 16'h0000, 16'hF7FF, 0, 1);
+    run_block("carrier threshold -2048", 16'h0000, 16'hF800, 0, 0);
 
     // back to random blocks at the reset thresholds
     for (int block = 0; block < 4; block++) begin
