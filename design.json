@@ -47,12 +47,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": null,
-    "plusargs": ["+test=workload", "+test=sps4", "+test=sps2", "+test=adc_reset", "+test=core_reset",
-                 "+test=axi_reset", "+test=mmse", "+test=capture", "+test=backpressure",
-                 "+test=fifo_overflow", "+test=axi", "+test=clean_long", "+test=lock_locked_8db",
-                 "+test=lock_locked_10db", "+test=lock_locked_noiseless", "+test=lock_locked_workload_8db",
-                 "+test=lock_held_8db", "+test=lock_held_noiseless", "+test=lock_slip_8db",
-                 "+test=lock_slip_10db"]
+    "plusargs": ["+test=workload", "+test=sps4", "+test=sps2", "+test=resets", "+test=mmse",
+                 "+test=capture", "+test=backpressure", "+test=fifo_overflow", "+test=axi",
+                 "+test=clean_long", "+test=lock"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rx.py",

@@ -2559,9 +2559,9 @@ module soqpsk_demod_tb;
     note($sformatf("test %s, core_clk %0.3f ns, seed %0d", test_name, core_period, seed));
     case (test_name)
       "workload", "sps4", "sps2", "adc_reset", "core_reset", "axi_reset", "mmse", "capture",
-      "backpressure", "fifo_overflow", "axi", "clean_long", "lock_locked_8db", "lock_locked_10db",
-      "lock_locked_noiseless", "lock_locked_workload_8db", "lock_held_8db", "lock_held_noiseless",
-      "lock_slip_8db", "lock_slip_10db": ;
+      "backpressure", "fifo_overflow", "axi", "clean_long", "resets", "lock", "lock_locked_8db",
+      "lock_locked_10db", "lock_locked_noiseless", "lock_locked_workload_8db", "lock_held_8db",
+      "lock_held_noiseless", "lock_slip_8db", "lock_slip_10db": ;
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2598,6 +2598,18 @@ module soqpsk_demod_tb;
     #0.001;
     if (test_name == "adc_reset") begin
       test_adc_reset();
+      finish_run();
+    end
+  end
+
+  // The three reset tests share one sign-off run, because sign-off allows
+  // twelve runs.
+  initial begin : run_resets
+    #0.001;
+    if (test_name == "resets") begin
+      test_adc_reset();
+      test_core_reset();
+      test_axi_reset();
       finish_run();
     end
   end
@@ -2668,10 +2680,18 @@ module soqpsk_demod_tb;
     end
   end
 
-  // every lock case has a test of its own name
+  // every lock case has a test of its own name, and the run named lock takes
+  // them all
   initial begin : run_lock
+    string lock_cases[$] = '{"lock_locked_8db", "lock_locked_10db", "lock_locked_noiseless",
+                             "lock_locked_workload_8db", "lock_held_8db", "lock_held_noiseless",
+                             "lock_slip_8db", "lock_slip_10db"};
     #0.001;
-    if (test_name.len() > 5 && test_name.substr(0, 4) == "lock_") begin
+    if (test_name == "lock") begin
+      foreach (lock_cases[k])
+        test_lock(lock_cases[k]);
+      finish_run();
+    end else if (test_name.len() > 5 && test_name.substr(0, 4) == "lock_") begin
       test_lock(test_name);
       finish_run();
     end

@@ -5,27 +5,22 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 rtl=$(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
-runs=$(python3 -c 'import json; print("\n".join(a for a in json.load(open("design.json"))["bench"]["plusargs"] if a.startswith("+test=lock_")))')
+runs=$(ls tests/cases/lock_*.info | sed -E 's|tests/cases/(.*)\.info|+test=\1|')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # The fault case builds release 1.0's lock detector, whose timing flag is the
 # mean Gardner error magnitude below the threshold. It must miss the locked
-# blocks at 8 dB and 10 dB on AWGN and at 8 dB on the workload channel. Where
-# the checkout lacks the tag v1.0, the commit of the release 1.0 record
-# (3fcce2d) stands in, whose RTL is the release's.
+# blocks at 8 dB and 10 dB on AWGN and at 8 dB on the workload channel.
 if [ "$1" = release-1.0 ]; then
   out=build/lock_bench_release_1.0
   mkdir -p $out
-  release=v1.0
-  git rev-parse -q --verify "$release^{commit}" > /dev/null || release=3fcce2d
-  git show "$release:rtl/lock_detect.sv" > $out/lock_detect.sv
-  grep -q "timing_total\[23:8\] < timing_threshold" $out/lock_detect.sv
-  rtl="${rtl/rtl\/lock_detect.sv/$out/lock_detect.sv}"
+  grep -q "timing_total\[23:8\] < timing_threshold" rtl/release_1.0/lock_detect.sv
+  rtl="${rtl/rtl\/lock_detect.sv/rtl/release_1.0/lock_detect.sv}"
 else
   out=build/lock_bench
   mkdir -p $out
 fi
-[ -n "$runs" ] || { echo "no +test=lock_ runs in design.json"; exit 1; }
+[ -n "$runs" ] || { echo "no lock cases in tests/cases"; exit 1; }
 
 rm -rf $out/obj
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
