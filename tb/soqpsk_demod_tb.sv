@@ -314,12 +314,18 @@ module soqpsk_demod_tb;
 
   // (re)starts the case at its first sample; takes the converter out of reset
   task automatic start_stream();
-    adc_index = 0;
-    adc_streaming = 1'b1;
     if (!adc_rst_n) begin
+      // Rewind on an edge, before that edge's sample goes out. A rewind in
+      // the 0.2 periods after an edge sends sample 0 while the converter is
+      // still in reset, and the case then starts one sample (0.47 bit) late.
       @(posedge adc_dclk);
+      adc_index = 0;
+      adc_streaming = 1'b1;
       #(adc_period * 0.4);
       adc_rst_n = 1'b1;
+    end else begin
+      adc_index = 0;
+      adc_streaming = 1'b1;
     end
   endtask
 
