@@ -23,6 +23,8 @@ RUN_DIR = build/flow/$(RUN)
 STAMPS = $(RUN_DIR)/stamps
 SYNTH_DIR = $(RUN_DIR)/synth
 NETLIST = $(SYNTH_DIR)/soqpsk_demod.v
+SYNTH_DIR_1_1 = $(RUN_DIR)/synth_1.1
+NETLIST_1_1 = $(SYNTH_DIR_1_1)/soqpsk_demod.v
 RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/base
 LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/base
 OUTLINE = flow/outline.mk
@@ -41,6 +43,7 @@ ECO_GDS = $(ECO_RESULTS)/6_final.gds
 PICTURE = doc/layout.png
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
+RTL_FILES_1_0 = $(patsubst rtl/lock_detect.sv,rtl/release_1.0/lock_detect.sv,$(RTL_FILES))
 SDC_FILES = constraints/soqpsk_demod_func.sdc constraints/soqpsk_demod_shift.sdc
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
@@ -64,7 +67,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units bench-sram bench-sram-fault all synth floorplan place cts grt route finish eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units bench-sram bench-sram-fault all synth synth-1.1 floorplan place cts grt route finish eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps
@@ -76,7 +79,8 @@ $(STAMPS)/$(1).hash: $(filter build/%,$(2)) FORCE
 	@{ echo "EQ_TAPS=$(EQ_TAPS)"; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call stamp_rule,synth,rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
+$(eval $(call stamp_rule,synth,rtl/files.f $(RTL_FILES_1_0) tools/synth.tcl $(SDC_FILES)))
+$(eval $(call stamp_rule,synth_1.1,rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
 $(eval $(call stamp_rule,floorplan,$(NETLIST) $(FLOW_FILES) flow/check_outline.py $(SDC_FILES)))
 $(eval $(call stamp_rule,place,$(FLOORPLAN_DEF) $(PLACE_FILES)))
 $(eval $(call stamp_rule,cts,$(PLACED_DEF) $(CTS_FILES)))
@@ -85,15 +89,30 @@ $(eval $(call stamp_rule,route,$(GRT_DEF) $(ROUTE_FILES)))
 $(eval $(call stamp_rule,finish,$(ROUTED_DEF) $(FINISH_FILES)))
 $(eval $(call stamp_rule,eco,$(FINAL_DEF) $(ECO_FILES)))
 
-# synthesis
+# synthesis of the sources copied into a folder's source/
+define synthesize
+	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(1) $(EQ_TAPS) $(1)/source \
+	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $(1)/soqpsk_demod.v --json $(1)/counts.json
+endef
+
+# Release 1.0 builds the start database of the 1.1 ECO, so its synthesis reads
+# the 1.0 lock detector under the path that files.f gives.
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.hash
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)/source
 	cp --parents rtl/files.f $(RTL_FILES) $(SYNTH_DIR)/source/
-	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(SYNTH_DIR) $(EQ_TAPS) $(SYNTH_DIR)/source \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	python3 scripts/count_cells.py $@ --json $(SYNTH_DIR)/counts.json
+	cp rtl/release_1.0/lock_detect.sv $(SYNTH_DIR)/source/rtl/lock_detect.sv
+	$(call synthesize,$(SYNTH_DIR))
+
+# release 1.1, with the same script and settings
+synth-1.1: $(NETLIST_1_1)
+$(NETLIST_1_1): $(STAMPS)/synth_1.1.hash
+	rm -rf $(SYNTH_DIR_1_1)
+	mkdir -p $(SYNTH_DIR_1_1)/source
+	cp --parents rtl/files.f $(RTL_FILES) $(SYNTH_DIR_1_1)/source/
+	$(call synthesize,$(SYNTH_DIR_1_1))
 
 # floorplan, macros, keep-outs and power grid
 # The outline is fixed since RTL freeze; a netlist that no longer fills it to
