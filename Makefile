@@ -40,6 +40,12 @@ ECO_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/eco
 ECO_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/eco
 ECO_DEF = $(ECO_RESULTS)/6_final.def
 ECO_GDS = $(ECO_RESULTS)/6_final.gds
+LOCK_PLAN_DIR = $(RUN_DIR)/lock_plan
+LOCK_PLAN = $(LOCK_PLAN_DIR)/plan.txt
+LOCK_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/lock
+LOCK_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/lock
+LOCK_DEF = $(LOCK_RESULTS)/6_final.def
+LOCK_GDS = $(LOCK_RESULTS)/6_final.gds
 PICTURE = doc/layout.png
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
@@ -61,13 +67,18 @@ GRT_FILES = flow/config.mk flow/fastroute.tcl flow/route/route.mk flow/route/pre
 ROUTE_FILES = flow/config.mk flow/route/route.mk
 FINISH_FILES = flow/config.mk
 ECO_FILES = flow/config.mk flow/eco/eco.mk flow/eco/eco.tcl $(SDC_FILES)
+LOCK_FILES = flow/config.mk flow/eco/eco.mk flow/lock_eco/patch.tcl flow/lock_eco/repair.tcl flow/lock_eco/confine.tcl \
+  $(SDC_FILES)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units bench-sram bench-sram-fault all synth synth-1.1 floorplan place cts grt route finish eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths congestion ci signoff-early clean FORCE
+.PHONY: test-model test-units bench-sram bench-sram-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+  gds-1.0 lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
+  picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
+  congestion ci signoff-early clean FORCE
 all: eco
 
 # stamps
@@ -88,6 +99,8 @@ $(eval $(call stamp_rule,grt,$(CTS_DEF) $(GRT_FILES)))
 $(eval $(call stamp_rule,route,$(GRT_DEF) $(ROUTE_FILES)))
 $(eval $(call stamp_rule,finish,$(ROUTED_DEF) $(FINISH_FILES)))
 $(eval $(call stamp_rule,eco,$(FINAL_DEF) $(ECO_FILES)))
+$(eval $(call stamp_rule,lock_plan,$(NETLIST) $(NETLIST_1_1) $(ECO_DEF) flow/lock_eco/patch_plan.py))
+$(eval $(call stamp_rule,lock,$(LOCK_PLAN) $(ECO_DEF) $(LOCK_FILES)))
 
 # synthesis of the sources copied into a folder's source/
 define synthesize
@@ -182,7 +195,54 @@ $(ECO_DEF): $(STAMPS)/eco.hash $(FINAL_GDS)
 	sed 's/\\//g' $(RESULTS)/scan_chains.txt > $(ECO_RESULTS)/scan_chains.txt
 $(ECO_GDS): $(ECO_DEF)
 	$(ORFS) FLOW_VARIANT=eco do-gds
-gds: $(ECO_GDS)
+gds-1.0: $(ECO_GDS)
+
+# Release 1.1 as a functional ECO on the 1.0 final database. The plan finds the
+# registers whose next state changed between the two synthesized netlists and
+# lists the cells, connections and sweep that bring their new cones in.
+lock-plan: $(LOCK_PLAN)
+$(LOCK_PLAN): $(STAMPS)/lock_plan.hash
+	rm -rf $(LOCK_PLAN_DIR)
+	mkdir -p $(LOCK_PLAN_DIR)
+	python3 flow/lock_eco/patch_plan.py $(NETLIST) $(NETLIST_1_1) $(ECO_RESULTS)/6_final.v $(ECO_DEF) \
+	  $(addprefix --liberty ,$(SLOW_LIBS)) --inserted-port 'scan_out*' --out $(LOCK_PLAN_DIR) \
+	  | tee $(LOCK_PLAN_DIR)/plan.log
+
+# The patch is placed beside the lock detector with every other cell locked and
+# only its nets rerouted. Timing repair, fill, the final reports and the GDS
+# follow. No register is added, so the scan chains are those of 1.0.
+lock-eco: $(LOCK_GDS)
+$(LOCK_DEF): $(STAMPS)/lock.hash
+	rm -rf $(LOCK_RESULTS) $(LOCK_LOGS)
+	$(ORFS) FLOW_VARIANT=lock LOCK_ECO_DIR=$(CURDIR)/flow/lock_eco LOCK_START_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb \
+	  LOCK_PLAN=$(CURDIR)/$(LOCK_PLAN) RUN_SCRIPT=$(CURDIR)/flow/lock_eco/patch.tcl RUN_LOG_NAME_STEM=6_lock_patch run
+	$(ORFS) FLOW_VARIANT=lock LOCK_ECO_DIR=$(CURDIR)/flow/lock_eco LOCK_PLAN=$(CURDIR)/$(LOCK_PLAN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/lock_eco/repair.tcl RUN_LOG_NAME_STEM=6_lock_repair run
+	$(ORFS) FLOW_VARIANT=lock do-6_report
+	ODB_FILE=$(LOCK_RESULTS)/6_final.odb DEF_FILE=$@ $(SAVE_DEF) > $(LOCK_LOGS)/6_def.log
+	cp $(ECO_RESULTS)/scan_chains.txt $(LOCK_RESULTS)/scan_chains.txt
+$(LOCK_GDS): $(LOCK_DEF)
+	$(ORFS) FLOW_VARIANT=lock do-gds
+gds: $(LOCK_GDS)
+
+# The plan must fail on a copy of the 1.1 netlist that lacks the gate driving
+# the timing flag's data input.
+LOCK_FAULT_DIR = $(RUN_DIR)/lock_plan_fault
+lock-plan-fault: $(NETLIST) $(NETLIST_1_1) $(ECO_DEF)
+	rm -rf $(LOCK_FAULT_DIR)
+	mkdir -p $(LOCK_FAULT_DIR)
+	net=$$(sed -n '/^ *sg13g2_dfrbpq_[12] \\u_lock_detect\.timing_lock\$$/,/);/ s/^ *\.D(\([^)]*\)).*/\1/p' \
+	  $(NETLIST_1_1)); \
+	test -n "$$net"; \
+	awk -v net="$$net" '/^  sg13g2_/ {block = $$0; held = 1; next} \
+	  held {block = block "\n" $$0; if (/\);/) {held = 0; \
+	    if (!index(block, ".Y(" net ")") && !index(block, ".X(" net ")")) print block}; next} \
+	  {print}' $(NETLIST_1_1) > $(LOCK_FAULT_DIR)/soqpsk_demod.v; \
+	echo "dropped the driver of $$net" | tee $(LOCK_FAULT_DIR)/dropped.txt
+	! python3 flow/lock_eco/patch_plan.py $(NETLIST) $(LOCK_FAULT_DIR)/soqpsk_demod.v $(ECO_RESULTS)/6_final.v $(ECO_DEF) \
+	  $(addprefix --liberty ,$(SLOW_LIBS)) --inserted-port 'scan_out*' --out $(LOCK_FAULT_DIR) \
+	  > $(LOCK_FAULT_DIR)/plan.log
+	grep -E "^patch: FAIL .*net .* in a changed cone has no driver" $(LOCK_FAULT_DIR)/plan.log
 
 picture: $(ECO_DEF)
 	DEF_FILE=$(ECO_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
