@@ -46,6 +46,12 @@ LOCK_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/lock
 LOCK_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/lock
 LOCK_DEF = $(LOCK_RESULTS)/6_final.def
 LOCK_GDS = $(LOCK_RESULTS)/6_final.gds
+# The release in the making is 1.1: the hand-off, the own checks and the
+# picture read its final database.
+RELEASE_NETLIST = $(NETLIST_1_1)
+RELEASE_RESULTS = $(LOCK_RESULTS)
+RELEASE_DEF = $(LOCK_DEF)
+RELEASE_GDS = $(LOCK_GDS)
 PICTURE = doc/layout.png
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
@@ -79,7 +85,7 @@ SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
   gds-1.0 lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
   congestion ci signoff-early clean FORCE
-all: eco
+all: gds
 
 # stamps
 # $(call stamp_rule,NAME,INPUTS): the stamp, rewritten when the inputs' hash changes;
@@ -244,8 +250,8 @@ lock-plan-fault: $(NETLIST) $(NETLIST_1_1) $(ECO_DEF)
 	  > $(LOCK_FAULT_DIR)/plan.log
 	grep -E "^patch: FAIL .*net .* in a changed cone has no driver" $(LOCK_FAULT_DIR)/plan.log
 
-picture: $(ECO_DEF)
-	DEF_FILE=$(ECO_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
+picture: $(RELEASE_DEF)
+	DEF_FILE=$(RELEASE_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
 	  > $(LOGS)/picture.log 2>&1
 	cp $(RUN_DIR)/layout.png $(PICTURE)
 
@@ -329,18 +335,18 @@ ci:
 # reset domains of the synthesized netlist
 RESET_DOMAIN_ARGS = $(addprefix --liberty ,$(SLOW_LIBS)) --sdc constraints/soqpsk_demod_func.sdc \
   --allow scripts/reset_domain_check.txt
-reset-domain: $(NETLIST)
-	python3 scripts/reset_domain_check.py $(NETLIST) $(RESET_DOMAIN_ARGS) | tee $(RUN_DIR)/reset_domain.txt
+reset-domain: $(RELEASE_NETLIST)
+	python3 scripts/reset_domain_check.py $(RELEASE_NETLIST) $(RESET_DOMAIN_ARGS) | tee $(RUN_DIR)/reset_domain.txt
 
 # The check must fail on a copy in which fs_data[0] takes the core reset on its
 # clear pin. The same copy clears the FIFO's Gray write pointer bit 0 from the
 # converter reset, which must pass because it only reaches a synchronizer.
 RESET_FAULT_NETLIST = $(RUN_DIR)/reset_domain_fault.v
-reset-domain-fault: $(NETLIST)
+reset-domain-fault: $(RELEASE_NETLIST)
 	sed -E \
 	  -e '/^ *sg13g2_dfrbpq_[12] \\u_byte_output\.fs_data\[0\]\$$/,/\);/ s/\.RESET_B\([^)]*\)/.RESET_B(\\u_clock_reset.u_core_sync.held )/' \
 	  -e '/^ *sg13g2_dfrbpq_[12] \\u_adc_fifo\.wr_gray\[0\]\$$/,/\);/ s/\.RESET_B\([^)]*\)/.RESET_B(\\u_clock_reset.u_fifo_wr_sync.held )/' \
-	  $(NETLIST) > $(RESET_FAULT_NETLIST)
+	  $(RELEASE_NETLIST) > $(RESET_FAULT_NETLIST)
 	! python3 scripts/reset_domain_check.py $(RESET_FAULT_NETLIST) $(RESET_DOMAIN_ARGS) > $(RUN_DIR)/reset_domain_fault.txt
 	grep -E "^ +FAIL +u_byte_output\.fs_data\[0\] +core_clk -> port fs_data\[0\]$$" $(RUN_DIR)/reset_domain_fault.txt
 	grep -E "^ +sync +u_adc_fifo\.wr_gray\[0\] +adc_dclk -> core_clk u_adc_fifo\.u_wr_gray_sync\.meta\[0\]/D$$" \
@@ -350,14 +356,14 @@ reset-domain-fault: $(NETLIST)
 # A whole sign-off run takes most of an hour and about 30 GB, so nothing else
 # heavy runs beside it.
 SIGNOFF_OUT = build/signoff-full
-signoff: $(ECO_GDS)
+signoff: $(RELEASE_GDS)
 	status=0; \
 	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) reset-domain || status=1; \
+	$(MAKE) reset-domain lock-plan-fault || status=1; \
 	exit $$status
 
-signoff-timing: $(ECO_GDS)
+signoff-timing: $(RELEASE_GDS)
 	signoff run signoff/soqpsk_demod.toml --only slack,electrical,clocks --out build/signoff-timing
 
 # The project's own checks on the final layout: clock tree and schedule,
@@ -377,10 +383,10 @@ FAST_CORNER = fast_1p32V_m40C
 # read 45 ps less hold through other reference pins (tools notes, "Steps
 # kept in openroad").
 TIMER = openroad -exit -no_init
-own_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_$(or $(2),func).sdc \
+own_env = DESIGN=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_$(or $(2),func).sdc \
   RC_TCL=$(PLATFORM_DIR)/setRC.tcl CORNER=$(1) LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
   SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER)).spef)
-own-checks: $(ECO_DEF)
+own-checks: $(RELEASE_DEF)
 	@mkdir -p $(OWN_DIR)
 	status=0; \
 	$(call own_env,slow) $(TIMER) scripts/clock_report.tcl \
@@ -395,9 +401,9 @@ own-checks: $(ECO_DEF)
 	  > $(OWN_DIR)/hold_buffer_report_shift_slow.txt 2>&1 || status=1; \
 	$(call own_env,fast,shift) $(TIMER) scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_shift_fast.txt 2>&1 || status=1; \
-	scripts/scan_flush $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt --out $(CURDIR)/$(OWN_DIR)/scan_flush \
+	scripts/scan_flush $(RELEASE_RESULTS)/6_final.v $(RELEASE_RESULTS)/scan_chains.txt --out $(CURDIR)/$(OWN_DIR)/scan_flush \
 	  > $(OWN_DIR)/scan_flush.txt 2>&1 || status=1; \
-	scripts/reset_xcheck $(ECO_RESULTS)/6_final.v --out $(CURDIR)/$(OWN_DIR)/reset_xcheck \
+	scripts/reset_xcheck $(RELEASE_RESULTS)/6_final.v --out $(CURDIR)/$(OWN_DIR)/reset_xcheck \
 	  > $(OWN_DIR)/reset_xcheck.txt 2>&1 || status=1; \
 	grep -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
 	exit $$status
@@ -427,27 +433,27 @@ HANDOFF_LIBS_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast = $(FAST_LIBS)
 HANDOFF_CAPACITANCE = slow 1.12 typical 1 fast 0.88
-$(eval $(call stamp_rule,handoff,$(ECO_DEF) $(ECO_GDS) $(HANDOFF_FILES)))
+$(eval $(call stamp_rule,handoff,$(RELEASE_DEF) $(RELEASE_GDS) $(HANDOFF_FILES)))
 
 # The extraction and the constraints run in openroad too. The layout tool's
 # extractor gave 5% more capacitance than sign-off's, and its sessions take the
 # other branch of sign-off's SDC procedures, which picked other pins in
 # one-corner sessions. The hold reports on the written constraints gave the same figures
 # in both tools, so they run in the layout tool.
-corners_env = CORNERS="$(1)" DEF=$(ECO_DEF) LEFS="$(OWN_LEFS)" $(foreach corner,$(1),\
+corners_env = CORNERS="$(1)" DEF=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" $(foreach corner,$(1),\
   LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" SPEF_$(corner)=$(HANDOFF_DIR)/soqpsk_demod_$(corner).spef)
 standalone_sdc = $(call corners_env,$(HANDOFF_CORNERS)) SDC=constraints/soqpsk_demod_$(1).sdc \
   OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).sdc DUMP=$(HANDOFF_WORK)/resolved_$(1).sdc \
-  RESOLVED_BY="make handoff on $(ECO_DEF)" $(TIMER) flow/handoff/standalone_sdc.tcl \
+  RESOLVED_BY="make handoff on $(RELEASE_DEF)" $(TIMER) flow/handoff/standalone_sdc.tcl \
   > $(HANDOFF_WORK)/standalone_$(1).log 2>&1
 pin_check = $(call corners_env,$(1)) MODE=$(2) SDC=constraints/soqpsk_demod_$(2).sdc \
   WRITTEN_SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc $(TIMER) flow/handoff/standalone_sdc.tcl \
   > $(HANDOFF_WORK)/pins_$(2)_$(1).log 2>&1
-timing_view = NUM_CORES=4 ODB_FILE=$(ECO_RESULTS)/6_final.odb CORNER=$(1) MODE=$(2) \
+timing_view = NUM_CORES=4 ODB_FILE=$(RELEASE_RESULTS)/6_final.odb CORNER=$(1) MODE=$(2) \
   LIB_FILES="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef \
   MODEL_SDC=$(HANDOFF_WORK)/model_$(2).sdc LIB_OUT=$(HANDOFF_DIR)/soqpsk_demod_$(2)_$(1).lib \
   $(LAYOUT_TOOL) flow/handoff/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(2)_$(1).log 2>&1
-handoff_env = DESIGN=$(ECO_DEF) LEFS="$(OWN_LEFS)" SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc CORNER=$(1) \
+handoff_env = DESIGN=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc CORNER=$(1) \
   LIBS="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef
 hold_report = $(call handoff_env,$(1),$(2)) $(LAYOUT_TOOL) scripts/hold_buffer_report.tcl \
   > $(HANDOFF_WORK)/hold_$(1)_$(2).txt 2>&1
@@ -464,13 +470,13 @@ handoff: $(HANDOFF_CHECK)
 $(HANDOFF_CHECK): $(STAMPS)/handoff.hash
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	cp $(ECO_GDS) $(HANDOFF_DIR)/soqpsk_demod.gds
+	cp $(RELEASE_GDS) $(HANDOFF_DIR)/soqpsk_demod.gds
 	@echo "abstract, netlist and parasitics"
 	@pids=""; \
-	NUM_CORES=4 ODB_FILE=$(ECO_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
+	NUM_CORES=4 ODB_FILE=$(RELEASE_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
 	  NETLIST_OUT=$(HANDOFF_DIR)/soqpsk_demod.v $(LAYOUT_TOOL) flow/handoff/abstract.tcl \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 & pids="$$pids $$!"; \
-	DEF=$(ECO_DEF) LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(HANDOFF_WORK) \
+	DEF=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(HANDOFF_WORK) \
 	  CAPACITANCE_FACTORS="$(HANDOFF_CAPACITANCE)" SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_CORNER.spef \
 	  $(TIMER) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 & pids="$$pids $$!"; \
 	$(await) || { tail -3 $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/extract.log; exit 1; }
@@ -527,7 +533,7 @@ handoff-fault: $(HANDOFF_CHECK)
 # figures of a sign-off run on the same database, corner by corner.
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_SIGNOFF_CORNERS = slow=$(SLOW_CORNER) typical=typ_1p20V_25C fast=$(FAST_CORNER)
-handoff_slack = $(call handoff_env,$(1),$(2)) MODE=$(2) DEF=$(ECO_DEF) $(TIMER) flow/handoff/slack.tcl \
+handoff_slack = $(call handoff_env,$(1),$(2)) MODE=$(2) DEF=$(RELEASE_DEF) $(TIMER) flow/handoff/slack.tcl \
   > $(HANDOFF_WORK)/slack_$(1)_$(2).log 2>&1
 handoff-slack: $(HANDOFF_CHECK)
 	@pids=""; \
