@@ -29,8 +29,8 @@ proc mark_span {name x_min y_min x_max y_max} {
   }
 }
 
-# Blocked spans of each row near the window: cells, and held wires on the
-# lower layers.
+# Blocked spans of each row near the window: cells, placement blockages and
+# held wires on the lower layers.
 proc row_spans {rows window moving held} {
   lassign $window x_low y_low x_high y_high
   set ::row_base [lindex [lsort -integer [lmap row $rows {[$row getBBox] yMin}]] 0]
@@ -52,6 +52,12 @@ proc row_spans {rows window moving held} {
       continue
     }
     mark_span spans [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      mark_span spans [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
   }
   set shape [odb::dbShape]
   set iterator [odb::dbWireShapeItr]
