@@ -81,7 +81,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-units bench-sram bench-sram-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+.PHONY: test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.0 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
   gds-1.0 lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
   congestion ci signoff-early clean FORCE
@@ -325,9 +325,21 @@ bench-sram:
 bench-sram-fault:
 	tests/run_sram_pins.sh fault
 
+# the lock cases one by one, and their fault case on release 1.0's lock
+# detector, which must miss the locked blocks at 8 and 10 dB
+bench-lock:
+	tests/run_lock_bench.sh
+bench-lock-fault:
+	tests/run_lock_bench.sh release-1.0
+
+# The model's lock tests must fail with release 1.0's timing flag.
+test-model-fault:
+	! MODEL_FAULT=lock10 python3 -m pytest -q model/test_model.py -k lock > build/model_fault_lock10.txt 2>&1
+	grep "FAILED .*test_timing_lock_locked_blocks\[awgn-8dB\]" build/model_fault_lock10.txt
+
 ci:
 	signoff run signoff/soqpsk_demod.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
-	$(MAKE) test-model test-units bench-sram bench-sram-fault
+	$(MAKE) test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault
 	$(MAKE) place
 	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check \
 	  reset-domain reset-domain-fault
@@ -418,8 +430,14 @@ own-checks: $(RELEASE_DEF)
 # corner's libraries loaded. The models are written from those constraints
 # without set_driving_cell, because the driving cell would otherwise be counted
 # into every arc of the model.
-HANDOFF_DIR = $(RUN_DIR)/handoff
-HANDOFF_WORK = $(RUN_DIR)/handoff_work
+# HANDOFF_RELEASE=1.0 writes the views of the 1.1 ECO's start database, to
+# compare with.
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_DEF = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_DEF),$(RELEASE_DEF))
+HANDOFF_GDS = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_GDS),$(RELEASE_GDS))
+HANDOFF_RESULTS = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(RELEASE_RESULTS))
+HANDOFF_DIR = $(RUN_DIR)/handoff_$(HANDOFF_RELEASE)
+HANDOFF_WORK = $(RUN_DIR)/handoff_work_$(HANDOFF_RELEASE)
 HANDOFF_CHECK = $(HANDOFF_WORK)/check_views.txt
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
@@ -433,27 +451,27 @@ HANDOFF_LIBS_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast = $(FAST_LIBS)
 HANDOFF_CAPACITANCE = slow 1.12 typical 1 fast 0.88
-$(eval $(call stamp_rule,handoff,$(RELEASE_DEF) $(RELEASE_GDS) $(HANDOFF_FILES)))
+$(eval $(call stamp_rule,handoff_$(HANDOFF_RELEASE),$(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_FILES)))
 
 # The extraction and the constraints run in openroad too. The layout tool's
 # extractor gave 5% more capacitance than sign-off's, and its sessions take the
 # other branch of sign-off's SDC procedures, which picked other pins in
 # one-corner sessions. The hold reports on the written constraints gave the same figures
 # in both tools, so they run in the layout tool.
-corners_env = CORNERS="$(1)" DEF=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" $(foreach corner,$(1),\
+corners_env = CORNERS="$(1)" DEF=$(HANDOFF_DEF) LEFS="$(OWN_LEFS)" $(foreach corner,$(1),\
   LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" SPEF_$(corner)=$(HANDOFF_DIR)/soqpsk_demod_$(corner).spef)
 standalone_sdc = $(call corners_env,$(HANDOFF_CORNERS)) SDC=constraints/soqpsk_demod_$(1).sdc \
   OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).sdc DUMP=$(HANDOFF_WORK)/resolved_$(1).sdc \
-  RESOLVED_BY="make handoff on $(RELEASE_DEF)" $(TIMER) flow/handoff/standalone_sdc.tcl \
+  RESOLVED_BY="make handoff on $(HANDOFF_DEF)" $(TIMER) flow/handoff/standalone_sdc.tcl \
   > $(HANDOFF_WORK)/standalone_$(1).log 2>&1
 pin_check = $(call corners_env,$(1)) MODE=$(2) SDC=constraints/soqpsk_demod_$(2).sdc \
   WRITTEN_SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc $(TIMER) flow/handoff/standalone_sdc.tcl \
   > $(HANDOFF_WORK)/pins_$(2)_$(1).log 2>&1
-timing_view = NUM_CORES=4 ODB_FILE=$(RELEASE_RESULTS)/6_final.odb CORNER=$(1) MODE=$(2) \
+timing_view = NUM_CORES=4 ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb CORNER=$(1) MODE=$(2) \
   LIB_FILES="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef \
   MODEL_SDC=$(HANDOFF_WORK)/model_$(2).sdc LIB_OUT=$(HANDOFF_DIR)/soqpsk_demod_$(2)_$(1).lib \
   $(LAYOUT_TOOL) flow/handoff/timing_view.tcl > $(HANDOFF_WORK)/timing_view_$(2)_$(1).log 2>&1
-handoff_env = DESIGN=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc CORNER=$(1) \
+handoff_env = DESIGN=$(HANDOFF_DEF) LEFS="$(OWN_LEFS)" SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc CORNER=$(1) \
   LIBS="$(HANDOFF_LIBS_$(1))" SPEF=$(HANDOFF_DIR)/soqpsk_demod_$(1).spef
 hold_report = $(call handoff_env,$(1),$(2)) $(LAYOUT_TOOL) scripts/hold_buffer_report.tcl \
   > $(HANDOFF_WORK)/hold_$(1)_$(2).txt 2>&1
@@ -467,16 +485,16 @@ scene_mode = $(word 2,$(subst :, ,$(1)))
 await = status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
 
 handoff: $(HANDOFF_CHECK)
-$(HANDOFF_CHECK): $(STAMPS)/handoff.hash
+$(HANDOFF_CHECK): $(STAMPS)/handoff_$(HANDOFF_RELEASE).hash
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	cp $(RELEASE_GDS) $(HANDOFF_DIR)/soqpsk_demod.gds
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/soqpsk_demod.gds
 	@echo "abstract, netlist and parasitics"
 	@pids=""; \
-	NUM_CORES=4 ODB_FILE=$(RELEASE_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
+	NUM_CORES=4 ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
 	  NETLIST_OUT=$(HANDOFF_DIR)/soqpsk_demod.v $(LAYOUT_TOOL) flow/handoff/abstract.tcl \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 & pids="$$pids $$!"; \
-	DEF=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(HANDOFF_WORK) \
+	DEF=$(HANDOFF_DEF) LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(HANDOFF_WORK) \
 	  CAPACITANCE_FACTORS="$(HANDOFF_CAPACITANCE)" SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_CORNER.spef \
 	  $(TIMER) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 & pids="$$pids $$!"; \
 	$(await) || { tail -3 $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/extract.log; exit 1; }
@@ -533,7 +551,7 @@ handoff-fault: $(HANDOFF_CHECK)
 # figures of a sign-off run on the same database, corner by corner.
 HANDOFF_SIGNOFF ?= $(SIGNOFF_OUT)
 HANDOFF_SIGNOFF_CORNERS = slow=$(SLOW_CORNER) typical=typ_1p20V_25C fast=$(FAST_CORNER)
-handoff_slack = $(call handoff_env,$(1),$(2)) MODE=$(2) DEF=$(RELEASE_DEF) $(TIMER) flow/handoff/slack.tcl \
+handoff_slack = $(call handoff_env,$(1),$(2)) MODE=$(2) DEF=$(HANDOFF_DEF) $(TIMER) flow/handoff/slack.tcl \
   > $(HANDOFF_WORK)/slack_$(1)_$(2).log 2>&1
 handoff-slack: $(HANDOFF_CHECK)
 	@pids=""; \
@@ -544,6 +562,30 @@ handoff-slack: $(HANDOFF_CHECK)
 	  $(addprefix --corner ,$(HANDOFF_SIGNOFF_CORNERS)) \
 	  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/slack_$(subst :,_,$(scene)).log) \
 	  | tee $(HANDOFF_WORK)/slack_comparison.txt
+
+# Views of release 1.0 beside those of 1.1: the abstract and both
+# constraints must be equal but for the lines that name the run, and the
+# timing models are compared table by table.
+HANDOFF_COMPARE = $(RUN_DIR)/handoff_compare.txt
+HANDOFF_TEXT_VIEWS = soqpsk_demod.lef soqpsk_demod_func.sdc soqpsk_demod_shift.sdc
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),soqpsk_demod_$(mode)_$(corner).lib))
+handoff-1.0:
+	$(MAKE) handoff HANDOFF_RELEASE=1.0
+handoff-compare: handoff-1.0 $(HANDOFF_CHECK)
+	python3 flow/handoff/compare_views.py $(RUN_DIR)/handoff_1.0 $(RUN_DIR)/handoff_1.1 \
+	  --text $(HANDOFF_TEXT_VIEWS) --liberty $(HANDOFF_MODELS) | tee $(HANDOFF_COMPARE)
+
+# The comparison must fail on a copy of the 1.1 abstract with one pin moved by
+# one track.
+HANDOFF_COMPARE_FAULT = $(RUN_DIR)/handoff_compare_fault
+handoff-compare-fault: $(HANDOFF_CHECK)
+	rm -rf $(HANDOFF_COMPARE_FAULT)
+	mkdir -p $(HANDOFF_COMPARE_FAULT)
+	awk '/^  PIN s_axi_rdata\[0\]$$/ {pin = 1} pin && /RECT/ && !moved {$$2 += 0.48; $$4 += 0.48; moved = 1} \
+	  /^  END s_axi_rdata\[0\]$$/ {pin = 0} {print}' $(HANDOFF_DIR)/soqpsk_demod.lef > $(HANDOFF_COMPARE_FAULT)/soqpsk_demod.lef
+	! python3 flow/handoff/compare_views.py $(HANDOFF_DIR) $(HANDOFF_COMPARE_FAULT) --text soqpsk_demod.lef \
+	  > $(HANDOFF_COMPARE_FAULT)/compare.txt
+	grep -A1 "^soqpsk_demod.lef: DIFFERS" $(HANDOFF_COMPARE_FAULT)/compare.txt
 
 clean:
 	rm -rf $(RUN_DIR)
