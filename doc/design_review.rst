@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. A second pass later looked at the datapath order,
 the output buffering and the resets. Each row gives the failing case, its
 severity, the fix now in the specification and what covers it. Bench runs are
-named by their ``+test`` value.
+named by their ``+test`` value. Sign-off runs the three reset tests in one
+run (``resets``) and the eight lock cases in another (``lock``).
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,14 @@ review, and are kept in the same form.
        the readies or after ``core_hold`` has already pulled ``allow`` low.
      - ``make reset-domain``, and ``make reset-domain-fault``, which must
        fail on a copy with ``fs_data[0]`` asynchronously cleared
+   * - F-6
+     - The timing lock flag compared the mean Gardner error magnitude with a
+       threshold. Below about 12 dB Eb/N0 that mean measures mostly noise,
+       so the flag stayed clear in 449 of 452 locked blocks at 8 dB on AWGN
+       in the model, while the receiver still decodes there.
+     - serious
+     - Release 1.1 states the lock requirement with locked and unlocked
+       blocks and takes the flag from twice the mean eye opening less four
+       times the mean signed Gardner error, as an ECO on the 1.0 layout.
+     - ``lock`` run (eight cases), model lock tests, lock detector unit
+       test, each seen failing on 1.0's lock detector

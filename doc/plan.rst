@@ -11,6 +11,9 @@ and its figures come from the sign-off runs of that layout, recorded in
 *Timing closure and second sign-off of the six-tap layout* and *Sign-off of
 r5 with the final testbench* (``make signoff`` at commit ``e25728f``). eq6 to
 eq12 are the placements of *Equalizer length against the planned size*.
+Release 1.1 is r5 with the lock detector patched by an ECO (*Release 1.1:
+the lock detector ECO*). Its sign-off slacks differ from r5's by 7 ps
+at most, and r5's stand in this plan.
 
 Signal and precoding
 --------------------

@@ -126,6 +126,17 @@ um2 of placed cells and macros.
      - 0
      - 1,032,048
      - ``release_1.0.rst``
+   * - r5 lock ECO (release 1.1)
+     - 6
+     - functional ECO of the lock detector on the 1.0 final database, whole
+       sign-off (SIGNOFF PASS), own checks, hand-off
+     - +0.409
+     - 0.00
+     - +0.084
+     - 0
+     - 0
+     - 1,032,997
+     - ``release_1.1.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -189,3 +200,8 @@ layout at ``4d94792`` (``signoff run``, 21 minutes) passed 29 checks and failed 
 record, since the limits' new ``die_aspect`` goal had no row in
 ``signoff.csv``. A run of ``bench,placement,goals,record`` with ``--record``
 then wrote it, at ``fee8303``.
+
+The RTL changed again for release 1.1, in the lock detector only
+(``ce92bda``). That change is built as an ECO on the 1.0 final database
+(record "Release 1.1"), and release 1.0 stays buildable from
+``rtl/release_1.0``.
