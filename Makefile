@@ -581,7 +581,7 @@ HANDOFF_COMPARE_FAULT = $(RUN_DIR)/handoff_compare_fault
 handoff-compare-fault: $(HANDOFF_CHECK)
 	rm -rf $(HANDOFF_COMPARE_FAULT)
 	mkdir -p $(HANDOFF_COMPARE_FAULT)
-	awk '/^  PIN s_axi_rdata\[0\]$$/ {pin = 1} pin && /RECT/ && !moved {$$2 += 0.48; $$4 += 0.48; moved = 1} \
+	awk '/^  PIN s_axi_rdata\[0\]$$/ {pin = 1} pin && /^ *RECT / && !moved {$$2 += 0.48; $$4 += 0.48; moved = 1} \
 	  /^  END s_axi_rdata\[0\]$$/ {pin = 0} {print}' $(HANDOFF_DIR)/soqpsk_demod.lef > $(HANDOFF_COMPARE_FAULT)/soqpsk_demod.lef
 	! python3 flow/handoff/compare_views.py $(HANDOFF_DIR) $(HANDOFF_COMPARE_FAULT) --text soqpsk_demod.lef \
 	  > $(HANDOFF_COMPARE_FAULT)/compare.txt

@@ -102,14 +102,45 @@ clock domain: chain 0 on ``adc_dclk``, chain 1 on ``axi_clk`` and chains 2 to
 25 MHz. The chain order is written by the flow as ``scan_chains.txt`` beside
 the final database. Hold ``scan_mode`` and ``scan_en`` low in functional use.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the timing lock flag only. ``TIMING_LOCK`` (bit 0 of
+``STATUS`` and the port ``fs_timing_lock``) now compares twice the mean eye
+opening less four times the magnitude of the mean signed Gardner error of
+each block with the timing threshold. It is set in locked blocks and clear in
+unlocked ones at every Eb/N0 from 8 dB up, where release 1.0's flag stayed
+clear in locked blocks below about 12 dB. The frame synchronizer and the
+firmware can therefore act on it at the operating Eb/N0. ``CARRIER_LOCK`` is
+unchanged.
+
+``LOCK_CONFIG`` keeps its address, fields and reset value (200). Its timing
+field is now a lower bound on the margin, where in 1.0 it was an upper bound
+on the mean error magnitude. Firmware that leaves it at reset needs no
+change. Firmware that wrote its own 1.0 value must write a margin instead
+(see the interface).
+
+The layout is release 1.0's with the lock detector patched in place. Outline,
+pins and pin order, macros, power grid, clock tree and every cell outside the
+patch are where 1.0 put them, so a chip floorplan built on the 1.0 views
+needs no change. The abstract LEF and both standalone SDC files equal 1.0's
+but for the lines that name the run (``make handoff-compare``). The timing
+models differ in 12 to 14 of their 827 to 835 tables for each corner and
+mode, by 31.5 ps at most (the ``axi_clk`` minimum period at the slow
+corner), and by 13.4 ps at most in any port arc. The netlist, GDS and SPEF
+files change with the patch (211 cells added and 122 removed, all inside
+the lock detector).
+
 Views
 -----
 
 ``make handoff`` writes the views of the final layout into
-``build/flow/eq6/handoff/`` (the run folder of ``EQ_TAPS``). Every view below
-comes from r5, the ECO's final database, and all but the GDS were written by
-one ``make handoff`` run on its DEF (sha256 ``adc268ed``), which the run
-record "Hand-off views of r5" describes.
+``build/flow/eq6/handoff_1.1/`` (the run folder of ``EQ_TAPS``). Every view
+below comes from the final database of release 1.1, and all but the GDS were
+written by one ``make handoff`` run on its DEF (sha256 ``6fb0a950``). The run
+record "Release 1.1" gives that run, and "Hand-off views of r5" describes how
+each view is built. ``make handoff-1.0`` writes release 1.0's views into
+``handoff_1.0/``.
 
 .. list-table::
    :header-rows: 1

@@ -86,13 +86,17 @@ reports and the GDS follow, in the flow variant ``lock``.
      - at most 540
      - 458
 
-The four cells over the plan are repair buffers. The goal for rerouted nets
-was first 418, written from the nets whose pins changed without the removed
-nets, which sign-off counts too. It was set to 540 from the plan's count
-before any run met it. The first ECO run then measured 548, because the
-router moved 59 nets that the patch never touched. Holding every other net
-as a special net and placing new cells only on sites free of held wiring
-brought that to zero (``tools/README.rst`` has the router's messages).
+The four cells over the plan are repair buffers. The goals allow the plan's
+count plus one repair cell for each changed register and a few for start
+nets that take new loads (43 cells), and two nets for each such cell. The
+first bound on rerouted nets, 418, was written before the first ECO run from
+the nets whose pins changed and left out the 122 removed nets, which
+sign-off counts too. That run measured 548 and failed it. The bound was then
+rewritten from the plan's full count (454 plus 86) as 540, and the run was
+not accepted as it stood: the router had moved 59 nets that the patch never
+touched. Holding every other net as a special net and placing new cells only
+on sites free of held wiring brought those to zero, and 458 nets were
+rerouted (``tools/README.rst`` has the router's messages).
 
 Sign-off's ``frozen`` check keeps ports, pins, pin order, outline,
 placement and clock tree against the 1.0 final DEF, and lists the 122
