@@ -108,9 +108,11 @@ Release 1.1
 Release 1.1 changes the timing lock flag only. ``TIMING_LOCK`` (bit 0 of
 ``STATUS`` and the port ``fs_timing_lock``) now compares twice the mean eye
 opening less four times the magnitude of the mean signed Gardner error of
-each block with the timing threshold. It is set in locked blocks and clear in
-unlocked ones at every Eb/N0 from 8 dB up, where release 1.0's flag stayed
-clear in locked blocks below about 12 dB. The frame synchronizer and the
+each block with the timing threshold. It is set in at least 99% of locked
+blocks and in at most 1% of unlocked ones at every Eb/N0 from 8 dB up (the
+plan's requirement, met in the model and the testbench), where release 1.0's
+flag missed almost every locked block at 8 dB and up to 69% of them at 10 dB
+in the model. The frame synchronizer and the
 firmware can therefore act on it at the operating Eb/N0. ``CARRIER_LOCK`` is
 unchanged.
 
@@ -127,9 +129,15 @@ needs no change. The abstract LEF and both standalone SDC files equal 1.0's
 but for the lines that name the run (``make handoff-compare``). The timing
 models differ in 12 to 14 of their 827 to 835 tables for each corner and
 mode, by 31.5 ps at most (the ``axi_clk`` minimum period at the slow
-corner), and by 13.4 ps at most in any port arc. The netlist, GDS and SPEF
-files change with the patch (211 cells added and 122 removed, all inside
-the lock detector).
+corner), and by 13.4 ps at most in any port arc. The ``timing_threshold``
+registers of ``LOCK_CONFIG`` now drive the new comparator as well as the
+read multiplexer. At the slow corner their path to ``s_axi_rdata`` grew
+from 5.06 to 5.11 ns (10.50 ns of slack left), and their path into
+``timing_lock`` from 4.83 to 5.98 ns (2.56 ns left). We did not trace the
+reset and ``scan_out`` arcs that moved. The patch's rerouted nets change the
+coupling of their neighbours, which is the likely cause. The netlist, GDS
+and SPEF files change with the patch (211 cells added and 122 removed, all
+inside the lock detector).
 
 Views
 -----

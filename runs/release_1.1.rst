@@ -180,6 +180,118 @@ The schedule groups, the scan flush and the four-state reset check pass on
 netlist with the same two listed exceptions. The same four mutants survive,
 so the control figure rose only because sign-off drew other control mutants.
 
+Release runs
+------------
+
+Release 1.1 is commit ``f41f015``, tagged ``v1.1``. We cloned it into a new
+checkout with an empty ``build/`` and ran, one after the other, ``make
+signoff``, ``make handoff``, ``make handoff-fault``, ``make handoff-slack``,
+``make handoff-compare``, ``make handoff-compare-fault`` and ``signoff run
+signoff/soqpsk_demod.toml --release``. Two small timing queries in the
+other checkout ran during the first minutes. Every step passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - result
+   * - ``make signoff``: synthesis of 1.0 and 1.1
+     - 27 s
+     - netlists as in the working checkout
+   * - ``make signoff``: 1.0 layout, floorplan to final database
+     - 2 min 38 s
+     - final DEF sha256 ``adc268ed``, release 1.0's
+   * - ``make signoff``: lock ECO, patch plan
+     - 2 min 28 s
+     - 32 registers, 207 cells added, 122 removed
+   * - ``make signoff``: lock ECO, patch to GDS
+     - 1 min 11 s
+     - final DEF sha256 ``6fb0a950``
+   * - ``make signoff``: whole sign-off
+     - 22 min 36 s
+     - SIGNOFF PASS, 31 passed
+   * - ``make signoff``: own checks and reset-domain check
+     - 6 min 30 s
+     - all PASS
+   * - ``make signoff``: patch plan fault case
+     - 1 min 56 s
+     - the plan fails as it must
+   * - ``make handoff``
+     - 4 min 6 s
+     - four read-back parts PASS
+   * - ``make handoff-fault``
+     - 5 s
+     - both bad copies fail
+   * - ``make handoff-slack``
+     - 54 s
+     - within 6 ps of sign-off
+   * - ``make handoff-compare``
+     - 5 min 17 s
+     - abstract and both SDCs equal 1.0's; models below
+   * - ``make handoff-compare-fault``
+     - 4 s
+     - the moved pin is found
+   * - ``signoff run --release``
+     - 19 min 36 s
+     - SIGNOFF PASS, 31 passed
+
+``make signoff`` took 2,268 s in all. Both final DEFs equal those of the
+working checkout byte for byte. The ECO stage, plan and patch together, took
+3 min 39 s, against 3 min 5 s for release 1.0 from the RTL to its final
+database, because most of the plan's time goes into the equivalence proofs
+of 15,853 register inputs. The patch itself, from the first edit to the GDS,
+took 1 min 11 s.
+
+The verdict lines of ``make signoff`` and of the release run, in that order::
+
+    SIGNOFF PASS soqpsk_demod: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS soqpsk_demod: 31 passed; not applicable: rebuilt, levels, faults
+
+The own checks read as in the working checkout: ``core_clk`` insertion 2.190
+ns, skew 0.298, 0.121 and 0.017 ns, the schedule groups within 49 ps of plan,
+364 hold buffers (0.49% of the cell area) with 0.339 and 0.084 ns of hold in
+both modes, scan flush and four-state reset check PASS, and the reset-domain
+check PASS with its two listed exceptions.
+
+Hand-off
+--------
+
+``make handoff`` wrote the 1.1 views from the ECO's final database and read
+them back. Their slack is within 6 ps of sign-off's at every corner and
+mode (``make handoff-slack``)::
+
+    mode   corner       setup  sign-off  diff_ps     hold  sign-off  diff_ps
+    func   slow        +0.409    +0.409       +0   +0.339    +0.339       +0
+    shift  slow       +21.765   +21.759       +6   +0.339    +0.339       +0
+    func   fast        +3.102    +3.106       -4   +0.084    +0.084       +0
+
+``make handoff-compare`` wrote release 1.0's views from the 1.0 final
+database beside them. Their LEF, both SDCs, netlist and two of the six
+models equal, but for the run lines, those that ``make handoff`` wrote from
+the same database before this release (the other models were not compared).
+The comparison reads::
+
+    soqpsk_demod.lef: equal
+    soqpsk_demod_func.sdc: equal
+    soqpsk_demod_shift.sdc: equal
+    soqpsk_demod_func_slow.lib: 835 tables, 13 differ by more than 0.5 ps
+        axi_clk minimum_period from axi_clk fall_constraint: up to 31.5 ps
+        core_rst_n setup_rising from core_clk rise_constraint: up to 7.5 ps
+        scan_out[6] rising_edge from core_clk cell_rise: up to 4.0 ps
+
+The abstract is equal because pins, outline and obstructions did not move,
+and the constraints are equal because the clock tree did not change, so
+every port budget counts from the same reference pin. The timing models
+differ in 12 to 14 tables of each corner and mode. The ``timing_threshold``
+registers now also drive the new comparator, so their paths grew (at the
+slow corner from 4.83 to 5.98 ns into ``timing_lock``, and from 5.06 to 5.11
+ns into ``s_axi_rdata``), which moves the ``axi_clk`` and ``core_clk``
+minimum periods. The reset and ``scan_out`` arcs that moved, by up to 13.4
+ps in shift mode, were not traced. The likely cause is the coupling of nets
+beside the rerouted ones. The integration notes give the chip the same
+account.
+
 Not run
 -------
 

@@ -12,22 +12,26 @@ at 137.5 MHz, with six SRAM macros, on a 1890 by 945 um die.
 
 ## Status
 
-**Release 1.1** is the commit tagged `v1.1`. It changes only the timing
-lock flag, which now holds in locked blocks and clears in unlocked ones at
-every Eb/N0 from 8 dB up (plan, `lock_detect`). The chip has placed the 1.0
-views, so 1.1 is a functional ECO on the 1.0 routed database. Outline, pins,
-macros, power grid, clock tree and every cell outside the lock detector's
-patch stay where 1.0 put them, which sign-off's `frozen` check confirms. A
-whole `make signoff` of the ECO's final database (at `adc55bc`) gave SIGNOFF
-PASS (31 checks passed) and passed every check of the project's own. The
-figures below come from that run, recorded with 1.0 beside them in "Release
-1.1" (`runs/release_1.1.rst`), where the release runs from a clean checkout
-are recorded too.
+**Release 1.1** is commit `f41f015`, tagged `v1.1`, and it is signed off.
+It changes only the timing lock flag, which now holds in locked blocks and
+clears in unlocked ones at every Eb/N0 from 8 dB up (plan, `lock_detect`).
+The chip has placed the 1.0 views, so 1.1 is a functional ECO on the 1.0
+routed database. Outline, pins, macros, power grid, clock tree and every
+cell outside the lock detector's patch stay where 1.0 put them, which
+sign-off's `frozen` check confirms. From a clean checkout of that commit
+with an empty `build/`, `make signoff` built 1.0 and then 1.1 on it, gave
+SIGNOFF PASS (31 checks passed) and passed every check of the project's own.
+`make handoff` then wrote the 1.1 views and read them back,
+`make handoff-compare` found the abstract and both constraints equal to
+1.0's, and `signoff run --release` at the same commit also gave SIGNOFF PASS. The
+figures below come from that `make signoff` run, recorded with 1.0 beside
+them in "Release 1.1" (`runs/release_1.1.rst`). They equal those of the
+earlier run at `adc55bc`.
 
 | release | commit | what changed | how to build it |
 |---|---|---|---|
 | 1.0 | `a252722` (tag `v1.0`) | first signed-off release, the six-tap layout r5 | `make gds-1.0` on main, or `make signoff` at `a252722` |
-| 1.1 | tag `v1.1` | timing lock flag from the eye opening and the mean signed Gardner error, as an ECO of the lock detector on 1.0's routed database | `make signoff` on main (builds 1.0, then 1.1 on it) |
+| 1.1 | `f41f015` (tag `v1.1`) | timing lock flag from the eye opening and the mean signed Gardner error, as an ECO of the lock detector on 1.0's routed database | `make signoff` on main (builds 1.0, then 1.1 on it) |
 
 A fresh checkout lists no tags, so this table stands in for them. The 1.0
 sources stay in the tree (`rtl/release_1.0/` holds its lock detector), so
