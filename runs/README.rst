@@ -128,8 +128,9 @@ um2 of placed cells and macros.
      - ``release_1.0.rst``
    * - r5 lock ECO (release 1.1)
      - 6
-     - functional ECO of the lock detector on the 1.0 final database, whole
-       sign-off (SIGNOFF PASS), own checks, hand-off
+     - clean checkout of ``f41f015``: 1.0 layout, functional ECO of the lock
+       detector on it, whole sign-off (SIGNOFF PASS), own checks, hand-off,
+       release run
      - +0.409
      - 0.00
      - +0.084

@@ -248,7 +248,8 @@ The verdict lines of ``make signoff`` and of the release run, in that order::
     SIGNOFF PASS soqpsk_demod: 31 passed; not applicable: rebuilt, levels, faults
     SIGNOFF PASS soqpsk_demod: 31 passed; not applicable: rebuilt, levels, faults
 
-The own checks read as in the working checkout: ``core_clk`` insertion 2.190
+``runs/signoff_1.1.txt`` holds the check lines of that sign-off. The own
+checks read as in the working checkout: ``core_clk`` insertion 2.190
 ns, skew 0.298, 0.121 and 0.017 ns, the schedule groups within 49 ps of plan,
 364 hold buffers (0.49% of the cell area) with 0.339 and 0.084 ns of hold in
 both modes, scan flush and four-state reset check PASS, and the reset-domain
