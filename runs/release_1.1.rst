@@ -293,6 +293,10 @@ ps in shift mode, were not traced. The likely cause is the coupling of nets
 beside the rerouted ones. The integration notes give the chip the same
 account.
 
+CI (``.ci/run`` from a fresh clone of ``224610b``, with an empty ``HOME``)
+passed in 1,233 s, with the lock cases, their fault case on 1.0's lock
+detector and the model's lock fault case among its steps.
+
 Not run
 -------
 
