@@ -377,7 +377,7 @@ rate offsets are 300 ppm on AWGN and -150 ppm on the workload channel, and a
 held run starts half a bit off and then drifts slowly. The last column is the flag of release 1.0
 (mean ``|e_gardner|`` below 200) on the same blocks. The weights and
 thresholds were chosen on earlier model runs, some of which share seeds with
-this table, so it is no held-out test.
+this table, so it is not a held-out test. The held-out table follows it.
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +706,350 @@ this table, so it is no held-out test.
      - 0
      - 0
      - 3
+
+The held-out table repeats the study with ``--seed-base 7000``, at the same
+thresholds and run lengths. Its runs draw their data from seeds 7001 to 7004,
+7011 to 7013, 7101 to 7104 and 7111 to 7113, and their noise from the same
+seeds plus 1000. The first table draws from seeds 1001 to 2113 in the same
+way, the tuning runs and the model tests drew from seeds below 2,700, and the
+testbench cases draw from 3001 to 3008 and 4001 to 4008, so no seed is
+shared. Only the noiseless eye centre runs keep seed 90, because they are a
+reference and judge no block.
+
+No row of the held-out table misses its bar. The lowest timing margin in a
+locked block is 228 (AWGN at 8 dB, against 238 in the first table), and the
+highest in an unlocked block is 192, so no unlocked block sets
+``TIMING_LOCK``. The lowest carrier mean in a locked block is 157 (workload
+channel at 8 dB), which still sets ``CARRIER_LOCK``. The run took 3 minutes
+6 seconds with four workers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - blocks
+     - channel
+     - Eb/N0
+     - count
+     - margin ``2c - 4|g|``
+     - ``c``
+     - ``TIMING_LOCK`` set
+     - ``CARRIER_LOCK`` set
+     - 1.0 flag set
+   * - locked
+     - AWGN
+     - 8 dB
+     - 452
+     - 228 to 642
+     - 169 to 328
+     - 452
+     - 452
+     - 3
+   * - locked
+     - AWGN
+     - 10 dB
+     - 452
+     - 326 to 696
+     - 201 to 350
+     - 452
+     - 452
+     - 284
+   * - locked
+     - AWGN
+     - 12 dB
+     - 452
+     - 404 to 736
+     - 225 to 370
+     - 452
+     - 452
+     - 452
+   * - locked
+     - AWGN
+     - 14 dB
+     - 452
+     - 466 to 768
+     - 240 to 386
+     - 452
+     - 452
+     - 452
+   * - locked
+     - AWGN
+     - none
+     - 452
+     - 582 to 876
+     - 291 to 438
+     - 452
+     - 452
+     - 452
+   * - locked
+     - workload
+     - 8 dB
+     - 452
+     - 254 to 646
+     - 157 to 341
+     - 452
+     - 452
+     - 2
+   * - locked
+     - workload
+     - 10 dB
+     - 452
+     - 334 to 684
+     - 187 to 359
+     - 452
+     - 452
+     - 140
+   * - locked
+     - workload
+     - 12 dB
+     - 452
+     - 404 to 720
+     - 212 to 376
+     - 452
+     - 452
+     - 431
+   * - locked
+     - workload
+     - 14 dB
+     - 452
+     - 444 to 766
+     - 229 to 393
+     - 452
+     - 452
+     - 452
+   * - locked
+     - workload
+     - none
+     - 452
+     - 516 to 852
+     - 268 to 430
+     - 452
+     - 452
+     - 452
+   * - unlocked, held
+     - AWGN
+     - 8 dB
+     - 136
+     - -1106 to 18
+     - -161 to 183
+     - 0
+     - 5
+     - 0
+   * - unlocked, held
+     - AWGN
+     - 10 dB
+     - 139
+     - -1094 to 80
+     - -138 to 210
+     - 0
+     - 4
+     - 0
+   * - unlocked, held
+     - AWGN
+     - 12 dB
+     - 143
+     - -1096 to 172
+     - -154 to 209
+     - 0
+     - 6
+     - 0
+   * - unlocked, held
+     - AWGN
+     - 14 dB
+     - 155
+     - -1196 to -66
+     - -169 to 185
+     - 0
+     - 8
+     - 0
+   * - unlocked, held
+     - AWGN
+     - none
+     - 151
+     - -1194 to 36
+     - -198 to 192
+     - 0
+     - 9
+     - 0
+   * - unlocked, held
+     - workload
+     - 8 dB
+     - 132
+     - -1134 to 188
+     - -117 to 181
+     - 0
+     - 3
+     - 0
+   * - unlocked, held
+     - workload
+     - 10 dB
+     - 140
+     - -1058 to 138
+     - -112 to 231
+     - 0
+     - 8
+     - 0
+   * - unlocked, held
+     - workload
+     - 12 dB
+     - 152
+     - -1158 to 134
+     - -174 to 226
+     - 0
+     - 6
+     - 0
+   * - unlocked, held
+     - workload
+     - 14 dB
+     - 141
+     - -1138 to 64
+     - -111 to 230
+     - 0
+     - 7
+     - 0
+   * - unlocked, held
+     - workload
+     - none
+     - 145
+     - -1256 to 178
+     - -177 to 241
+     - 0
+     - 9
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 8 dB
+     - 99
+     - -1186 to 86
+     - -116 to 141
+     - 0
+     - 0
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 10 dB
+     - 105
+     - -1158 to 26
+     - -125 to 155
+     - 0
+     - 1
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 12 dB
+     - 117
+     - -1144 to -412
+     - -140 to 177
+     - 0
+     - 2
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - 14 dB
+     - 124
+     - -1150 to 24
+     - -138 to 179
+     - 0
+     - 2
+     - 0
+   * - unlocked, rate offset
+     - AWGN
+     - none
+     - 110
+     - -1178 to -488
+     - -169 to 168
+     - 0
+     - 1
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 8 dB
+     - 136
+     - -1060 to 192
+     - -111 to 191
+     - 0
+     - 9
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 10 dB
+     - 140
+     - -1004 to 94
+     - -158 to 188
+     - 0
+     - 6
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 12 dB
+     - 138
+     - -1214 to 96
+     - -179 to 186
+     - 0
+     - 10
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - 14 dB
+     - 144
+     - -1132 to 36
+     - -149 to 206
+     - 0
+     - 11
+     - 0
+   * - unlocked, rate offset
+     - workload
+     - none
+     - 144
+     - -1216 to -174
+     - -166 to 226
+     - 0
+     - 12
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 8 dB
+     - 452
+     - -422 to 164
+     - -104 to 107
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 10 dB
+     - 452
+     - -452 to 144
+     - -91 to 102
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 12 dB
+     - 451
+     - -344 to 108
+     - -92 to 93
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - 14 dB
+     - 452
+     - -348 to 120
+     - -111 to 88
+     - 0
+     - 0
+     - 0
+   * - carrier loop open
+     - AWGN
+     - none
+     - 452
+     - -336 to 124
+     - -91 to 85
+     - 0
+     - 0
+     - 2
 
 The matched filters are the averaged rail waveforms of the model, at offsets
 -1, -1/2, 0, 1/2 and 1 bit around the on-time instant, scaled so that the

@@ -1,7 +1,7 @@
 """Block statistics of the lock detector for the cases of the lock requirement
 (doc/plan.rst, lock_detect and Constants). Run from the repository root:
 
-    python3 model/lock_study.py [--bits N] [--workers W]
+    python3 model/lock_study.py [--bits N] [--workers W] [--seed-base N]
 
 Each run goes through the receiver model (rx.py) with its own seed. The
 sampling phase of every on-time interpolant is taken from the converter
@@ -10,6 +10,13 @@ channel: the mean on-time phase of a noiseless run whose timing loop has
 settled (AWGN about +0.002 bit, workload channel about -0.030 bit; printed).
 Phase errors are taken modulo one bit, since the receiver may lock with
 rail 0 on either rail.
+
+Run seeds are the seed base + 100 s + {0, 10} + {1, 2, 3, 4}, for run s of a
+row, and cases.py draws the noise from seed + 1000. The default base of 1000
+gives the plan's table. Base 7000 gives its held-out table, whose data and
+noise seeds no tuning run, default run or testbench case has used. The
+noiseless eye centre runs keep seed 90 at every base, because they are a
+reference and judge no block.
 
   locked block    the timing loop is closed, the block starts 2,048 on-time
                   samples or more after the start, and the phase error stays
@@ -44,6 +51,7 @@ import rx  # noqa: E402
 SETTLE = 2048            # on-time samples before the first judged locked block
 EBN0 = (8.0, 10.0, 12.0, 14.0, None)
 OPEN = (31, 31)
+SEED_BASE = 1000
 
 
 @dataclasses.dataclass(frozen=True)
@@ -97,16 +105,16 @@ def centre_of(channel, bits):
     return float(np.angle(np.mean(np.exp(2j * np.pi * t))) / (2 * np.pi))
 
 
-def runs():
+def runs(seed_base=SEED_BASE):
     out = []
     for e in EBN0:
         for s in range(2):
             for ch in ("awgn", "workload"):
-                base = 1000 + 100 * s + (0 if ch == "awgn" else 10)
+                base = seed_base + 100 * s + (0 if ch == "awgn" else 10)
                 out.append(Run("locked", ch, e, base + 1, ppm=0.0 if ch == "awgn" else 40.0))
                 out.append(Run("held", ch, e, base + 2, t0_bits=0.5))
                 out.append(Run("slip", ch, e, base + 3, ppm=300.0 if ch == "awgn" else -150.0))
-            out.append(Run("cfree", "awgn", e, 1000 + 100 * s + 4))
+            out.append(Run("cfree", "awgn", e, seed_base + 100 * s + 4))
     return out
 
 
@@ -129,11 +137,12 @@ def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--bits", type=int, default=60000)
     ap.add_argument("--workers", type=int, default=8)
+    ap.add_argument("--seed-base", type=int, default=SEED_BASE)
     a = ap.parse_args()
     with ProcessPoolExecutor(a.workers) as ex:
         centres = dict(zip(("awgn", "workload"), ex.map(centre_of, ("awgn", "workload"), (a.bits, a.bits))))
         print("eye centre (bit): " + ", ".join(f"{k} {v:+.4f}" for k, v in centres.items()))
-        rs = runs()
+        rs = runs(a.seed_base)
         results = list(ex.map(job, [(r, a.bits, centres[r.channel]) for r in rs]))
     table = {}
     for run, bl in results:
@@ -141,6 +150,10 @@ def main():
         table.setdefault(key, []).extend(classify(run, bl))
     thr_t, thr_c = consts.TIMING_LOCK_THRESHOLD, consts.CARRIER_LOCK_THRESHOLD
     print(f"thresholds: timing margin > {thr_t}, carrier mean > {thr_c}; {a.bits} bits a run, two runs a row")
+    if a.seed_base != SEED_BASE:
+        seeds = sorted(r.seed for r in rs)
+        print(f"seed base {a.seed_base}: data seeds {seeds[0]}..{seeds[-1]}, "
+              f"noise seeds {seeds[0] + 1000}..{seeds[-1] + 1000}, eye centre seed 90")
     print(f"{'case':9s} {'channel':9s} {'Eb/N0':>6s} {'blocks':>6s} {'margin':>13s} {'carrier':>13s} "
           f"{'TIMING_LOCK':>11s} {'CARRIER_LOCK':>12s} {'1.0 flag':>9s}")
     worst = []
