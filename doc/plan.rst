@@ -357,13 +357,16 @@ interpolants (carrier).
      - timing margin ``2c - 4|g|`` per block, from ``model/lock_study.py``
        (table below): 238 to 650 in locked blocks at 8 dB, above 238 in
        every locked block from 8 dB up; at most 262 in unlocked blocks,
-       where at most one block in a row of the table sets the flag
+       where at most one block in a row of the table sets the flag. On
+       held-out seeds (second table) the lowest locked margin is 228 and
+       the highest unlocked one 192
    * - ``LOCK_CONFIG`` carrier threshold
      - 150
      - mean ``|R_on| - |R_off|`` per block: 164 to 333 in locked blocks at
        8 dB on AWGN and 170 to 340 on the workload channel, -84 to 85 at
        8 dB with the carrier loop open (no block sets the flag), from
-       ``model/lock_study.py``
+       ``model/lock_study.py``. On held-out seeds the lowest locked mean
+       is 157 (workload channel, 8 dB) and the highest open-loop one 107
    * - matched filter shift
      - 6
      - see ``matched_filter``
@@ -710,8 +713,8 @@ this table, so it is not a held-out test. The held-out table follows it.
 The held-out table repeats the study with ``--seed-base 7000``, at the same
 thresholds and run lengths. Its runs draw their data from seeds 7001 to 7004,
 7011 to 7013, 7101 to 7104 and 7111 to 7113, and their noise from the same
-seeds plus 1000. The first table draws from seeds 1001 to 2113 in the same
-way, the tuning runs and the model tests drew from seeds below 2,700, and the
+seeds plus 1000. The first table draws its data from seeds 1001 to 1113 and
+its noise from 2001 to 2113, the tuning runs and the model tests drew from seeds below 2,700, and the
 testbench cases draw from 3001 to 3008 and 4001 to 4008, so no seed is
 shared. Only the noiseless eye centre runs keep seed 90, because they are a
 reference and judge no block.

@@ -174,8 +174,11 @@ def main():
             worst.append((tl / n, f"{key}: TIMING_LOCK set {tl} of {n}"))
         else:
             worst.append((cl / n, f"{key}: CARRIER_LOCK set {cl} of {n}"))
-    w = max(worst)
-    print(f"worst: {w[1]} ({100 * w[0]:.2f}%)")
+    w = max(worst, key=lambda item: item[0])
+    if w[0] == 0:
+        print("worst: no block of any row misses its bar")
+    else:
+        print(f"worst: {w[1]} ({100 * w[0]:.2f}%)")
     return 0 if w[0] <= 0.01 else 1
 
 
