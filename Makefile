@@ -25,6 +25,12 @@ SYNTH_DIR = $(RUN_DIR)/synth
 NETLIST = $(SYNTH_DIR)/soqpsk_demod.v
 SYNTH_DIR_1_1 = $(RUN_DIR)/synth_1.1
 NETLIST_1_1 = $(SYNTH_DIR_1_1)/soqpsk_demod.v
+# Release 1.1 changes the lock detector as an ECO. The tree keeps the 1.0
+# sources, and the change is a patch that make applies to a copy.
+LOCK_PATCH = eco/lock_detect.patch
+LOCK_TREE = build/eco/lock
+LOCK_TREE_SOURCES = rtl tb tests model design.json
+LOCK_TREE_DESIGN = $(LOCK_TREE)/design.json
 RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/base
 LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/base
 OUTLINE = flow/outline.mk
@@ -55,7 +61,6 @@ RELEASE_GDS = $(LOCK_GDS)
 PICTURE = doc/layout.png
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
-RTL_FILES_1_0 = $(patsubst rtl/lock_detect.sv,rtl/release_1.0/lock_detect.sv,$(RTL_FILES))
 SDC_FILES = constraints/soqpsk_demod_func.sdc constraints/soqpsk_demod_shift.sdc
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib \
@@ -82,6 +87,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
 .PHONY: test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.0 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+  lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault \
   gds-1.0 lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
   congestion ci signoff-early clean FORCE
@@ -96,8 +102,10 @@ $(STAMPS)/$(1).hash: $(filter build/%,$(2)) FORCE
 	@{ echo "EQ_TAPS=$(EQ_TAPS)"; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call stamp_rule,synth,rtl/files.f $(RTL_FILES_1_0) tools/synth.tcl $(SDC_FILES)))
-$(eval $(call stamp_rule,synth_1.1,rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
+$(eval $(call stamp_rule,synth,rtl/files.f $(RTL_FILES) tools/synth.tcl $(SDC_FILES)))
+$(eval $(call stamp_rule,lock_tree,$(LOCK_PATCH) scripts/eco_copy.py $(shell find $(LOCK_TREE_SOURCES) -type f | sort)))
+$(eval $(call stamp_rule,synth_1.1,$(LOCK_TREE_DESIGN) $(addprefix $(LOCK_TREE)/,rtl/files.f $(RTL_FILES)) \
+  tools/synth.tcl $(SDC_FILES)))
 $(eval $(call stamp_rule,floorplan,$(NETLIST) $(FLOW_FILES) flow/check_outline.py $(SDC_FILES)))
 $(eval $(call stamp_rule,place,$(FLOORPLAN_DEF) $(PLACE_FILES)))
 $(eval $(call stamp_rule,cts,$(PLACED_DEF) $(CTS_FILES)))
@@ -108,30 +116,37 @@ $(eval $(call stamp_rule,eco,$(FINAL_DEF) $(ECO_FILES)))
 $(eval $(call stamp_rule,lock_plan,$(NETLIST) $(NETLIST_1_1) $(ECO_DEF) flow/lock_eco/patch_plan.py))
 $(eval $(call stamp_rule,lock,$(LOCK_PLAN) $(ECO_DEF) $(LOCK_FILES)))
 
-# synthesis of the sources copied into a folder's source/
-define synthesize
-	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(1) $(EQ_TAPS) $(1)/source \
-	  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
-	python3 scripts/count_cells.py $(1)/soqpsk_demod.v --json $(1)/counts.json
-endef
-
-# Release 1.0 builds the start database of the 1.1 ECO, so its synthesis reads
-# the 1.0 lock detector under the path that files.f gives.
+# synthesis
 synth: $(NETLIST)
 $(NETLIST): $(STAMPS)/synth.hash
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)/source
 	cp --parents rtl/files.f $(RTL_FILES) $(SYNTH_DIR)/source/
-	cp rtl/release_1.0/lock_detect.sv $(SYNTH_DIR)/source/rtl/lock_detect.sv
-	$(call synthesize,$(SYNTH_DIR))
+	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(SYNTH_DIR) $(EQ_TAPS) $(SYNTH_DIR)/source \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ --json $(SYNTH_DIR)/counts.json
 
-# release 1.1, with the same script and settings
+# The 1.1 sources: a copy of the tree with the lock detector patch applied. A
+# patch that no longer applies stops here.
+lock-tree: $(LOCK_TREE_DESIGN)
+$(LOCK_TREE_DESIGN): $(STAMPS)/lock_tree.hash
+	python3 scripts/eco_copy.py --patch $(LOCK_PATCH) --out $(LOCK_TREE) $(LOCK_TREE_SOURCES)
+$(addprefix $(LOCK_TREE)/,rtl/files.f $(RTL_FILES)): $(LOCK_TREE_DESIGN) ;
+
+# The copy must not be made from a tree whose lock detector no longer
+# matches the patch's context.
+lock-tree-fault:
+	scripts/eco_copy_fault.sh $(LOCK_PATCH) $(RUN_DIR)/lock_tree_fault $(LOCK_TREE_SOURCES)
+
+# release 1.1, from the patched copy with the same script and settings
 synth-1.1: $(NETLIST_1_1)
 $(NETLIST_1_1): $(STAMPS)/synth_1.1.hash
 	rm -rf $(SYNTH_DIR_1_1)
 	mkdir -p $(SYNTH_DIR_1_1)/source
-	cp --parents rtl/files.f $(RTL_FILES) $(SYNTH_DIR_1_1)/source/
-	$(call synthesize,$(SYNTH_DIR_1_1))
+	cd $(LOCK_TREE) && cp --parents rtl/files.f $(RTL_FILES) $(CURDIR)/$(SYNTH_DIR_1_1)/source/
+	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(SYNTH_DIR_1_1) $(EQ_TAPS) $(SYNTH_DIR_1_1)/source \
+	  > $(SYNTH_DIR_1_1)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR_1_1)/synth.log; exit 1; }
+	python3 scripts/count_cells.py $@ --json $(SYNTH_DIR_1_1)/counts.json
 
 # floorplan, macros, keep-outs and power grid
 # The outline is fixed since RTL freeze; a netlist that no longer fills it to
@@ -235,20 +250,19 @@ gds: $(LOCK_GDS)
 # the timing flag's data input.
 LOCK_FAULT_DIR = $(RUN_DIR)/lock_plan_fault
 lock-plan-fault: $(NETLIST) $(NETLIST_1_1) $(ECO_DEF)
-	rm -rf $(LOCK_FAULT_DIR)
-	mkdir -p $(LOCK_FAULT_DIR)
-	net=$$(sed -n '/^ *sg13g2_dfrbpq_[12] \\u_lock_detect\.timing_lock\$$/,/);/ s/^ *\.D(\([^)]*\)).*/\1/p' \
-	  $(NETLIST_1_1)); \
-	test -n "$$net"; \
-	awk -v net="$$net" '/^  sg13g2_/ {block = $$0; held = 1; next} \
-	  held {block = block "\n" $$0; if (/\);/) {held = 0; \
-	    if (!index(block, ".Y(" net ")") && !index(block, ".X(" net ")")) print block}; next} \
-	  {print}' $(NETLIST_1_1) > $(LOCK_FAULT_DIR)/soqpsk_demod.v; \
-	echo "dropped the driver of $$net" | tee $(LOCK_FAULT_DIR)/dropped.txt
-	! python3 flow/lock_eco/patch_plan.py $(NETLIST) $(LOCK_FAULT_DIR)/soqpsk_demod.v $(ECO_RESULTS)/6_final.v $(ECO_DEF) \
-	  $(addprefix --liberty ,$(SLOW_LIBS)) --inserted-port 'scan_out*' --out $(LOCK_FAULT_DIR) \
-	  > $(LOCK_FAULT_DIR)/plan.log
-	grep -E "^patch: FAIL .*net .* in a changed cone has no driver" $(LOCK_FAULT_DIR)/plan.log
+	flow/lock_eco/plan_fault.sh $(NETLIST) $(NETLIST_1_1) $(ECO_RESULTS)/6_final.v $(ECO_DEF) $(LOCK_FAULT_DIR) \
+	  $(SLOW_LIBS)
+
+# The ECO's sign-off configuration takes the cells that the patch removes from
+# a generated file, which must equal the plan's list. The check must fail on a
+# copy of that file with one name dropped.
+LOCK_EXCEPT = signoff/soqpsk_demod_lock.except.toml
+lock-except: $(LOCK_PLAN)
+	python3 flow/lock_eco/except_list.py $(LOCK_PLAN) --check $(LOCK_EXCEPT)
+lock-except-update: $(LOCK_PLAN)
+	python3 flow/lock_eco/except_list.py $(LOCK_PLAN) --write $(LOCK_EXCEPT)
+lock-except-fault: $(LOCK_PLAN)
+	flow/lock_eco/except_fault.sh $(LOCK_PLAN) $(LOCK_EXCEPT) $(RUN_DIR)/lock_except_fault
 
 picture: $(RELEASE_DEF)
 	DEF_FILE=$(RELEASE_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
@@ -311,26 +325,38 @@ signoff-early: $(PLACED_DEF)
 test-model:
 	python3 -m pytest -q model/test_model.py
 
-test-units:
-	tests/run_units.sh
+# Units, bench runs and their faults run on the patched copy, which holds
+# the 1.1 tests.
+test-units: $(LOCK_TREE_DESIGN)
+	$(LOCK_TREE)/tests/run_units.sh
 
 # Every run of the top-level testbench with the SRAM pin checks bound to the
 # macros. Sign-off's testbench may not reach inside the design, so these runs
 # are the project's own.
-bench-sram:
-	tests/run_sram_pins.sh
+bench-sram: $(LOCK_TREE_DESIGN)
+	$(LOCK_TREE)/tests/run_sram_pins.sh
 
 # The pin checks must fail on capture banks whose read enable stays on in
 # write cycles.
-bench-sram-fault:
-	tests/run_sram_pins.sh fault
+bench-sram-fault: $(LOCK_TREE_DESIGN)
+	$(LOCK_TREE)/tests/run_sram_pins.sh fault
 
-# the lock cases one by one, and their fault case on release 1.0's lock
-# detector, which must miss the locked blocks at 8 and 10 dB
-bench-lock:
-	tests/run_lock_bench.sh
-bench-lock-fault:
-	tests/run_lock_bench.sh release-1.0
+# the lock cases one by one, and their fault case on the tree's own lock
+# detector (release 1.0's), which must miss the locked blocks at 8 and 10 dB
+bench-lock: $(LOCK_TREE_DESIGN)
+	$(LOCK_TREE)/tests/run_lock_bench.sh
+bench-lock-fault: $(LOCK_TREE_DESIGN)
+	$(LOCK_TREE)/tests/run_lock_bench.sh release-1.0 $(CURDIR)/rtl/lock_detect.sv
+
+# The patched unit test must fail on the tree's own lock detector.
+UNIT_FAULT_TREE = build/eco/lock_unit_fault
+unit-lock-fault: $(LOCK_TREE_DESIGN)
+	rm -rf $(UNIT_FAULT_TREE)
+	cp -r $(LOCK_TREE) $(UNIT_FAULT_TREE)
+	rm -rf $(UNIT_FAULT_TREE)/build
+	cp rtl/lock_detect.sv $(UNIT_FAULT_TREE)/rtl/lock_detect.sv
+	! $(UNIT_FAULT_TREE)/tests/unit/run.sh lock_detect > $(UNIT_FAULT_TREE)/unit.log 2>&1
+	grep "^FAIL lock_detect: [0-9]* errors" $(UNIT_FAULT_TREE)/unit.log
 
 # The model's lock tests must fail with release 1.0's timing flag.
 test-model-fault:
@@ -338,8 +364,10 @@ test-model-fault:
 	grep "FAILED .*test_timing_lock_locked_blocks\[awgn-8dB\]" build/model_fault_lock10.txt
 
 ci:
-	signoff run signoff/soqpsk_demod.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
-	$(MAKE) test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault
+	$(MAKE) lock-tree
+	signoff run signoff/soqpsk_demod_lock.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+	$(MAKE) test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault \
+	  lock-tree-fault unit-lock-fault
 	$(MAKE) place
 	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check \
 	  reset-domain reset-domain-fault
@@ -353,30 +381,26 @@ reset-domain: $(RELEASE_NETLIST)
 # The check must fail on a copy in which fs_data[0] takes the core reset on its
 # clear pin. The same copy clears the FIFO's Gray write pointer bit 0 from the
 # converter reset, which must pass because it only reaches a synchronizer.
-RESET_FAULT_NETLIST = $(RUN_DIR)/reset_domain_fault.v
 reset-domain-fault: $(RELEASE_NETLIST)
-	sed -E \
-	  -e '/^ *sg13g2_dfrbpq_[12] \\u_byte_output\.fs_data\[0\]\$$/,/\);/ s/\.RESET_B\([^)]*\)/.RESET_B(\\u_clock_reset.u_core_sync.held )/' \
-	  -e '/^ *sg13g2_dfrbpq_[12] \\u_adc_fifo\.wr_gray\[0\]\$$/,/\);/ s/\.RESET_B\([^)]*\)/.RESET_B(\\u_clock_reset.u_fifo_wr_sync.held )/' \
-	  $(RELEASE_NETLIST) > $(RESET_FAULT_NETLIST)
-	! python3 scripts/reset_domain_check.py $(RESET_FAULT_NETLIST) $(RESET_DOMAIN_ARGS) > $(RUN_DIR)/reset_domain_fault.txt
-	grep -E "^ +FAIL +u_byte_output\.fs_data\[0\] +core_clk -> port fs_data\[0\]$$" $(RUN_DIR)/reset_domain_fault.txt
-	grep -E "^ +sync +u_adc_fifo\.wr_gray\[0\] +adc_dclk -> core_clk u_adc_fifo\.u_wr_gray_sync\.meta\[0\]/D$$" \
-	  $(RUN_DIR)/reset_domain_fault.txt
+	scripts/reset_domain_fault.sh $(RELEASE_NETLIST) $(RUN_DIR)/reset_domain_fault $(RESET_DOMAIN_ARGS)
 
 # sign-off
-# A whole sign-off run takes most of an hour and about 30 GB, so nothing else
-# heavy runs beside it.
+# Release 1.0 is judged by its own configuration, and the 1.1 ECO by one with
+# the same limits, its [frozen] table and its goals. A whole sign-off run
+# takes about 25 minutes and 30 GB, so the two run one after the other and
+# nothing else heavy runs beside them. The own checks judge the release, 1.1.
+SIGNOFF_OUT_1_0 = build/signoff-full-1.0
 SIGNOFF_OUT = build/signoff-full
-signoff: $(RELEASE_GDS)
+signoff: $(ECO_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
 	status=0; \
-	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
+	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_0) | tee $(RUN_DIR)/signoff_1.0.txt || status=1; \
+	signoff run signoff/soqpsk_demod_lock.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
-	$(MAKE) reset-domain lock-plan-fault || status=1; \
+	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
 	exit $$status
 
-signoff-timing: $(RELEASE_GDS)
-	signoff run signoff/soqpsk_demod.toml --only slack,electrical,clocks --out build/signoff-timing
+signoff-timing: $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
+	signoff run signoff/soqpsk_demod_lock.toml --only slack,electrical,clocks --out build/signoff-timing
 
 # The project's own checks on the final layout: clock tree and schedule,
 # hold buffer area and worst hold in both modes at each corner, scan flush and
@@ -442,7 +466,7 @@ HANDOFF_CHECK = $(HANDOFF_WORK)/check_views.txt
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
 HANDOFF_SCENES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner):$(mode)))
-HANDOFF_FILES = flow/handoff/abstract.tcl flow/handoff/extract.tcl flow/handoff/standalone_sdc.tcl \
+HANDOFF_FILES = flow/handoff/abstract.tcl flow/handoff/antenna_figures.py flow/handoff/extract.tcl flow/handoff/standalone_sdc.tcl \
   flow/handoff/timing_view.tcl flow/handoff/hold_table.py flow/handoff/check_views.tcl \
   scripts/clock_report.tcl scripts/hold_buffer_report.tcl doc/clock_schedule.csv $(SDC_FILES)
 HANDOFF_LIBS_slow = $(SLOW_LIBS)
@@ -484,6 +508,10 @@ scene_mode = $(word 2,$(subst :, ,$(1)))
 # jobs started side by side with '& pids="$$pids $$!"', then all awaited
 await = status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
 
+# The abstract's antenna figures are those that the chip's antenna check
+# reads for our pins, so each is recomputed from the final DEF.
+ANTENNA_FIGURES = python3 flow/handoff/antenna_figures.py --def $(HANDOFF_DEF) $(addprefix --lef ,$(OWN_LEFS))
+
 handoff: $(HANDOFF_CHECK)
 $(HANDOFF_CHECK): $(STAMPS)/handoff_$(HANDOFF_RELEASE).hash
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -498,6 +526,10 @@ $(HANDOFF_CHECK): $(STAMPS)/handoff_$(HANDOFF_RELEASE).hash
 	  CAPACITANCE_FACTORS="$(HANDOFF_CAPACITANCE)" SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_CORNER.spef \
 	  $(TIMER) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 & pids="$$pids $$!"; \
 	$(await) || { tail -3 $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/extract.log; exit 1; }
+	@echo "antenna figures"
+	$(ANTENNA_FIGURES) --abstract $(HANDOFF_DIR)/soqpsk_demod.lef > $(HANDOFF_WORK)/antenna_figures.txt \
+	  || { grep "^FAIL" $(HANDOFF_WORK)/antenna_figures.txt; exit 1; }
+	tail -1 $(HANDOFF_WORK)/antenna_figures.txt
 	@echo "standalone constraints"
 	@pids=""; \
 	$(foreach mode,$(HANDOFF_MODES),$(call standalone_sdc,$(mode)) & pids="$$pids $$!"; ) \
@@ -546,6 +578,12 @@ handoff-fault: $(HANDOFF_CHECK)
 	grep -h -E "^(FAIL|check_views)" $(HANDOFF_FAULT)/check_views_func.log $(HANDOFF_FAULT)/check_constraints_func.log
 	grep -q "^FAIL  LEF and netlist ports differ: .*s_axi_rdata\[0\]" $(HANDOFF_FAULT)/check_views_func.log
 	grep -q "^FAIL  soqpsk_demod_func.sdc does not read: .*port_budgets.tcl" $(HANDOFF_FAULT)/check_constraints_func.log
+
+# The antenna figures must fail on a copy of the abstract without one pin's
+# gate area and on a copy with another pin's gate area changed.
+ANTENNA_FAULT = $(HANDOFF_WORK)/antenna_fault
+antenna-figures-fault: $(HANDOFF_CHECK)
+	flow/handoff/antenna_fault.sh $(HANDOFF_DIR)/soqpsk_demod.lef $(ANTENNA_FAULT) $(HANDOFF_DEF) $(OWN_LEFS)
 
 # Worst slack from the hand-off views (the DEF stands for the GDS) beside the
 # figures of a sign-off run on the same database, corner by corner.

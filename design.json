@@ -47,9 +47,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": null,
-    "plusargs": ["+test=workload", "+test=sps4", "+test=sps2", "+test=resets", "+test=mmse",
-                 "+test=capture", "+test=backpressure", "+test=fifo_overflow", "+test=axi",
-                 "+test=clean_long", "+test=lock"]
+    "plusargs": ["+test=workload", "+test=sps4", "+test=sps2", "+test=adc_reset", "+test=core_reset",
+                 "+test=axi_reset", "+test=mmse", "+test=capture", "+test=backpressure",
+                 "+test=fifo_overflow", "+test=axi", "+test=clean_long"]
   },
   "spec": "doc/plan.rst",
   "model": "model/rx.py",

@@ -1,10 +1,7 @@
 // Timing and carrier lock detectors. Over blocks of 256 on-time samples we
-// sum the signed Gardner error, and the magnitude of the sample's own rail
-// less that of the other rail (the eye opening). At the end of each block the
-// carrier flag compares the mean eye opening with its threshold, and the
-// timing flag compares twice the mean eye opening less four times the
-// magnitude of the mean Gardner error with its threshold: a sampling phase
-// off the eye centre either closes the eye or leaves a mean Gardner error.
+// sum the magnitude of the Gardner error, and the magnitude of the sample's
+// own rail less that of the other rail. At the end of each block the means
+// are compared with the thresholds and the two lock flags are updated.
 module lock_detect (
   input  logic               clk,
   input  logic               rst_n,
@@ -21,19 +18,15 @@ module lock_detect (
   output logic               carrier_lock
 );
 
-  // timing path; error_magnitude keeps its earlier register name but holds
-  // the signed Gardner error
-  logic signed [15:0] error_magnitude;
-  logic               error_valid;
-  logic [7:0]         error_count;
-  logic               error_last;
-  logic signed [23:0] timing_sum;
-  logic signed [23:0] timing_total;
-  logic signed [23:0] timing_next;
-  logic               timing_done;
-  logic signed [15:0] timing_mean;
-  logic [15:0]        timing_offset;
-  logic signed [19:0] timing_margin;
+  // timing path
+  logic [15:0] error_magnitude;
+  logic        error_valid;
+  logic [7:0]  error_count;
+  logic        error_last;
+  logic [23:0] timing_sum;
+  logic [23:0] timing_total;
+  logic [24:0] timing_next;
+  logic        timing_done;
 
   // carrier path
   logic signed [11:0] rail_on;
@@ -61,7 +54,7 @@ module lock_detect (
       magnitude_off <= '0;
       sample_valid <= 1'b0;
     end else begin
-      error_magnitude <= timing_error;
+      error_magnitude <= timing_error[15] ? 16'(-timing_error) : 16'(timing_error);
       error_valid <= timing_error_valid;
       magnitude_on <= rail_on[11] ? 12'(-rail_on) : 12'(rail_on);
       magnitude_off <= rail_off[11] ? 12'(-rail_off) : 12'(rail_off);
@@ -70,8 +63,7 @@ module lock_detect (
   end
 
   // timing accumulation
-  // 256 errors of at most 2^14 in magnitude: the sum fits 24 bits
-  assign timing_next = timing_sum + 24'(error_magnitude);
+  assign timing_next = 25'(timing_sum) + 25'(error_magnitude);
   assign error_last = (error_count == 8'd255);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -84,9 +76,9 @@ module lock_detect (
       timing_done <= error_valid & error_last;
       if (error_valid) begin
         error_count <= error_count + 8'd1;
-        timing_sum <= error_last ? 24'sd0 : timing_next;
+        timing_sum <= error_last ? 24'd0 : timing_next[23:0];
         if (error_last) begin
-          timing_total <= timing_next;
+          timing_total <= timing_next[23:0];
         end
       end
     end
@@ -116,13 +108,6 @@ module lock_detect (
 
   assign carrier_mean = 16'($signed(carrier_total[20:8]));
 
-  // The carrier block of the same on-time samples ends before the timing
-  // block (its samples are counted two cycles earlier), so carrier_total
-  // holds it when timing_done is set.
-  assign timing_mean = timing_total[23:8];
-  assign timing_offset = timing_mean[15] ? 16'(-timing_mean) : 16'(timing_mean);
-  assign timing_margin = 20'(carrier_mean) * 20'sd2 - 20'($signed({1'b0, timing_offset})) * 20'sd4;
-
   // Both flags are read on the AXI clock, so they are cleared through their
   // data input.
   always_ff @(posedge clk) begin
@@ -131,7 +116,7 @@ module lock_detect (
       carrier_lock <= 1'b0;
     end else begin
       if (timing_done) begin
-        timing_lock <= (timing_margin > 20'($signed({1'b0, timing_threshold})));
+        timing_lock <= (timing_total[23:8] < timing_threshold);
       end
       if (carrier_done) begin
         carrier_lock <= (carrier_mean > $signed(carrier_threshold));

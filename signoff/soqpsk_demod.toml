@@ -8,60 +8,10 @@ patience = 2
 # edges, and the SDC times the two together both ways.
 related_clocks = [["axi_clk", "core_clk"]]
 
-# Release 1.1 is a functional ECO of the lock detector on the release 1.0
-# final database, so the synthesized netlist is that of the 1.1 RTL.
 [files]
-synth = "build/flow/eq6/synth_1.1/soqpsk_demod.v"
-def = "build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/lock/6_final.def"
-gds = "build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/lock/6_final.gds"
-
-# The chip has placed the 1.0 views, so ports, pins, outline, placement and
-# clock tree stay as they are. Keeping the logic cannot hold, because the
-# next-state functions of the timing lock detector change.
-[frozen]
-start = "build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/eco/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the lock detector's old gates of the changed registers' cones drive nothing once the new cones are in, so the patch removes them (the removed cells of the patch plan)"
-except = [
-  "_054390_", "_054392_", "_054393_", "_054394_", "_054395_", "_054700_", "_054701_", "_054702_",
-  "_055189_", "_055190_", "_055191_", "_055192_", "_055193_", "_055194_", "_055195_", "_055584_",
-  "_055622_", "_058002_", "_058004_", "_058141_", "_058142_", "_058143_", "_058144_", "_058145_",
-  "_058146_", "_058405_", "_058406_", "_058407_", "_058408_", "_058409_", "_058410_", "_058411_",
-  "_058412_", "_058413_", "_058414_", "_058415_", "_058416_", "_058417_", "_058418_", "_058419_",
-  "_058420_", "_058421_", "_058422_", "_058423_", "_058424_", "_058487_", "_067636_", "_067644_",
-  "_067645_", "_067646_", "_067647_", "_067648_", "_067649_", "_069134_", "_069135_", "_069136_",
-  "_069137_", "_069138_", "_069159_", "_069160_", "_069161_", "_069162_", "_069164_", "_069165_",
-  "_069166_", "_069509_", "_069510_", "_069511_", "_069512_", "_069513_", "_069514_", "_069515_",
-  "_069518_", "_069630_", "_075656_", "_075657_", "_076469_", "_079787_", "_079788_", "_079789_",
-  "_079790_", "_079791_", "_079792_", "_079793_", "_080773_", "_080774_", "_080775_", "_080776_",
-  "_080777_", "_080778_", "_080779_", "_080780_", "_080781_", "_080783_", "_080784_", "_080785_",
-  "_080786_", "_080787_", "_080788_", "_080789_", "_080790_", "_080791_", "_080792_", "_080806_",
-  "_080807_", "_080808_", "_080809_", "_080810_", "_080811_", "_080813_", "_080814_", "_080815_",
-  "_080816_", "_085413_", "_085916_", "_085940_", "_085941_", "_085942_", "_085956_", "_085957_",
-  "remap10319", "remap10320",
-]
-
-# The patch plan's own count: 32 registers of the lock detector change, 207
-# cells are added and 122 removed, and 207 nets are added, 122 removed and 125
-# change their pins, which makes 454 nets rerouted as sign-off counts them
-# (removed nets too). Repair may add at most one delay cell for each changed register
-# and a few buffers for the start nets that take new loads, so we allow 43
-# cells and two nets for each on top.
-[[goal]]
-figure = "cells_added"
-max = 250
-
-[[goal]]
-figure = "cells_removed"
-max = 122
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 540
+synth = "build/flow/eq6/synth/soqpsk_demod.v"
+def = "build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/eco/6_final.def"
+gds = "build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/eco/6_final.gds"
 
 [[mode]]
 name = "func"

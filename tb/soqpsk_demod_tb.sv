@@ -1062,7 +1062,7 @@ module soqpsk_demod_tb;
       realtime fall_time;
       realtime rise_time;
       name = flag == 0 ? "TIMING_LOCK" : "CARRIER_LOCK";
-      write_reg(REG_LOCK_CONFIG, flag == 0 ? {CARRIER_LOCK_THRESHOLD_RESET, 16'hFFFF}
+      write_reg(REG_LOCK_CONFIG, flag == 0 ? {CARRIER_LOCK_THRESHOLD_RESET, 16'h0000}
                                            : {16'h7FFF, TIMING_LOCK_THRESHOLD_RESET});
       fall_time = $realtime;
       while ((flag == 0 ? fs_timing_lock : fs_carrier_lock) === 1'b1 && $realtime - fall_time < 3.0 * block_time)
@@ -1094,124 +1094,6 @@ module soqpsk_demod_tb;
     check_stream(name, check_bit, rx_count, 8);
     expect_flag_clear(FIFO_OVERFLOW, "FIFO_OVERFLOW");
     expect_flag_clear(OUTPUT_OVERFLOW, "OUTPUT_OVERFLOW");
-  endtask
-
-  // judged blocks of a lock case: read point and expected flags (-1 not judged)
-  localparam int MAX_LOCK_BLOCKS = 256;
-  localparam int MIN_LOCK_BLOCKS = 16;
-
-  int lock_block_count = 0;
-  int lock_block [MAX_LOCK_BLOCKS];
-  int lock_read_sample [MAX_LOCK_BLOCKS];
-  int lock_expect_timing [MAX_LOCK_BLOCKS];
-  int lock_expect_carrier [MAX_LOCK_BLOCKS];
-
-  task automatic load_lock_blocks(input string name);
-    int    handle;
-    string line;
-    string path;
-    string carrier;
-    int    block;
-    int    sample;
-    int    timing;
-
-    lock_block_count = 0;
-    path = {"tests/cases/", name, ".blocks"};
-    handle = $fopen(path, "r");
-    if (handle == 0) begin
-      fail({"cannot open ", path});
-      return;
-    end
-    while (!$feof(handle)) begin
-      line = "";
-      void'($fgets(line, handle));
-      if (line.len() < 2 || line.substr(0, 0) == "#" || line.substr(0, 1) == "//")
-        continue;
-      carrier = "";
-      if ($sscanf(line, "%d %d %d %s", block, sample, timing, carrier) != 4 || timing < 0 || timing > 1
-          || !(carrier == "0" || carrier == "1" || carrier == "-") || sample >= sample_total
-          || (lock_block_count > 0 && sample <= lock_read_sample[lock_block_count - 1])
-          || lock_block_count == MAX_LOCK_BLOCKS) begin
-        fail($sformatf("%s: unreadable line: %s", path, line));
-        continue;
-      end
-      lock_block[lock_block_count] = block;
-      lock_read_sample[lock_block_count] = sample;
-      lock_expect_timing[lock_block_count] = timing;
-      lock_expect_carrier[lock_block_count] = carrier == "-" ? -1 : carrier.atoi();
-      lock_block_count++;
-    end
-    $fclose(handle);
-    if (lock_block_count < MIN_LOCK_BLOCKS)
-      fail($sformatf("%s: %0d judged blocks, %0d needed", path, lock_block_count, MIN_LOCK_BLOCKS));
-  endtask
-
-  // Lock requirement on one case: the ports are read at each judged block's
-  // read point, and a flag that differs from the block's class is a miss. At
-  // most 1% of the judged blocks may miss, so none below 100 blocks.
-  task automatic test_lock(input string name);
-    logic [31:0] gain;
-    logic [31:0] thresholds;
-    int timing_misses;
-    int timing_set;
-    int carrier_judged;
-    int carrier_misses;
-    int allowed;
-    string lock_class;
-
-    load_case(name);
-    load_lock_blocks(name);
-    reset_all();
-    thresholds = {CARRIER_LOCK_THRESHOLD_RESET, TIMING_LOCK_THRESHOLD_RESET};
-    expect_reg(REG_LOCK_CONFIG, thresholds, "LOCK_CONFIG at reset");
-    if (info_int("lock_config", 0) != thresholds)
-      fail($sformatf("case %s is classed at LOCK_CONFIG %08x, the reset value is %08x", name,
-                     info_int("lock_config", 0), thresholds));
-    program_case();
-    if (!info.exists("timing_gain"))
-      fail($sformatf("case %s gives no timing_gain", name));
-    gain = info_int("timing_gain", 0);
-    write_reg(REG_TIMING_GAIN, gain);
-    expect_reg(REG_TIMING_GAIN, gain & 32'h0000_1F1F, "TIMING_GAIN");
-    ready_mode = READY_ALWAYS;
-    start_stream();
-
-    timing_misses = 0;
-    timing_set = 0;
-    carrier_judged = 0;
-    carrier_misses = 0;
-    for (int k = 0; k < lock_block_count; k++) begin
-      while (adc_index <= lock_read_sample[k] && adc_streaming)
-        @(posedge adc_dclk);
-      if (fs_timing_lock === 1'b1)
-        timing_set++;
-      if (fs_timing_lock !== 1'(lock_expect_timing[k])) begin
-        timing_misses++;
-        note($sformatf("%s: block %0d, sample %0d: fs_timing_lock %b, expected %0d", name, lock_block[k],
-                       lock_read_sample[k], fs_timing_lock, lock_expect_timing[k]));
-      end
-      if (lock_expect_carrier[k] >= 0) begin
-        carrier_judged++;
-        if (fs_carrier_lock !== 1'(lock_expect_carrier[k])) begin
-          carrier_misses++;
-          note($sformatf("%s: block %0d, sample %0d: fs_carrier_lock %b, expected %0d", name, lock_block[k],
-                         lock_read_sample[k], fs_carrier_lock, lock_expect_carrier[k]));
-        end
-      end
-    end
-
-    allowed = lock_block_count / 100;
-    lock_class = info.exists("lock_class") ? info["lock_class"] : "?";
-    $display("LOCK %s: %s blocks, fs_timing_lock set in %0d of %0d, %0d misses (%0d allowed); %s",
-             name, lock_class, timing_set, lock_block_count, timing_misses, allowed,
-             $sformatf("fs_carrier_lock %0d misses in %0d", carrier_misses, carrier_judged));
-    if (lock_class != "locked" && lock_class != "unlocked")
-      fail($sformatf("case %s has no lock_class", name));
-    if (timing_misses > allowed)
-      fail($sformatf("%s: fs_timing_lock missed in %0d of %0d %s blocks, at most %0d allowed", name, timing_misses,
-                     lock_block_count, lock_class, allowed));
-    if (carrier_misses > carrier_judged / 100)
-      fail($sformatf("%s: fs_carrier_lock missed in %0d of %0d locked blocks", name, carrier_misses, carrier_judged));
   endtask
 
   task automatic test_mmse();
@@ -2377,28 +2259,26 @@ module soqpsk_demod_tb;
     write_reg(REG_STATUS, 32'h1 << CAPTURE_DONE);
 
     check_derotator();
-    check_timing_margin();
+    check_timing_sum();
   endtask
 
   // Full-scale square wave on both rails, four converter samples per level,
-  // at 2.0 samples per bit. Where the loop settles on the wave's edges the
-  // model gives an eye opening of about 720 and a mean Gardner error near
-  // zero, a timing margin of about 1,430 (about 50 where it settles between
-  // them). The timing flag must then be up with a threshold of 1,024, and
-  // fall with 2,048 and with 0x8000, which a signed compare would take as
-  // negative. The wave starts at the core reset release and is moved on by
-  // one sample until the flag holds.
-  task automatic check_timing_margin();
+  // at 2.0 samples per bit: the model gives Gardner block means of 2,141 to
+  // 2,580, so the block sums pass 2^19. The timing lock flag must then stay
+  // low with a threshold of 2,048 and come up with 4,096. Some phases of the
+  // wave against the core reset let the loop settle where the error is near
+  // zero, so the wave starts at the release and is moved on by one sample
+  // until the sums are large.
+  task automatic check_timing_sum();
     realtime block_time;
     bit reached;
-    logic [15:0] high_thresholds [2] = '{16'd2048, 16'h8000};
     block_time = 256 * 2 * 16.667;
     adc_streaming = 1'b0;
     adc_period = 16.667;
     adc_square = 1'b1;
     write_reg(REG_TIMING_STEP, 32'h007F_FC00);
     write_reg(REG_TIMING_STEP_INV, 32'h0000_4000);
-    write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd1024});
+    write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd2048});
     reached = 1'b0;
     for (int phase = 0; phase < 8 && !reached; phase++) begin
       square_offset = phase;
@@ -2408,36 +2288,32 @@ module soqpsk_demod_tb;
       reached = 1'b1;
       repeat (int'(3.0 * block_time / core_period)) begin
         @(posedge core_clk);
-        if (fs_timing_lock !== 1'b1)
+        if (fs_timing_lock !== 1'b0)
           reached = 1'b0;
       end
       if (reached)
-        note($sformatf("square wave at phase %0d: timing lock holds with a threshold of 1024", phase));
+        note($sformatf("square wave at phase %0d: timing lock stays low with a threshold of 2048", phase));
       else
-        note($sformatf("square wave at phase %0d: timing lock not held with a threshold of 1024", phase));
+        note($sformatf("square wave at phase %0d: timing lock came up with a threshold of 2048", phase));
     end
     if (!reached) begin
-      fail("square wave: no phase held the timing lock with a threshold of 1024");
+      fail("square wave: no phase kept the Gardner block mean at 2048 or more");
     end else begin
-      foreach (high_thresholds[k]) begin
-        realtime start;
-        write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, high_thresholds[k]});
-        start = $realtime;
-        while (fs_timing_lock !== 1'b0 && $realtime - start < 2.5 * block_time)
+      realtime start;
+      write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd4096});
+      start = $realtime;
+      while (fs_timing_lock !== 1'b1 && $realtime - start < 2.5 * block_time)
+        @(posedge core_clk);
+      if (fs_timing_lock !== 1'b1)
+        fail("square wave: timing lock stayed low with a threshold of 4096, above every block mean");
+      else
+        repeat (int'(4.0 * block_time / core_period)) begin
           @(posedge core_clk);
-        if (fs_timing_lock !== 1'b0) begin
-          fail($sformatf("square wave: timing lock stayed up with a threshold of %0d", high_thresholds[k]));
-          continue;
-        end
-        repeat (int'(3.0 * block_time / core_period)) begin
-          @(posedge core_clk);
-          if (fs_timing_lock !== 1'b0) begin
-            fail($sformatf("square wave: timing lock came back with a threshold of %0d", high_thresholds[k]));
+          if (fs_timing_lock !== 1'b1) begin
+            fail("square wave: timing lock fell with a threshold of 4096, above every block mean");
             break;
           end
         end
-        write_reg(REG_LOCK_CONFIG, {CARRIER_LOCK_THRESHOLD_RESET, 16'd1024});
-      end
     end
     adc_square = 1'b0;
     adc_period = info_int("adc_period_ps", 15625) / 1000.0;
@@ -2565,9 +2441,7 @@ module soqpsk_demod_tb;
     note($sformatf("test %s, core_clk %0.3f ns, seed %0d", test_name, core_period, seed));
     case (test_name)
       "workload", "sps4", "sps2", "adc_reset", "core_reset", "axi_reset", "mmse", "capture",
-      "backpressure", "fifo_overflow", "axi", "clean_long", "resets", "lock", "lock_locked_8db",
-      "lock_locked_10db", "lock_locked_noiseless", "lock_locked_workload_8db", "lock_held_8db",
-      "lock_held_noiseless", "lock_slip_8db", "lock_slip_10db": ;
+      "backpressure", "fifo_overflow", "axi", "clean_long": ;
       default: begin
         fail({"unknown test ", test_name});
         finish_run();
@@ -2604,18 +2478,6 @@ module soqpsk_demod_tb;
     #0.001;
     if (test_name == "adc_reset") begin
       test_adc_reset();
-      finish_run();
-    end
-  end
-
-  // The three reset tests share one sign-off run, because sign-off allows
-  // twelve runs.
-  initial begin : run_resets
-    #0.001;
-    if (test_name == "resets") begin
-      test_adc_reset();
-      test_core_reset();
-      test_axi_reset();
       finish_run();
     end
   end
@@ -2682,23 +2544,6 @@ module soqpsk_demod_tb;
     #0.001;
     if (test_name == "clean_long") begin
       test_clean_long();
-      finish_run();
-    end
-  end
-
-  // every lock case has a test of its own name, and the run named lock takes
-  // them all
-  initial begin : run_lock
-    string lock_cases[$] = '{"lock_locked_8db", "lock_locked_10db", "lock_locked_noiseless",
-                             "lock_locked_workload_8db", "lock_held_8db", "lock_held_noiseless",
-                             "lock_slip_8db", "lock_slip_10db"};
-    #0.001;
-    if (test_name == "lock") begin
-      foreach (lock_cases[k])
-        test_lock(lock_cases[k]);
-      finish_run();
-    end else if (test_name.len() > 5 && test_name.substr(0, 4) == "lock_") begin
-      test_lock(test_name);
       finish_run();
     end
   end

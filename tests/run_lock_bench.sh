@@ -1,5 +1,5 @@
 #!/bin/bash
-# Lock requirement runs of the top-level testbench: run_lock_bench.sh [release-1.0]
+# Lock requirement runs of the top-level testbench: run_lock_bench.sh [release-1.0 LOCK_DETECT_SV]
 set -eo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -8,14 +8,19 @@ rtl=$(grep -v '^\s*\(#\|//\|$\)' rtl/files.f)
 runs=$(ls tests/cases/lock_*.info | sed -E 's|tests/cases/(.*)\.info|+test=\1|')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
+# The lock test comes with the lock detector patch, so these runs need the
+# patched copy of the sources.
+grep -q "task automatic test_lock" tb/soqpsk_demod_tb.sv \
+  || { echo "this testbench has no lock test: run the copy that make lock-tree patches"; exit 1; }
+
 # The fault case builds release 1.0's lock detector, whose timing flag is the
 # mean Gardner error magnitude below the threshold. It must miss the locked
 # blocks at 8 dB and 10 dB on AWGN and at 8 dB on the workload channel.
 if [ "$1" = release-1.0 ]; then
   out=build/lock_bench_release_1.0
   mkdir -p $out
-  grep -q "timing_total\[23:8\] < timing_threshold" rtl/release_1.0/lock_detect.sv
-  rtl="${rtl/rtl\/lock_detect.sv/rtl/release_1.0/lock_detect.sv}"
+  grep -q "timing_total\[23:8\] < timing_threshold" "$2"
+  rtl="${rtl/rtl\/lock_detect.sv/$2}"
 else
   out=build/lock_bench
   mkdir -p $out
