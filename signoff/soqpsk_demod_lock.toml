@@ -3,6 +3,8 @@
 # in the copy that make builds under build/eco/lock.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_lock.except.toml"]
+# The ECO keeps the block's name, so that the locked limits of that name
+# stand for it as they do for 1.0.
 name = "soqpsk_demod"
 design = "build/eco/lock/design.json"
 
@@ -24,7 +26,7 @@ gds = "build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/lock/6_final.gds"
 [frozen]
 start = "build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the lock detector's old gates of the changed registers' cones drive nothing once the new cones are in, so the patch removes them (the removed cells of the patch plan)"
+reason = "the lock detector's old gates of the changed registers' cones drive nothing once the new cones are in, so the patch removes them (the removed cells of the patch plan, listed in soqpsk_demod_lock.except.toml)"
 
 # The patch plan's own count: 32 registers of the lock detector change, 207
 # cells are added and 122 removed, and 207 nets are added, 122 removed and 125
