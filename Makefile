@@ -87,7 +87,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
 .PHONY: test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.0 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
-  lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault \
+  lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault \
   gds-1.0 lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
   congestion ci signoff-early clean FORCE
@@ -624,6 +624,18 @@ handoff-compare-fault: $(HANDOFF_CHECK)
 	! python3 flow/handoff/compare_views.py $(HANDOFF_DIR) $(HANDOFF_COMPARE_FAULT) --text soqpsk_demod.lef \
 	  > $(HANDOFF_COMPARE_FAULT)/compare.txt
 	grep -A1 "^soqpsk_demod.lef: DIFFERS" $(HANDOFF_COMPARE_FAULT)/compare.txt
+
+# The kit's decks that sign-off leaves out (extra rules, the stricter antenna
+# deck, density on a copy filled by the kit's filler), on the release GDS. They
+# take about four hours, so they run outside CI and make signoff, and read the
+# GDS as it is without rebuilding it.
+kit-decks:
+	GDS_SOURCE=$(LOCK_GDS) WORK=build/decks scripts/kit_decks.sh all
+
+# Both must fail: a cut-off marker report, and a deck given a file that is not a GDS.
+kit-decks-fault:
+	! python3 scripts/kit_decks.py count tests/cases/kit_decks_truncated.lyrdb
+	! WORK=build/decks_fault GDS_SOURCE=tests/cases/kit_decks_truncated.lyrdb scripts/kit_decks.sh antenna
 
 clean:
 	rm -rf $(RUN_DIR)

@@ -45,6 +45,28 @@ at ``e25728f``). The chip-level budget of 3% per
 rail is split between the block and the grid above it, so the grid above
 has almost all of it.
 
+Antennas
+--------
+
+The chip's antenna check sees the block through its abstract LEF, and the
+abstract carries the antenna figures of every signal pin: the gate area
+behind each input, the diffusion area of each output's driver, the partial
+metal, side and cut areas of the pin's net inside the block for each layer,
+and the block's own cumulative ratios (``ANTENNAMAXAREACAR`` and the side
+and cut ratios). ``make handoff`` recomputes every figure from the final
+DEF and stops on any that differs (record "Antenna figures of the
+abstract"). The four unused address inputs (``s_axi_araddr[1:0]``,
+``s_axi_awaddr[1:0]``) have no gate behind them and carry no figures.
+
+The OpenROAD installed with this flow reads only the gate and diffusion
+areas of a macro pin, and adds nothing for the block's own share of the
+ratio. Four converter inputs already use most of the limit of 200 on
+TopMetal1, where their input buffers join the pin: ``adc_q[9]`` (186.3),
+``adc_q[7]`` (184.6), ``adc_q[8]`` (169.2) and ``adc_i[5]`` (147.2). Route
+these nets to the pins on Metal5 or below, or put a diode on the chip side
+next to the pin, because chip metal on TopMetal1 on these nets would break
+the rule without being reported.
+
 Clocks and resets
 -----------------
 
@@ -138,6 +160,20 @@ reset and ``scan_out`` arcs that moved. The patch's rerouted nets change the
 coupling of their neighbours, which is the likely cause. The netlist, GDS
 and SPEF files change with the patch (211 cells added and 122 removed, all
 inside the lock detector).
+
+Release 1.1.1 changes no view. Its final database is that of 1.1 (DEF
+sha256 ``6fb0a950``), and the views written from it compare with 1.0's as
+1.1's did. The GDS is streamed anew by each build and is not byte for byte
+the same file, though sign-off holds it to the same database. The tree now keeps the lock detector change as a patch
+with a sign-off configuration of its own, the hand-off checks the
+abstract's antenna figures against the final database (see Antennas), and
+the kit's extra DRC, density and stricter antenna decks were run once on
+the GDS (record "Kit decks on the release 1.1 GDS"). The extra rules and
+the stricter antenna deck found nothing. With the kit's filler at its
+default spacing on Metal1 to TopMetal1, Metal1 to Metal5 reach only 18 to
+31% density and Activ 32%, under the kit's minimum of 35%, so the chip's
+fill over the block must be denser than that filler's, keep off the SRAMs,
+and add Activ fill.
 
 Views
 -----

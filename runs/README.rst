@@ -138,6 +138,19 @@ um2 of placed cells and macros.
      - 0
      - 1,032,997
      - ``release_1.1.rst``
+   * - r5 lock ECO (release 1.1.1)
+     - 6
+     - clean checkout of ``a69974e``: 1.0 layout from the tree, the ECO
+       from the patched copy, whole sign-off of both configurations (SIGNOFF
+       PASS each), own checks, hand-off with antenna figures, release run;
+       layout equal to 1.1's
+     - +0.409
+     - 0.00
+     - +0.084
+     - 0
+     - 0
+     - 1,032,997
+     - ``release_1.1.1.rst``, ``abstract_antenna.rst``, ``kit_decks_1.1.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -204,5 +217,6 @@ then wrote it, at ``fee8303``.
 
 The RTL changed again for release 1.1, in the lock detector only
 (``ce92bda``). That change is built as an ECO on the 1.0 final database
-(record "Release 1.1"), and release 1.0 stays buildable from
-``rtl/release_1.0``.
+(record "Release 1.1"). Since release 1.1.1 the tree holds 1.0's lock
+detector again, as released, and the 1.1 change is ``eco/lock_detect.patch``,
+applied by make to a copy (record "Release 1.1.1").
