@@ -153,7 +153,9 @@ CI (``.ci/run`` from a fresh clone of ``a69974e``, empty ``HOME``) passed in
 1,451 s. It ran beside ``make signoff`` and shared the cores with it, so it
 took longer than the 1,233 s of the 1.1 CI run. Its sign-off part on the
 ECO's configuration gave design, bench, coverage (99.6% and 98.8%) and
-mutants (86.7% and 85%) PASS.
+mutants (86.7% and 85%) PASS. A second CI run, from a fresh clone of
+``85502e9`` (the records and the ``kit-decks`` target on top of the
+release) and alone on the machine, passed in 1,275 s.
 
 Hand-off and antenna figures
 ----------------------------
