@@ -1054,6 +1054,76 @@ channel at 8 dB), which still sets ``CARRIER_LOCK``. The run took 3 minutes
      - 0
      - 2
 
+*Long held-out table.* With about 140 unlocked blocks a row, the held-out
+table above bounds a row's miss rate only at about 3% with 95% confidence,
+against the bar of 1%. A row without misses bounds its rate under 1% at 95%
+once it has judged 299 blocks. The long held-out table therefore runs six
+runs a row instead of two, on seeds chosen before the run and used by no
+earlier run: ``model/lock_study.py --seed-base 9000 --runs 6``, data seeds
+9001 to 9513 and noise seeds 10001 to 10513. The statistic, the thresholds
+and the run length (60,000 bits) are unchanged. The last two columns give the
+misses of each row (locked blocks without ``TIMING_LOCK``, unlocked blocks
+with it, blocks of an open carrier loop with ``CARRIER_LOCK``) and the
+one-sided 95% Clopper-Pearson bound of the row's miss rate. The run took 10
+minutes 32 seconds with four workers, and printed:
+
+.. code-block:: text
+
+   eye centre (bit): awgn +0.0020, workload -0.0275
+   thresholds: timing margin > 200, carrier mean > 150; 60000 bits a run, 6 runs a row
+   seed base 9000: data seeds 9001..9513, noise seeds 10001..10513, eye centre seed 90
+   case      channel    Eb/N0 blocks        margin       carrier TIMING_LOCK CARRIER_LOCK  1.0 flag misses 95% bound
+   cfree     awgn        none   1354   -364..  170    -91..   94       0 set        0 set     8 set      0     0.22%
+   cfree     awgn       14 dB   1355   -498..  172   -108..  100       0 set        0 set     0 set      0     0.22%
+   cfree     awgn       12 dB   1354   -414..  150   -108..  100       0 set        0 set     0 set      0     0.22%
+   cfree     awgn       10 dB   1354   -550..  146   -118..   88       0 set        0 set     0 set      0     0.22%
+   cfree     awgn        8 dB   1354   -400..  164   -105..   98       0 set        0 set     0 set      0     0.22%
+   held      awgn        none    444  -1304..   18   -205..  205       0 set       17 set     0 set      0     0.67%
+   held      awgn       14 dB    444  -1292..  -56   -182..  197       0 set       23 set     0 set      0     0.67%
+   held      awgn       12 dB    431  -1284..  -40   -167..  206       0 set       23 set     0 set      0     0.69%
+   held      awgn       10 dB    433  -1188..  116   -170..  201       0 set       21 set     0 set      0     0.69%
+   held      awgn        8 dB    411  -1294..  130   -154..  221       0 set       14 set     0 set      0     0.73%
+   held      workload    none    440  -1206..   86   -163..  261       0 set       38 set     1 set      0     0.68%
+   held      workload   14 dB    428  -1188..  124   -212..  274       0 set       39 set     0 set      0     0.70%
+   held      workload   12 dB    422  -1158..  258   -144..  245       1 set       34 set     0 set      1     1.12%
+   held      workload   10 dB    425  -1146..  224   -145..  215       2 set       28 set     0 set      2     1.47%
+   held      workload    8 dB    401  -1196..  286   -160..  245       2 set       22 set     0 set      2     1.56%
+   locked    awgn        none   1356    576..  900    290..  450    1356 set     1356 set  1356 set      0     0.22%
+   locked    awgn       14 dB   1356    416..  786    234..  395    1356 set     1356 set  1356 set      0     0.22%
+   locked    awgn       12 dB   1356    368..  762    217..  383    1356 set     1356 set  1356 set      0     0.22%
+   locked    awgn       10 dB   1356    306..  732    193..  366    1356 set     1356 set   843 set      0     0.22%
+   locked    awgn        8 dB   1356    206..  676    160..  342    1356 set     1356 set     8 set      0     0.22%
+   locked    workload    none   1356    484..  874    256..  437    1356 set     1356 set  1356 set      0     0.22%
+   locked    workload   14 dB   1356    382..  796    231..  402    1356 set     1356 set  1356 set      0     0.22%
+   locked    workload   12 dB   1356    330..  770    209..  389    1356 set     1356 set  1297 set      0     0.22%
+   locked    workload   10 dB   1356    274..  734    185..  369    1356 set     1356 set   387 set      0     0.22%
+   locked    workload    8 dB   1355    202..  670    155..  350    1355 set     1355 set     4 set      0     0.22%
+   slip      awgn        none    345  -1272.. -330   -204..  165       0 set        4 set     0 set      0     0.86%
+   slip      awgn       14 dB    340  -1166.. -128   -194..  162       0 set        3 set     0 set      0     0.88%
+   slip      awgn       12 dB    333  -1180.. -188   -183..  162       0 set        4 set     0 set      0     0.90%
+   slip      awgn       10 dB    307  -1172..   94   -171..  178       0 set        5 set     0 set      0     0.97%
+   slip      awgn        8 dB    314  -1156..    8   -135..  172       0 set        3 set     0 set      0     0.95%
+   slip      workload    none    427  -1304..  174   -196..  219       0 set       37 set     0 set      0     0.70%
+   slip      workload   14 dB    431  -1270..  266   -159..  244       1 set       40 set     0 set      1     1.10%
+   slip      workload   12 dB    436  -1256..  198   -153..  222       0 set       30 set     0 set      0     0.68%
+   slip      workload   10 dB    417  -1278..  268   -148..  200       1 set       26 set     0 set      1     1.13%
+   slip      workload    8 dB    413  -1038..  128   -143..  221       0 set       21 set     0 set      0     0.72%
+   worst: ('held', 'workload', 8.0): TIMING_LOCK set 2 of 401 (0.50%)
+   95% bounds: highest 1.56% (('held', 'workload', 8.0): 2 of 401); 5 of 35 rows bound their miss rate above 1%
+
+Every row judged at least 307 blocks, and every row meets the 1% bar on its
+count. Thirty rows have no miss, and their bounds lie between 0.22% and
+0.97%. Five rows miss the bound: unlocked blocks on the workload channel set
+``TIMING_LOCK`` in 1 of 422 (held, 12 dB), 2 of 425 (held, 10 dB), 2 of 401
+(held, 8 dB), 1 of 431 (slip, 14 dB) and 1 of 417 (slip, 10 dB), whose 95%
+bounds are 1.12%, 1.47%, 1.56%, 1.10% and 1.13%. These five rows stand as
+listed misses: their measured rates (0.23% to 0.50%) are under 1%, but this
+many blocks cannot bound them under 1% at 95%. The locked margin comes as
+low as 202 (workload channel, 8 dB) against the threshold of 200, and the
+unlocked margin as high as 286, so the two classes overlap on the workload
+channel below 14 dB. The held-out table with ``--seed-base 7000`` saw no
+such block, because it judged a third as many.
+
 The matched filters are the averaged rail waveforms of the model, at offsets
 -1, -1/2, 0, 1/2 and 1 bit around the on-time instant, scaled so that the
 largest coefficient is 31 (scale ``c = 36.8`` per unit envelope) and

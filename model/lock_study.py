@@ -1,7 +1,7 @@
 """Block statistics of the lock detector for the cases of the lock requirement
 (doc/plan.rst, lock_detect and Constants). Run from the repository root:
 
-    python3 model/lock_study.py [--bits N] [--workers W] [--seed-base N]
+    python3 model/lock_study.py [--bits N] [--workers W] [--seed-base N] [--runs R]
 
 Each run goes through the receiver model (rx.py) with its own seed. The
 sampling phase of every on-time interpolant is taken from the converter
@@ -12,9 +12,12 @@ Phase errors are taken modulo one bit, since the receiver may lock with
 rail 0 on either rail.
 
 Run seeds are the seed base + 100 s + {0, 10} + {1, 2, 3, 4}, for run s of a
-row, and cases.py draws the noise from seed + 1000. The default base of 1000
-gives the plan's table. Base 7000 gives its held-out table, whose data and
-noise seeds no tuning run, default run or testbench case has used. The
+row (R runs a row, two by default), and cases.py draws the noise from seed +
+1000. The default base of 1000 gives the plan's table. Base 7000 gives its
+held-out table, whose data and noise seeds no tuning run, default run or
+testbench case has used. Base 9000 with six runs a row gives the long
+held-out table, whose seeds (9001 to 9513, noise 10001 to 10513) no earlier
+run has used either. The
 noiseless eye centre runs keep seed 90 at every base, because they are a
 reference and judge no block.
 
@@ -36,6 +39,7 @@ blocks.
 """
 import argparse
 import dataclasses
+import math
 import os
 import sys
 from concurrent.futures import ProcessPoolExecutor
@@ -105,10 +109,10 @@ def centre_of(channel, bits):
     return float(np.angle(np.mean(np.exp(2j * np.pi * t))) / (2 * np.pi))
 
 
-def runs(seed_base=SEED_BASE):
+def runs(seed_base=SEED_BASE, per_row=2):
     out = []
     for e in EBN0:
-        for s in range(2):
+        for s in range(per_row):
             for ch in ("awgn", "workload"):
                 base = seed_base + 100 * s + (0 if ch == "awgn" else 10)
                 out.append(Run("locked", ch, e, base + 1, ppm=0.0 if ch == "awgn" else 40.0))
@@ -133,30 +137,58 @@ def classify(run, bl):
     return [(b, 0) for b in bl if b[1] >= SETTLE]
 
 
+def upper_bound(misses, n, confidence=0.95):
+    """One-sided Clopper-Pearson upper bound of a miss rate: the rate at which
+    no more than `misses` of `n` blocks would miss with probability
+    1 - confidence."""
+    if misses >= n:
+        return 1.0
+
+    def cdf(p):
+        # P(X <= misses) for X ~ Binomial(n, p), summed in logs
+        logs = [math.lgamma(n + 1) - math.lgamma(k + 1) - math.lgamma(n - k + 1)
+                + (k * math.log(p) if k else 0.0) + (n - k) * math.log1p(-p) for k in range(misses + 1)]
+        top = max(logs)
+        return math.exp(top) * sum(math.exp(v - top) for v in logs)
+
+    lo, hi = 0.0, 1.0
+    for _ in range(100):
+        mid = (lo + hi) / 2
+        if cdf(mid) > 1 - confidence:
+            lo = mid
+        else:
+            hi = mid
+    return hi
+
+
 def main():
     ap = argparse.ArgumentParser()
     ap.add_argument("--bits", type=int, default=60000)
     ap.add_argument("--workers", type=int, default=8)
     ap.add_argument("--seed-base", type=int, default=SEED_BASE)
+    ap.add_argument("--runs", type=int, default=2, help="runs a row, at most 9")
     a = ap.parse_args()
+    if not 1 <= a.runs <= 9:
+        ap.error("--runs takes 1 to 9, so that the rows' seeds stay apart")
     with ProcessPoolExecutor(a.workers) as ex:
         centres = dict(zip(("awgn", "workload"), ex.map(centre_of, ("awgn", "workload"), (a.bits, a.bits))))
         print("eye centre (bit): " + ", ".join(f"{k} {v:+.4f}" for k, v in centres.items()))
-        rs = runs(a.seed_base)
+        rs = runs(a.seed_base, a.runs)
         results = list(ex.map(job, [(r, a.bits, centres[r.channel]) for r in rs]))
     table = {}
     for run, bl in results:
         key = (run.kind, run.channel, run.ebn0_db)
         table.setdefault(key, []).extend(classify(run, bl))
     thr_t, thr_c = consts.TIMING_LOCK_THRESHOLD, consts.CARRIER_LOCK_THRESHOLD
-    print(f"thresholds: timing margin > {thr_t}, carrier mean > {thr_c}; {a.bits} bits a run, two runs a row")
+    print(f"thresholds: timing margin > {thr_t}, carrier mean > {thr_c}; {a.bits} bits a run, {a.runs} runs a row")
     if a.seed_base != SEED_BASE:
         seeds = sorted(r.seed for r in rs)
         print(f"seed base {a.seed_base}: data seeds {seeds[0]}..{seeds[-1]}, "
               f"noise seeds {seeds[0] + 1000}..{seeds[-1] + 1000}, eye centre seed 90")
     print(f"{'case':9s} {'channel':9s} {'Eb/N0':>6s} {'blocks':>6s} {'margin':>13s} {'carrier':>13s} "
-          f"{'TIMING_LOCK':>11s} {'CARRIER_LOCK':>12s} {'1.0 flag':>9s}")
+          f"{'TIMING_LOCK':>11s} {'CARRIER_LOCK':>12s} {'1.0 flag':>9s} {'misses':>6s} {'95% bound':>9s}")
     worst = []
+    bounds = []
     for key in sorted(table, key=lambda k: (k[0], k[1], -(k[2] or 99))):
         rows = table[key]
         n = len(rows)
@@ -166,19 +198,31 @@ def main():
         cl = sum(b[7] for b, _ in rows)
         old = sum(b[8] for b, _ in rows)
         e = "none" if key[2] is None else f"{key[2]:.0f} dB"
-        print(f"{key[0]:9s} {key[1]:9s} {e:>6s} {n:6d} {min(m):6d}..{max(m):5d} {min(c):6d}..{max(c):5d} "
-              f"{tl:7d} set {cl:8d} set {old:5d} set")
         if key[0] == "locked":
-            worst.append((1 - tl / n, f"{key}: TIMING_LOCK missed {n - tl} of {n}"))
+            misses = n - tl
         elif key[0] in ("held", "slip"):
-            worst.append((tl / n, f"{key}: TIMING_LOCK set {tl} of {n}"))
+            misses = tl
         else:
-            worst.append((cl / n, f"{key}: CARRIER_LOCK set {cl} of {n}"))
+            misses = cl
+        bound = upper_bound(misses, n)
+        print(f"{key[0]:9s} {key[1]:9s} {e:>6s} {n:6d} {min(m):6d}..{max(m):5d} {min(c):6d}..{max(c):5d} "
+              f"{tl:7d} set {cl:8d} set {old:5d} set {misses:6d} {100 * bound:8.2f}%")
+        if key[0] == "locked":
+            worst.append((misses / n, f"{key}: TIMING_LOCK missed {misses} of {n}"))
+        elif key[0] in ("held", "slip"):
+            worst.append((misses / n, f"{key}: TIMING_LOCK set {misses} of {n}"))
+        else:
+            worst.append((misses / n, f"{key}: CARRIER_LOCK set {misses} of {n}"))
+        bounds.append((bound, key, misses, n))
     w = max(worst, key=lambda item: item[0])
     if w[0] == 0:
         print("worst: no block of any row misses its bar")
     else:
         print(f"worst: {w[1]} ({100 * w[0]:.2f}%)")
+    b = max(bounds, key=lambda item: item[0])
+    over = [x for x in bounds if x[0] > 0.01]
+    print(f"95% bounds: highest {100 * b[0]:.2f}% ({b[1]}: {b[2]} of {b[3]}); "
+          f"{len(over)} of {len(bounds)} rows bound their miss rate above 1%")
     return 0 if w[0] <= 0.01 else 1
 
 
