@@ -16,6 +16,7 @@ export PDK_ROOT ?= /opt/pdk
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 export QT_QPA_PLATFORM = offscreen
+PYTHON_EXE ?= python3
 
 EQ_TAPS ?= 6
 RUN ?= eq$(EQ_TAPS)
@@ -52,13 +53,18 @@ LOCK_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/lock
 LOCK_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/lock
 LOCK_DEF = $(LOCK_RESULTS)/6_final.def
 LOCK_GDS = $(LOCK_RESULTS)/6_final.gds
-# The release in the making is 1.1: the hand-off, the own checks and the
-# picture read its final database.
+FILL_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/fill
+FILL_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/fill
+FILL_DEF = $(FILL_RESULTS)/6_final.def
+FILL_GDS = $(FILL_RESULTS)/6_final.gds
+# The release in the making is 1.2, release 1.1 filled: the hand-off, the own
+# checks and the pictures read its final database. Its netlist is 1.1's.
 RELEASE_NETLIST = $(NETLIST_1_1)
-RELEASE_RESULTS = $(LOCK_RESULTS)
-RELEASE_DEF = $(LOCK_DEF)
-RELEASE_GDS = $(LOCK_GDS)
+RELEASE_RESULTS = $(FILL_RESULTS)
+RELEASE_DEF = $(FILL_DEF)
+RELEASE_GDS = $(FILL_GDS)
 PICTURE = doc/layout.png
+PICTURE_FILL = doc/layout_fill.png
 
 RTL_FILES = $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 SDC_FILES = constraints/soqpsk_demod_func.sdc constraints/soqpsk_demod_shift.sdc
@@ -80,15 +86,16 @@ FINISH_FILES = flow/config.mk
 ECO_FILES = flow/config.mk flow/eco/eco.mk flow/eco/eco.tcl $(SDC_FILES)
 LOCK_FILES = flow/config.mk flow/eco/eco.mk flow/lock_eco/patch.tcl flow/lock_eco/repair.tcl flow/lock_eco/confine.tcl \
   $(SDC_FILES)
+FILL_FILES = flow/config.mk flow/fill/fill.mk flow/fill/fill.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(RUN_DIR) \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.0 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
-  lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault \
-  gds-1.0 lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
+.PHONY: test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+  lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault fill-extra-rules \
+  gds-1.0 gds-1.1 fill fill-wiring fill-wiring-fault fill-fault fill-tie fill-bound fill-capacitance fill-capacitance-fault picture-fill gds-repeat gds-repeat-fault lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
   congestion ci signoff-early clean FORCE
 all: gds
@@ -115,6 +122,8 @@ $(eval $(call stamp_rule,finish,$(ROUTED_DEF) $(FINISH_FILES)))
 $(eval $(call stamp_rule,eco,$(FINAL_DEF) $(ECO_FILES)))
 $(eval $(call stamp_rule,lock_plan,$(NETLIST) $(NETLIST_1_1) $(ECO_DEF) flow/lock_eco/patch_plan.py))
 $(eval $(call stamp_rule,lock,$(LOCK_PLAN) $(ECO_DEF) $(LOCK_FILES)))
+$(eval $(call stamp_rule,fill,$(LOCK_DEF) $(FILL_FILES)))
+$(eval $(call stamp_rule,front_fill,$(FILL_DEF) flow/fill/front_fill.py))
 
 # synthesis
 synth: $(NETLIST)
@@ -244,7 +253,45 @@ $(LOCK_DEF): $(STAMPS)/lock.hash
 	cp $(ECO_RESULTS)/scan_chains.txt $(LOCK_RESULTS)/scan_chains.txt
 $(LOCK_GDS): $(LOCK_DEF)
 	$(ORFS) FLOW_VARIANT=lock do-gds
-gds: $(LOCK_GDS)
+gds-1.1: $(LOCK_GDS)
+
+# Release 1.2 fills release 1.1's final database: metal fill goes into the
+# database, which is then reported, written as DEF and streamed; Activ fill
+# goes into the streamed GDS's top cell, outside every cell. No cell, wire or
+# via changes.
+include flow/fill/fill.mk
+fill: $(FILL_GDS)
+$(FILL_DEF): $(STAMPS)/fill.hash $(LOCK_GDS)
+	rm -rf $(FILL_RESULTS) $(FILL_LOGS)
+	$(ORFS) FLOW_VARIANT=fill FILL_START_ODB=$(CURDIR)/$(LOCK_RESULTS)/6_final.odb \
+	  FILL_START_SDC=$(CURDIR)/$(LOCK_RESULTS)/6_1_fill.sdc RUN_SCRIPT=$(CURDIR)/flow/fill/fill.tcl \
+	  RUN_LOG_NAME_STEM=6_fill run
+	$(ORFS) FLOW_VARIANT=fill do-6_report
+	ODB_FILE=$(FILL_RESULTS)/6_final.odb DEF_FILE=$@ $(SAVE_DEF) > $(FILL_LOGS)/6_def.log
+	cp $(LOCK_RESULTS)/scan_chains.txt $(FILL_RESULTS)/scan_chains.txt
+$(FILL_GDS): $(STAMPS)/front_fill.hash $(FILL_DEF)
+	$(ORFS) FLOW_VARIANT=fill do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
+	$(PYTHON_EXE) flow/fill/front_fill.py $(FILL_RESULTS)/6_1_merged.gds $@ --def $(FILL_DEF) \
+	  --report $(FILL_LOGS)/6_front_fill.log
+gds: $(FILL_GDS)
+
+# Sign-off counts the fill as one rerouted net (signoff/pending), so this
+# stands in: every net and special net of 1.1 must have the same connections
+# and wiring in 1.2. Its fault case holds 1.0 against 1.1, whose lock
+# detector patch rerouted 458 nets.
+fill-wiring: $(FILL_DEF)
+	python3 flow/fill/same_wiring.py $(LOCK_DEF) $(FILL_DEF) | tee $(RUN_DIR)/fill_wiring.txt
+fill-wiring-fault: $(FILL_DEF)
+	! python3 flow/fill/same_wiring.py $(ECO_DEF) $(LOCK_DEF) > $(RUN_DIR)/fill_wiring_fault.txt
+	grep "^same_wiring: FAIL 458 nets differ" $(RUN_DIR)/fill_wiring_fault.txt
+
+# The fill stage must refuse a start database that already holds fill.
+fill-fault: $(FILL_DEF)
+	mkdir -p $(RUN_DIR)/fill_fault
+	! RESULTS_DIR=$(CURDIR)/$(RUN_DIR)/fill_fault FILL_START_ODB=$(CURDIR)/$(FILL_RESULTS)/6_final.odb \
+	  FILL_START_SDC=$(CURDIR)/$(FILL_RESULTS)/6_1_fill.sdc $(LAYOUT_TOOL) flow/fill/fill.tcl \
+	  > $(RUN_DIR)/fill_fault/fill.log 2>&1
+	grep "FLW-0960.*the start database already holds fill" $(RUN_DIR)/fill_fault/fill.log
 
 # The plan must fail on a copy of the 1.1 netlist that lacks the gate driving
 # the timing flag's data input.
@@ -268,6 +315,12 @@ picture: $(RELEASE_DEF)
 	DEF_FILE=$(RELEASE_DEF) IMAGE_FILE=$(RUN_DIR)/layout.png openroad -exit -no_init flow/picture.tcl \
 	  > $(LOGS)/picture.log 2>&1
 	cp $(RUN_DIR)/layout.png $(PICTURE)
+
+# Metal2 and its fill, 90 by 45 um where a capture bank's keep-out meets the core
+picture-fill: $(RELEASE_DEF)
+	DEF_FILE=$(RELEASE_DEF) IMAGE_FILE=$(RUN_DIR)/layout_fill.png LAYER=Metal2 AREA_UM="470 100 560 145" \
+	  openroad -exit -no_init flow/fill/picture.tcl > $(FILL_LOGS)/picture.log 2>&1
+	cp $(RUN_DIR)/layout_fill.png $(PICTURE_FILL)
 
 # checks of the placed design
 CHECK_LOG = $(LOGS)/3_check.log
@@ -365,7 +418,7 @@ test-model-fault:
 
 ci:
 	$(MAKE) lock-tree
-	signoff run signoff/soqpsk_demod_lock.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+	signoff run signoff/soqpsk_demod_fill.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault \
 	  lock-tree-fault unit-lock-fault
 	$(MAKE) place
@@ -385,22 +438,29 @@ reset-domain-fault: $(RELEASE_NETLIST)
 	scripts/reset_domain_fault.sh $(RELEASE_NETLIST) $(RUN_DIR)/reset_domain_fault $(RESET_DOMAIN_ARGS)
 
 # sign-off
-# Release 1.0 is judged by its own configuration, and the 1.1 ECO by one with
-# the same limits, its [frozen] table and its goals. A whole sign-off run
-# takes about 25 minutes and 30 GB, so the two run one after the other and
-# nothing else heavy runs beside them. The own checks judge the release, 1.1.
+# Release 1.0 is judged by its own configuration, the 1.1 ECO by one with the
+# same limits, its [frozen] table and its goals, and the 1.2 fill by one with
+# the same limits, its own [frozen] table and goals, and the kit's density
+# rules. A whole sign-off run takes about 25 minutes and 30 GB, so the three
+# run one after the other and nothing else heavy runs beside them. The own
+# checks judge the release, 1.2, on sign-off's parasitics, and again on the
+# fill's timing bound (fill-bound), with the fill's own checks.
 SIGNOFF_OUT_1_0 = build/signoff-full-1.0
+SIGNOFF_OUT_1_1 = build/signoff-full-1.1
 SIGNOFF_OUT = build/signoff-full
-signoff: $(ECO_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
+signoff: $(ECO_GDS) $(LOCK_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
 	status=0; \
 	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_0) | tee $(RUN_DIR)/signoff_1.0.txt || status=1; \
-	signoff run signoff/soqpsk_demod_lock.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
+	signoff run signoff/soqpsk_demod_lock.toml --out $(SIGNOFF_OUT_1_1) | tee $(RUN_DIR)/signoff_1.1.txt || status=1; \
+	signoff run signoff/soqpsk_demod_fill.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
+	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault gds-repeat gds-repeat-fault \
+	  fill-bound || status=1; \
 	exit $$status
 
 signoff-timing: $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
-	signoff run signoff/soqpsk_demod_lock.toml --only slack,electrical,clocks --out build/signoff-timing
+	signoff run signoff/soqpsk_demod_fill.toml --only slack,electrical,clocks --out build/signoff-timing
 
 # The project's own checks on the final layout: clock tree and schedule,
 # hold buffer area and worst hold in both modes at each corner, scan flush and
@@ -454,12 +514,17 @@ own-checks: $(RELEASE_DEF)
 # corner's libraries loaded. The models are written from those constraints
 # without set_driving_cell, because the driving cell would otherwise be counted
 # into every arc of the model.
-# HANDOFF_RELEASE=1.0 writes the views of the 1.1 ECO's start database, to
-# compare with.
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_DEF = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_DEF),$(RELEASE_DEF))
-HANDOFF_GDS = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_GDS),$(RELEASE_GDS))
-HANDOFF_RESULTS = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(RELEASE_RESULTS))
+# HANDOFF_RELEASE=1.1 writes the views of the fill's start database, to
+# compare with (1.0, those of the lock detector ECO's start).
+HANDOFF_RELEASE ?= 1.2
+HANDOFF_RESULTS = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(if $(filter 1.1,$(HANDOFF_RELEASE)),\
+  $(LOCK_RESULTS),$(RELEASE_RESULTS)))
+HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
+HANDOFF_GDS = $(HANDOFF_RESULTS)/6_final.gds
+# Sign-off's extractor does not see fill, so 1.2's parasitics are extracted
+# from the copy with its fill tied to ground, the bound of the fill's effect.
+TIED_DEF = $(RUN_DIR)/fill_tied/tied.def
+HANDOFF_EXTRACT_DEF = $(if $(filter 1.0 1.1,$(HANDOFF_RELEASE)),$(HANDOFF_DEF),$(TIED_DEF))
 HANDOFF_DIR = $(RUN_DIR)/handoff_$(HANDOFF_RELEASE)
 HANDOFF_WORK = $(RUN_DIR)/handoff_work_$(HANDOFF_RELEASE)
 HANDOFF_CHECK = $(HANDOFF_WORK)/check_views.txt
@@ -475,7 +540,7 @@ HANDOFF_LIBS_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 HANDOFF_LIBS_fast = $(FAST_LIBS)
 HANDOFF_CAPACITANCE = slow 1.12 typical 1 fast 0.88
-$(eval $(call stamp_rule,handoff_$(HANDOFF_RELEASE),$(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_FILES)))
+$(eval $(call stamp_rule,handoff_$(HANDOFF_RELEASE),$(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_EXTRACT_DEF) $(HANDOFF_FILES)))
 
 # The extraction and the constraints run in openroad too. The layout tool's
 # extractor gave 5% more capacitance than sign-off's, and its sessions take the
@@ -522,7 +587,7 @@ $(HANDOFF_CHECK): $(STAMPS)/handoff_$(HANDOFF_RELEASE).hash
 	NUM_CORES=4 ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb LEF_OUT=$(HANDOFF_DIR)/soqpsk_demod.lef \
 	  NETLIST_OUT=$(HANDOFF_DIR)/soqpsk_demod.v $(LAYOUT_TOOL) flow/handoff/abstract.tcl \
 	  > $(HANDOFF_WORK)/abstract.log 2>&1 & pids="$$pids $$!"; \
-	DEF=$(HANDOFF_DEF) LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(HANDOFF_WORK) \
+	DEF=$(HANDOFF_EXTRACT_DEF) LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(HANDOFF_WORK) \
 	  CAPACITANCE_FACTORS="$(HANDOFF_CAPACITANCE)" SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_CORNER.spef \
 	  $(TIMER) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 & pids="$$pids $$!"; \
 	$(await) || { tail -3 $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/extract.log; exit 1; }
@@ -601,19 +666,93 @@ handoff-slack: $(HANDOFF_CHECK)
 	  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/slack_$(subst :,_,$(scene)).log) \
 	  | tee $(HANDOFF_WORK)/slack_comparison.txt
 
-# Views of release 1.0 beside those of 1.1: the abstract and both
+# Views of release 1.1 beside those of 1.2: the abstract and both
 # constraints must be equal but for the lines that name the run, and the
 # timing models are compared table by table.
 HANDOFF_COMPARE = $(RUN_DIR)/handoff_compare.txt
 HANDOFF_TEXT_VIEWS = soqpsk_demod.lef soqpsk_demod_func.sdc soqpsk_demod_shift.sdc
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),soqpsk_demod_$(mode)_$(corner).lib))
-handoff-1.0:
-	$(MAKE) handoff HANDOFF_RELEASE=1.0
-handoff-compare: handoff-1.0 $(HANDOFF_CHECK)
-	python3 flow/handoff/compare_views.py $(RUN_DIR)/handoff_1.0 $(RUN_DIR)/handoff_1.1 \
+handoff-1.1:
+	$(MAKE) handoff HANDOFF_RELEASE=1.1
+handoff-compare: handoff-1.1 $(HANDOFF_CHECK)
+	python3 flow/handoff/compare_views.py $(RUN_DIR)/handoff_1.1 $(RUN_DIR)/handoff_1.2 \
 	  --text $(HANDOFF_TEXT_VIEWS) --liberty $(HANDOFF_MODELS) | tee $(HANDOFF_COMPARE)
 
-# The comparison must fail on a copy of the 1.1 abstract with one pin moved by
+# The 1.2 GDS must repeat byte for byte: the filled DEF is streamed a second
+# time in a flow variant of its own and given its Activ fill again, and the two
+# files must be equal. The GDS of 1.0 and 1.1 differ from build to build only
+# in the time stamps that the stream writer puts on every cell; the fill
+# stage writes none. The fault case holds the GDS against the stream before
+# the fill stage rewrote it, which carries time stamps, and must fail.
+REPEAT_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/fill_repeat
+REPEAT_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/fill_repeat
+same_gds = a=$$(sha256sum < $(1) | cut -c1-64); b=$$(sha256sum < $(2) | cut -c1-64); \
+  if cmp -s $(1) $(2); then echo "gds-repeat: PASS $(1) and $(2) are equal (sha256 $$a)"; \
+  else echo "gds-repeat: FAIL $(1) (sha256 $$a) and $(2) (sha256 $$b) differ"; false; fi
+gds-repeat: $(FILL_GDS)
+	rm -rf $(REPEAT_RESULTS) $(REPEAT_LOGS)
+	mkdir -p $(REPEAT_RESULTS) $(REPEAT_LOGS)
+	cp $(FILL_DEF) $(REPEAT_RESULTS)/6_final.def
+	$(ORFS) FLOW_VARIANT=fill_repeat do-klayout_tech do-klayout do-klayout_wrap do-gds-merged > $(RUN_DIR)/gds_repeat.log 2>&1
+	$(PYTHON_EXE) flow/fill/front_fill.py $(REPEAT_RESULTS)/6_1_merged.gds $(REPEAT_RESULTS)/6_final.gds \
+	  --def $(REPEAT_RESULTS)/6_final.def >> $(RUN_DIR)/gds_repeat.log
+	$(call same_gds,$(FILL_GDS),$(REPEAT_RESULTS)/6_final.gds) | tee $(RUN_DIR)/gds_repeat.txt
+gds-repeat-fault: $(FILL_GDS)
+	! { $(call same_gds,$(FILL_GDS),$(FILL_RESULTS)/6_1_merged.gds); } > $(RUN_DIR)/gds_repeat_fault.txt
+	grep "^gds-repeat: FAIL" $(RUN_DIR)/gds_repeat_fault.txt
+
+# The fill's effect on timing. Sign-off's extraction does not see fill, so its
+# timing of 1.2 equals 1.1's, and the effect is bounded here: a scratch copy
+# of the filled block with every fill shape tied to VSS (fill tied to ground
+# couples at least as much as floating fill) is extracted as the hand-off
+# extracts, beside release 1.1 extracted the same way, and both are timed in
+# both modes at the slow and fast corners with the hand-off's standalone
+# constraints. The own clock and hold checks then run on the bound's
+# parasitics. fill-capacitance compares the flow's extractions of 1.1 and 1.2
+# (the final report's, which see the fill) and sign-off's own (which do not);
+# its fault case compares 1.1's with itself.
+BOUND_DIR = $(RUN_DIR)/fill_bound
+BOUND_CORNERS = slow fast
+bound_spef_name = $(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER))
+bound_timing = LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS))" LEFS="$(OWN_LEFS)" \
+  DEF=$(if $(filter before,$(1)),$(LOCK_DEF),$(TIED_DEF)) \
+  SPEF=$(BOUND_DIR)/$(1)/$(call bound_spef_name,$(2)).spef SDC=$(HANDOFF_DIR)/soqpsk_demod_$(3).sdc \
+  CORNER=$(2) MODE=$(3) $(TIMER) flow/fill/bound_timing.tcl > $(BOUND_DIR)/timing_$(1)_$(3)_$(2).log 2>&1
+$(eval $(call stamp_rule,fill_tie,$(RELEASE_DEF) flow/fill/tie_fill.tcl))
+fill-tie: $(TIED_DEF)
+$(TIED_DEF): $(STAMPS)/fill_tie.hash
+	@mkdir -p $(@D)
+	LEFS="$(OWN_LEFS)" DEF=$(RELEASE_DEF) DEF_OUT=$@.new $(TIMER) flow/fill/tie_fill.tcl \
+	  > $(@D)/tie_fill.log 2>&1 || { tail -3 $(@D)/tie_fill.log; exit 1; }
+	grep "^tie_fill:" $(@D)/tie_fill.log
+	mv $@.new $@
+fill-bound: $(HANDOFF_CHECK) $(TIED_DEF)
+	rm -rf $(BOUND_DIR)
+	mkdir -p $(BOUND_DIR)/before $(BOUND_DIR)/after
+	@pids=""; \
+	$(foreach side,before after,DEF=$(if $(filter before,$(side)),$(LOCK_DEF),$(TIED_DEF)) \
+	  LEFS="$(OWN_LEFS)" RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules WORK_DIR=$(BOUND_DIR)/$(side) \
+	  CAPACITANCE_FACTORS="$(SLOW_CORNER) 1.12 $(FAST_CORNER) 0.88" SPEF_OUT=$(BOUND_DIR)/$(side)/CORNER.spef \
+	  $(TIMER) flow/handoff/extract.tcl > $(BOUND_DIR)/extract_$(side).log 2>&1 & pids="$$pids $$!"; ) \
+	$(await) || { tail -3 $(BOUND_DIR)/extract_*.log; exit 1; }
+	@pids=""; \
+	$(foreach side,before after,$(foreach corner,$(BOUND_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+	  $(call bound_timing,$(side),$(corner),$(mode)) & pids="$$pids $$!"; ))) \
+	$(await) || { tail -3 $(BOUND_DIR)/timing_*.log; exit 1; }
+	python3 flow/fill/bound_table.py $(BOUND_DIR)/timing_*.log | tee $(BOUND_DIR)/bound.txt
+	$(MAKE) own-checks SPEF_DIR=$(BOUND_DIR)/after OWN_DIR=$(RUN_DIR)/own_fill_bound
+fill-capacitance: $(RELEASE_DEF)
+	python3 flow/fill/compare_caps.py $(LOCK_RESULTS)/6_final.spef $(FILL_RESULTS)/6_final.spef \
+	  --clock-nets $(FILL_RESULTS)/clock_nets.txt --expect sees | tee $(RUN_DIR)/fill_capacitance_flow.txt
+	python3 flow/fill/compare_caps.py $(SIGNOFF_OUT_1_1)/parasitics/typ_1p20V_25C.spef \
+	  $(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef --clock-nets $(FILL_RESULTS)/clock_nets.txt --expect blind \
+	  | tee $(RUN_DIR)/fill_capacitance_signoff.txt
+fill-capacitance-fault: $(RELEASE_DEF)
+	! python3 flow/fill/compare_caps.py $(LOCK_RESULTS)/6_final.spef $(LOCK_RESULTS)/6_final.spef \
+	  --clock-nets $(FILL_RESULTS)/clock_nets.txt --expect sees > $(RUN_DIR)/fill_capacitance_fault.txt
+	grep "^compare_caps: FAIL (expected: sees) the extraction does not see the fill" $(RUN_DIR)/fill_capacitance_fault.txt
+
+# The comparison must fail on a copy of the 1.2 abstract with one pin moved by
 # one track.
 HANDOFF_COMPARE_FAULT = $(RUN_DIR)/handoff_compare_fault
 handoff-compare-fault: $(HANDOFF_CHECK)
@@ -625,12 +764,18 @@ handoff-compare-fault: $(HANDOFF_CHECK)
 	  > $(HANDOFF_COMPARE_FAULT)/compare.txt
 	grep -A1 "^soqpsk_demod.lef: DIFFERS" $(HANDOFF_COMPARE_FAULT)/compare.txt
 
-# The kit's decks that sign-off leaves out (extra rules, the stricter antenna
-# deck, density on a copy filled by the kit's filler), on the release GDS. They
-# take about four hours, so they run outside CI and make signoff, and read the
-# GDS as it is without rebuilding it.
+# The kit's stricter antenna deck, which sign-off does not run, on the
+# release GDS. It reads the GDS as it is without rebuilding it. The kit's
+# extra rules run through sign-off (make fill-extra-rules).
 kit-decks:
-	GDS_SOURCE=$(LOCK_GDS) WORK=build/decks scripts/kit_decks.sh all
+	GDS_SOURCE=$(RELEASE_GDS) WORK=build/decks scripts/kit_decks.sh all
+
+# The kit's main, extra and density rules on the 1.2 GDS, through sign-off. The
+# extra rules take about three hours on one core, so this runs outside make
+# signoff and CI.
+fill-extra-rules: $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
+	signoff run signoff/soqpsk_demod_fill_extra.toml --only drc --out build/signoff-fill-extra \
+	  | tee $(RUN_DIR)/signoff_fill_extra.txt
 
 # Both must fail: a cut-off marker report, and a deck given a file that is not a GDS.
 kit-decks-fault:

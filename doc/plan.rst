@@ -1322,6 +1322,161 @@ Metal5 straps of its own, because sign-off measured a static drop of only
 0.12% (1.43 mV) on r5. The block's share of the static IR drop is 3% per
 rail, because the chip grid above adds its own.
 
+Fill
+----
+
+Release 1.2 fills the block to the kit's density rules, as a fill-only ECO on
+release 1.1's final database: no cell, wire, via or pin changes. The block
+owns Activ, GatPoly, Metal1 to Metal5 and TopMetal1 inside its outline, and
+the chip's fill cannot mend those layers there without knowing our wires.
+TopMetal2 over the block belongs to the chip's grid, and the block leaves it
+empty.
+
+*Rules.* The shapes and spaces come from the kit's fill rules (SG13G2 layout
+rules, 5.6 Activ:filler, 5.9 GatPoly:filler, 5.18 Metal(n):filler and 5.23
+TopMetal1:filler) and its density rules in the same sections and in 5.16,
+5.17 and 5.22:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - filler
+     - spaces
+     - density
+   * - Activ
+     - 1 to 5 um wide
+     - 0.42 to filler and Activ, 1.1 to Cont and GatPoly, 1.0 to NWell,
+       nBuLay and TRANS
+     - global 35 to 55%, every 800 um window 25 to 65%
+   * - GatPoly
+     - 0.7 to 5 um wide
+     - 0.8 to filler, 1.1 to Activ, GatPoly, Cont, NWell and TRANS
+     - global 15% or more
+   * - Metal1 to Metal5
+     - 1 to 5 um wide
+     - 0.42 to filler and to drawn metal of the layer, 1.0 to TRANS
+     - global 35 to 60%, every 800 um window of Metal(n) with its filler 25
+       to 75%
+   * - TopMetal1
+     - 5 to 10 um wide
+     - 3 to filler and to TopMetal1, 4.9 to TRANS
+     - global 25 to 70%
+
+The block has no TRANS shapes.
+
+*Room.* Sign-off's density report on release 1.1 (record "Release 1.2")
+gives the drawn densities: Activ 31.76%, GatPoly 17.54%, Metal1 27.57%,
+Metal2 11.35%, Metal3 13.31%, Metal4 11.54%, Metal5 7.66%, TopMetal1 9.38%
+and TopMetal2 0%. GatPoly already meets its minimum, so it gets no fill.
+Release 1.1.1's record "Kit decks on the release 1.1 GDS" measured the room
+that fill can take on each metal layer, outside the SRAMs and 0.42 um (3 um
+on TopMetal1) from drawn metal: 29.25% of the die on Metal1, 51.45% on
+Metal2, 48.89% on Metal3, 59.45% on Metal4, 65.97% on Metal5 and 63.19% on
+TopMetal1. To reach 35%, fill must cover 7.4 points of the die on Metal1,
+23.7 on Metal2, 21.7 on Metal3, 23.5 on Metal4 and 27.3 on Metal5, and 15.6
+on TopMetal1 to reach 25%: a quarter of the room on Metal1 and TopMetal1,
+46% on Metal2, 44% on Metal3, 40% on Metal4 and 41% on Metal5. The kit's
+filler at its default spacing (1 um squares 1.5 to 2 um apart, larger ones
+only in wide gaps) covered only 10 to 19% of the room on Metal1 to Metal5,
+because most of the room is narrow gaps between wires. No maximum is near:
+drawn and fill together stay under 60% wherever the minimum is just met.
+
+*Design.* The fill stage (``flow/fill/fill.tcl``) fills each layer with a
+cascade of rectangles, largest first, each size on its own grid in what the
+larger ones left: 5 x 5, then 3, 2 and 1 um wide strips 5 um long in the
+layer's routing direction, then 1 x 3, 1 x 2 and 1 x 1 um. The strips are
+what reach into the gaps between wires, where squares do not fit. Fillers
+keep 0.42 um from each other. On Metal2 and Metal3, where the gap to the
+minimum is widest, they keep the kit's 0.42 um from drawn metal too; on
+Metal1, Metal4 and Metal5, which have room to spare, they keep 1.0 um, which
+lowers their coupling to signal wires. On release 1.1 this gave (fill stage
+log, percent of the die):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - fill
+     - 5 x 5 squares
+     - strips and small pieces
+     - drawn and fill
+   * - Metal1
+     - 9.6
+     - 2.8
+     - 6.8
+     - 37.2
+   * - Metal2
+     - 24.6
+     - 10.2
+     - 14.4
+     - 35.95
+   * - Metal3
+     - 24.6
+     - 11.5
+     - 13.1
+     - 37.9
+   * - Metal4
+     - 28.5
+     - 18.6
+     - 9.9
+     - 40.0
+   * - Metal5
+     - 39.3
+     - 24.9
+     - 14.4
+     - 47.0
+   * - TopMetal1
+     - 35.4
+     - 10 x 10: 33.8
+     - 1.6
+     - 44.8
+
+On Metal2 and Metal3 the 5 x 5 squares fill the macros' keep-outs, the
+channels between the SRAMs and the band inside the die edge, and the strips
+and small pieces take the gaps between wires in the core. Together they
+cover 48% and 50% of the room, against the 46% and 44% needed. Metal2
+passes with under a point to spare, so a later ECO that adds wires on
+Metal2 must fill again.
+
+Activ fill goes into the GDS's top cell alone (``flow/fill/front_fill.py``),
+because the database has no front-end layers outside its cells. It takes
+the room that no cell takes: the band between the core and the die edge and
+the macros' keep-outs. Every front-end shape of the block lies inside a
+cell, so fillers that keep 1.1 um from every cell's bounding box keep every
+Activ:filler space. They are 5, 2 and 1 um squares 0.6 um apart and cover
+72,728 um2, 4.07% of the die, which brings Activ from 31.76% to 35.83%.
+
+*Keep-outs*, with their reasons:
+
+* the SRAMs' obstructions on Metal1 to Metal4: no fill inside a macro, and
+  the stage fails if a filler on those layers overlaps a macro's outline. The
+  SRAMs have no obstruction on Metal5 and TopMetal1, where the grid's straps
+  cross them, and fill there keeps its space to the straps as to any wire;
+* a band of 1 um along the die edge on Metal1 to Metal5 and Activ, and 3 um
+  on TopMetal1, so that the chip's fill, which stops at our outline, keeps
+  the filler space to ours;
+* 2 um around each signal pin's shape on its layer (Metal2 and Metal3), so
+  that the chip's router reaches the pin past no fill;
+* 1 um around every wire of the clock network on Metal2 and Metal3 (on the
+  other layers every wire keeps 1 um). The clock network is the timer's, in
+  both modes, from each clock's source to the clock pins, with the trunks,
+  roots and muxes that the database does not mark as clock nets (948 nets);
+* front-end fill only outside cells, 1.1 um from every cell's bounding box.
+
+*Timing.* Sign-off's extraction does not see fill: its parasitics of 1.1
+and 1.2 are the same to the last digit, so its timing of 1.2 equals 1.1's.
+The flow's own extractor does see it. The effect is therefore bounded: a
+scratch copy of the filled block with every filler tied to VSS, an upper
+bound for floating fill, is extracted as the hand-off extracts, beside 1.1
+extracted the same way, and both are timed in both modes at the slow and
+fast corners (``make fill-bound``, record "Release 1.2"). With fill tied to
+ground, the functional setup slack at the slow corner falls from +0.409 to
++0.261 ns on the same equalizer path, hold changes by 6 ps at most, and
+``core_clk``'s insertion delay grows from 2.190 to 2.300 ns at the slow
+corner, within its 2.7 ns. The hand-off's parasitics and timing models of
+1.2 come from that tied copy, so the chip sees the bound.
+
 Clock tree and skew schedule
 ----------------------------
 

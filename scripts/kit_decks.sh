@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
-# Kit DRC decks that sign-off leaves out, on the release GDS
+# The kit's stricter antenna deck, which sign-off does not run, on the release
+# GDS. Sign-off runs the kit's main and extra rules and its density rules
+# itself (decks.extra_rules and decks.density).
 set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
-GDS_SOURCE=${GDS_SOURCE:-$ROOT/build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/lock/6_final.gds}
+GDS_SOURCE=${GDS_SOURCE:-$ROOT/build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/fill/6_final.gds}
 WORK=${WORK:-$ROOT/build/decks}
 TOP=soqpsk_demod
 THREADS=4
 MARGIN_RATIO=${MARGIN_RATIO:-50}
 PYTHON=${PYTHON_EXE:-python3}
-LAYOUT_TOOLS=$ROOT/scripts/kit_decks.py
+COUNT=$ROOT/scripts/kit_decks.py
 
 KIT=$PDK_ROOT/ihp-sg13g2
 DECKS=$KIT/libs.tech/klayout/tech/drc/rule_decks
@@ -50,11 +52,6 @@ copy_gds() {
     sha256sum "$GDS" | tee "$WORK/input.sha256"
 }
 
-extra() {
-    run_deck extra "$DECKS/sg13g2_maximal.drc" "$GDS" "maximum ruleSet completed" \
-        -rd no_recommended=false
-}
-
 # Strict antenna deck from the kit's antenna.drc. Diode area counts for a layer
 # only once the diode joins the gate at that layer.
 antenna() {
@@ -91,45 +88,16 @@ json.dump(rules, open(sys.argv[3], "w"), indent=1)' "$DECKS/sg13g2_tech_default.
         fail "antenna-margin: the lowered ratio was not used"
 }
 
-# Kit filler on Metal1 to TopMetal1 only
-fill() {
-    local folder=$WORK/fill
-    rm -rf "$folder"
-    mkdir -p "$folder"
-    "$PYTHON" "$LAYOUT_TOOLS" fill-prepare "$GDS" "$folder/fill_input.gds"
-
-    # Activ and GatPoly fill left out on purpose
-    local start=$SECONDS
-    PDK=ihp-sg13g2 KLAYOUT_PATH=$KIT/libs.tech/klayout \
-        klayout -n sg13g2 -zz -r "$KIT/libs.tech/klayout/tech/scripts/filler.py" \
-        -rd output_file="$folder/fill_raw.gds" -rd no_activ \
-        "$folder/fill_input.gds" >"$folder/filler.out" 2>&1 ||
-        fail "fill: klayout exited with $?, see $folder/filler.out"
-    [[ -s $folder/fill_raw.gds ]] || fail "fill: no output"
-    "$PYTHON" "$LAYOUT_TOOLS" fill-finish "$folder/fill_raw.gds" "$folder/$TOP.filled.gds" | tee "$folder/fill_shapes"
-    echo $((SECONDS - start)) >"$folder/wall_s"
-    echo "fill: done in $(cat "$folder/wall_s") s"
-}
-
-density() {
-    local filled=$WORK/fill/$TOP.filled.gds
-    [[ -s $filled ]] || fail "density: no filled copy, run the fill step first"
-    run_deck density "$DECKS/density.drc" "$filled" "density table completed"
-    "$PYTHON" "$LAYOUT_TOOLS" fill-room "$filled" | tee "$WORK/density/fill_room"
-}
-
 report() {
-    "$PYTHON" "$LAYOUT_TOOLS" count "$WORK/extra/extra.lyrdb"
-    "$PYTHON" "$LAYOUT_TOOLS" count "$WORK/density/density.lyrdb" --values
-    "$PYTHON" "$LAYOUT_TOOLS" count "$WORK/antenna/antenna.lyrdb"
+    "$PYTHON" "$COUNT" count "$WORK/antenna/antenna.lyrdb"
     if [[ -f $WORK/antenna_margin/antenna_margin.lyrdb ]]; then
-        "$PYTHON" "$LAYOUT_TOOLS" count "$WORK/antenna_margin/antenna_margin.lyrdb" --values
+        "$PYTHON" "$COUNT" count "$WORK/antenna_margin/antenna_margin.lyrdb" --values
     fi
 }
 
 step=${1:-all}
 case $step in
-    extra | antenna | fill | density)
+    antenna)
         [[ -f $GDS ]] || copy_gds
         $step
         ;;
@@ -141,20 +109,10 @@ case $step in
         ;;
     all)
         copy_gds
-
-        # Two decks at most side by side
-        extra &
-        extra_job=$!
-        trap 'pkill -P $extra_job klayout || true' EXIT
         antenna
-        fill
-        density
-        wait $extra_job || fail "extra: failed"
-        trap - EXIT
-
         report
         ;;
     *)
-        fail "unknown step $step (extra, antenna, antenna-margin, fill, density, report or all)"
+        fail "unknown step $step (antenna, antenna-margin, report or all)"
         ;;
 esac
