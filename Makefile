@@ -517,8 +517,8 @@ own-checks: $(RELEASE_DEF)
 # HANDOFF_RELEASE=1.1 writes the views of the fill's start database, to
 # compare with (1.0, those of the lock detector ECO's start).
 HANDOFF_RELEASE ?= 1.2
-HANDOFF_RESULTS = $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),$(if $(filter 1.1,$(HANDOFF_RELEASE)),\
-  $(LOCK_RESULTS),$(RELEASE_RESULTS)))
+HANDOFF_RESULTS = $(strip $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),\
+  $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(LOCK_RESULTS),$(RELEASE_RESULTS))))
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_GDS = $(HANDOFF_RESULTS)/6_final.gds
 # Sign-off's extractor does not see fill, so 1.2's parasitics are extracted
@@ -666,17 +666,21 @@ handoff-slack: $(HANDOFF_CHECK)
 	  $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_WORK)/slack_$(subst :,_,$(scene)).log) \
 	  | tee $(HANDOFF_WORK)/slack_comparison.txt
 
-# Views of release 1.1 beside those of 1.2: the abstract and both
-# constraints must be equal but for the lines that name the run, and the
-# timing models are compared table by table.
+# Views of release 1.1 beside those of 1.2: the abstract must be equal but for
+# the lines that name the run, and both constraints too but for the register
+# clock pins that the port budgets reference, which follow the clock arrivals
+# of the parasitics (1.2's are the fill's bound). The timing models are
+# compared table by table.
 HANDOFF_COMPARE = $(RUN_DIR)/handoff_compare.txt
-HANDOFF_TEXT_VIEWS = soqpsk_demod.lef soqpsk_demod_func.sdc soqpsk_demod_shift.sdc
+HANDOFF_TEXT_VIEWS = soqpsk_demod.lef
+HANDOFF_CONSTRAINT_VIEWS = soqpsk_demod_func.sdc soqpsk_demod_shift.sdc
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),soqpsk_demod_$(mode)_$(corner).lib))
 handoff-1.1:
 	$(MAKE) handoff HANDOFF_RELEASE=1.1
 handoff-compare: handoff-1.1 $(HANDOFF_CHECK)
 	python3 flow/handoff/compare_views.py $(RUN_DIR)/handoff_1.1 $(RUN_DIR)/handoff_1.2 \
-	  --text $(HANDOFF_TEXT_VIEWS) --liberty $(HANDOFF_MODELS) | tee $(HANDOFF_COMPARE)
+	  --text $(HANDOFF_TEXT_VIEWS) --constraints $(HANDOFF_CONSTRAINT_VIEWS) --liberty $(HANDOFF_MODELS) \
+	  | tee $(HANDOFF_COMPARE)
 
 # The 1.2 GDS must repeat byte for byte: the filled DEF is streamed a second
 # time in a flow variant of its own and given its Activ fill again, and the two

@@ -28,6 +28,34 @@ def compare_text(old, new):
     return diff
 
 
+REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
+
+
+def compare_constraints(old, new):
+    """Constraints that must be equal but for run lines and the register
+    clock pins that the port budgets reference, which follow the clock
+    arrivals of the parasitics they were written with. Returns the other
+    differences and the reference pins that moved."""
+    a, b = text_lines(old), text_lines(new)
+    masked = [[REFERENCE_PIN.sub("-reference_pin [get_pins {PIN}]", line) for line in side] for side in (a, b)]
+    diff = compare_text_lines(*masked)
+    moved = sorted({(x, y) for la, lb in zip(a, b)
+                    for x, y in zip(REFERENCE_PIN.findall(la), REFERENCE_PIN.findall(lb)) if x != y})
+    return diff, moved
+
+
+def compare_text_lines(a, b):
+    if a == b:
+        return []
+    diff = []
+    for number, (x, y) in enumerate(zip(a, b), 1):
+        if x != y:
+            diff.append(f"line {number}: '{x.strip()}' -> '{y.strip()}'")
+    if len(a) != len(b):
+        diff.append(f"{len(a)} lines -> {len(b)} lines")
+    return diff
+
+
 def liberty_arcs(path):
     """Values of every table, keyed by pin, arc number, related pin, timing
     type and table name."""
@@ -92,6 +120,8 @@ def main():
     parser.add_argument("old_dir")
     parser.add_argument("new_dir")
     parser.add_argument("--text", nargs="+", default=[], help="files that must be equal but for run lines")
+    parser.add_argument("--constraints", nargs="+", default=[],
+                        help="constraints that must be equal but for run lines and reference pins")
     parser.add_argument("--liberty", nargs="+", default=[], help="timing models compared table by table")
     parser.add_argument("--tolerance-ns", type=float, default=0.0005)
     args = parser.parse_args()
@@ -101,6 +131,19 @@ def main():
         print(f"{name}: {'equal' if not diff else 'DIFFERS'}")
         for line in diff[:20]:
             print(f"    {line}")
+        status |= bool(diff)
+    for name in args.constraints:
+        diff, moved = compare_constraints(f"{args.old_dir}/{name}", f"{args.new_dir}/{name}")
+        if diff:
+            print(f"{name}: DIFFERS")
+        elif moved:
+            print(f"{name}: equal but for {len(moved)} reference pins")
+        else:
+            print(f"{name}: equal")
+        for line in diff[:20]:
+            print(f"    {line}")
+        for x, y in moved:
+            print(f"    reference pin {x} -> {y}")
         status |= bool(diff)
     for name in args.liberty:
         diff, tables = compare_liberty(f"{args.old_dir}/{name}", f"{args.new_dir}/{name}", args.tolerance_ns)
