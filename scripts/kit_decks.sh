@@ -6,7 +6,8 @@ set -euo pipefail
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
 GDS_SOURCE=${GDS_SOURCE:-$ROOT/build/flow/eq6/results/ihp-sg13g2/soqpsk_demod/fill/6_final.gds}
-WORK=${WORK:-$ROOT/build/decks}
+# The deck writes its report relative to the input, so the folder is made absolute.
+WORK=$(realpath -m "${WORK:-$ROOT/build/decks}")
 TOP=soqpsk_demod
 THREADS=4
 MARGIN_RATIO=${MARGIN_RATIO:-50}
@@ -108,6 +109,8 @@ case $step in
         report
         ;;
     all)
+        # A margin report of an earlier GDS must not be reported with this one
+        rm -rf "$WORK/antenna_margin"
         copy_gds
         antenna
         report
