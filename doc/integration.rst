@@ -173,18 +173,61 @@ the stricter antenna deck found nothing. With the kit's filler at its
 default spacing on Metal1 to TopMetal1, Metal1 to Metal5 reach only 18 to
 31% density and Activ 32%, under the kit's minimum of 35%, so the chip's
 fill over the block must be denser than that filler's, keep off the SRAMs,
-and add Activ fill.
+and add Activ fill. Release 1.2 fills the block itself, and the chip's
+fill now keeps out of it (below).
+
+Release 1.2
+-----------
+
+Release 1.2 fills the block to the kit's density rules. The fill is a
+fill-only ECO on release 1.1's final database: every cell, wire, via, pin and
+port is 1.1's (sign-off's ``frozen`` check, and ``make fill-wiring`` on every
+net), so a chip floorplan built on the 1.1 or 1.0 views needs no change, and
+the abstract LEF equals 1.1's but for the lines that name the run.
+
+The block is filled on Activ, Metal1 to Metal5 and TopMetal1. Sign-off's
+density check reads 35.83% on Activ, 17.54% on GatPoly (drawn, no fill
+needed), 37.14% on Metal1, 35.99% on Metal2, 37.91% on Metal3, 40.02% on
+Metal4, 46.95% on Metal5 and 44.73% on TopMetal1, and no 800 um window of
+any of these layers is under or over its limits. The metal fill keeps 1 um
+from the die edge (3 um on TopMetal1) and 2 um from every signal pin, and
+the Activ fill 1 um from the edge. Therefore:
+
+* the chip's fill must keep out of the block's outline on Activ, GatPoly,
+  Metal1 to Metal5 and TopMetal1. Fill that the chip adds there would be
+  fill that the block's timing never saw, and could break the block's
+  maximum densities;
+* TopMetal2 over the block is the chip's to fill. The block draws nothing
+  on it, so the chip's grid and fill must bring TopMetal2 to the kit's 25%
+  over the block as elsewhere (sign-off holds the block to TM2.c; this is
+  the one density rule that the block leaves open, ``signoff/pending``);
+* Metal2 is at 35.99% against the minimum of 35%. A later ECO that adds
+  wires on Metal2 must fill again.
+
+Sign-off's extractor does not see fill, so its timing of 1.2 equals 1.1's.
+The hand-off's parasitics of 1.2 are therefore extracted from a copy of the
+block with every filler tied to VSS, which bounds floating fill from above,
+and the timing models are written from them. Against 1.1's views the
+models differ in most tables (711 to 810 of 827 to 835 for each corner and
+mode), by up to 281.8 ps (the ``adc_dclk`` minimum period at the slow
+corner), and the port budgets of each mode's constraints now count from
+another register clock pin, the one nearest the mean clock arrival with the
+fill's parasitics. Timed with those parasitics, the block keeps +0.261 ns of
+functional setup slack at the slow corner (+0.409 without fill), hold moves
+by 6 ps at most, and ``core_clk``'s insertion delay is 2.300 ns at the slow
+corner (2.190 without fill), within the plan's 2.7 ns. The GDS now comes out
+the same byte for byte from the same database.
 
 Views
 -----
 
 ``make handoff`` writes the views of the final layout into
-``build/flow/eq6/handoff_1.1/`` (the run folder of ``EQ_TAPS``). Every view
-below comes from the final database of release 1.1, and all but the GDS were
-written by one ``make handoff`` run on its DEF (sha256 ``6fb0a950``). The run
-record "Release 1.1" gives that run, and "Hand-off views of r5" describes how
-each view is built. ``make handoff-1.0`` writes release 1.0's views into
-``handoff_1.0/``.
+``build/flow/eq6/handoff_1.2/`` (the run folder of ``EQ_TAPS``). Every view
+below comes from the final database of release 1.2, and all but the GDS were
+written by one ``make handoff`` run on its DEF. The run record "Release 1.2"
+gives that run and the checksums, and "Hand-off views of r5" describes how
+each view is built. ``make handoff-1.1`` writes release 1.1's views into
+``handoff_1.1/``.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +240,9 @@ each view is built. ``make handoff-1.0`` writes release 1.0's views into
    * - ``soqpsk_demod.gds``
      - all
      - all
-     - the flow's GDS merge in ``make gds``, copied
-     - nothing we know of; the kit's density rules were not run on it
+     - the flow's GDS merge in ``make gds`` with the Activ fill added to its
+       top cell, copied
+     - TopMetal2 fill, which is the chip's
    * - ``soqpsk_demod.lef``
      - all
      - all
@@ -214,8 +258,10 @@ each view is built. ``make handoff-1.0`` writes release 1.0's views into
      - each its own
      - both
      - ``flow/handoff/extract.tcl``, OpenRCX with the kit's nominal rules,
-       capacitance scaled by ``*C_UNIT`` (1.12, 1, 0.88)
-     - corner scaling of resistance, which stays nominal
+       capacitance scaled by ``*C_UNIT`` (1.12, 1, 0.88), on the copy with
+       its fill tied to VSS (``flow/fill/tie_fill.tcl``)
+     - corner scaling of resistance, which stays nominal; floating fill,
+       which couples less than the grounded fill extracted
    * - ``soqpsk_demod_func.sdc``, ``soqpsk_demod_shift.sdc``
      - all
      - each its own
@@ -247,8 +293,10 @@ and the fast one the cells at 1.32 V and -40 C with the SRAMs' view at
 -55 C. The kit's extraction rules are nominal only, so one extraction serves
 all three. The slow and fast files differ from the typical one only in their
 ``*C_UNIT`` line, which scales every capacitance, coupling included, by 1.12
-or 0.88 as sign-off does. The three files are identical, line for line apart
-from the date, to those of a whole sign-off run on the same DEF.
+or 0.88 as sign-off does. Up to release 1.1 the three files were identical,
+line for line apart from the date, to those of a whole sign-off run on the
+same DEF. From 1.2 they are not, because sign-off's extraction leaves the
+fill out and these tie it to ground.
 
 The two SDC files need nothing else loaded, and the read-back reads them in
 a session of their own with only the netlist and the cell libraries. They

@@ -1379,8 +1379,11 @@ on TopMetal1 to reach 25%: a quarter of the room on Metal1 and TopMetal1,
 46% on Metal2, 44% on Metal3, 40% on Metal4 and 41% on Metal5. The kit's
 filler at its default spacing (1 um squares 1.5 to 2 um apart, larger ones
 only in wide gaps) covered only 10 to 19% of the room on Metal1 to Metal5,
-because most of the room is narrow gaps between wires. No maximum is near:
-drawn and fill together stay under 60% wherever the minimum is just met.
+because most of the room is narrow gaps between wires. The maxima are not
+at risk: the fill below covers at most 60% of the room on any layer
+(Metal5, 39.3 of 65.97 points), which leaves every global density at 47% or
+less against 60% (70% on TopMetal1, 55% on Activ), and sign-off's check
+found no 800 um window over its maximum.
 
 *Design.* The fill stage (``flow/fill/fill.tcl``) fills each layer with a
 cascade of rectangles, largest first, each size on its own grid in what the
@@ -1400,44 +1403,45 @@ log, percent of the die):
      - fill
      - 5 x 5 squares
      - strips and small pieces
-     - drawn and fill
+     - with fill, sign-off's density check
    * - Metal1
      - 9.6
      - 2.8
      - 6.8
-     - 37.2
+     - 37.14
    * - Metal2
      - 24.6
      - 10.2
      - 14.4
-     - 35.95
+     - 35.99
    * - Metal3
      - 24.6
      - 11.5
      - 13.1
-     - 37.9
+     - 37.91
    * - Metal4
      - 28.5
      - 18.6
      - 9.9
-     - 40.0
+     - 40.02
    * - Metal5
      - 39.3
      - 24.9
      - 14.4
-     - 47.0
+     - 46.95
    * - TopMetal1
      - 35.4
      - 10 x 10: 33.8
      - 1.6
-     - 44.8
+     - 44.73
 
-On Metal2 and Metal3 the 5 x 5 squares fill the macros' keep-outs, the
-channels between the SRAMs and the band inside the die edge, and the strips
-and small pieces take the gaps between wires in the core. Together they
-cover 48% and 50% of the room, against the 46% and 44% needed. Metal2
-passes with under a point to spare, so a later ECO that adds wires on
-Metal2 must fill again.
+On Metal2 and Metal3 most of the fill lies in the core (fill stage log,
+by region): the 5 x 5 squares in its open patches, 8.1 and 8.8 points of
+the die, and the strips and small pieces in the gaps between wires, 13.2
+and 12.2 points. The macros' keep-outs and the band inside the die edge
+give the other 3.3 and 3.6 points. Together they cover 48% and 50% of the
+room, against the 46% and 44% needed. Metal2 passes with under a point to
+spare, so a later ECO that adds wires on Metal2 must fill again.
 
 Activ fill goes into the GDS's top cell alone (``flow/fill/front_fill.py``),
 because the database has no front-end layers outside its cells. It takes

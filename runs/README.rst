@@ -151,6 +151,20 @@ um2 of placed cells and macros.
      - 0
      - 1,032,997
      - ``release_1.1.1.rst``, ``abstract_antenna.rst``, ``kit_decks_1.1.rst``
+   * - r5 lock ECO filled (release 1.2)
+     - 6
+     - clean checkout of ``a0f3724``: 1.0 and 1.1 layouts as before, fill
+       stage on 1.1's final database, whole sign-off of the three
+       configurations (1.2 OPEN on two ``tool:`` rows), own checks and the
+       fill's bound, hand-off, release run; sign-off's extra rules on the
+       1.2 GDS in the working checkout
+     - +0.409 (+0.261 with fill tied to ground)
+     - 0.00
+     - +0.084
+     - 0
+     - 0
+     - 1,032,997
+     - ``release_1.2.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -219,4 +233,5 @@ The RTL changed again for release 1.1, in the lock detector only
 (``ce92bda``). That change is built as an ECO on the 1.0 final database
 (record "Release 1.1"). Since release 1.1.1 the tree holds 1.0's lock
 detector again, as released, and the 1.1 change is ``eco/lock_detect.patch``,
-applied by make to a copy (record "Release 1.1.1").
+applied by make to a copy (record "Release 1.1.1"). Release 1.2 fills 1.1's
+final database without changing a cell or a wire (record "Release 1.2").
