@@ -10,6 +10,13 @@ at 137.5 MHz, with six SRAM macros, on a 1890 by 945 um die.
 
 ![routed layout](doc/layout.png)
 
+![Metal2 and its fill where a capture SRAM's keep-out meets the core, 90 by 45 um (make picture-fill)](doc/layout_fill.png)
+
+Above: the routed block (fill hidden), and Metal2 alone over 90 by 45 um at
+the west edge of the first capture SRAM, with the core's cells and wires on
+the left, the SRAM's keep-out filled with squares in the middle and the
+SRAM on the right; the fill strips sit between the wires.
+
 ## Status
 
 **Release 1.2** is commit `a0f3724`. It is release 1.1 filled to the kit's
