@@ -13,9 +13,9 @@ at 137.5 MHz, with six SRAM macros, on a 1890 by 945 um die.
 ![Metal2 and its fill where a capture SRAM's keep-out meets the core, 90 by 45 um (make picture-fill)](doc/layout_fill.png)
 
 Above: the routed block (fill hidden), and Metal2 alone over 90 by 45 um at
-the west edge of the first capture SRAM, with the core's cells and wires on
-the left, the SRAM's keep-out filled with squares in the middle and the
-SRAM on the right; the fill strips sit between the wires.
+the west edge of the first capture SRAM: the core's cells, wires and fill
+pieces on the left, the SRAM's keep-out filled with squares in the middle,
+and the SRAM, which takes no fill on Metal2, on the right.
 
 ## Status
 
