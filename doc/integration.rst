@@ -208,7 +208,7 @@ Sign-off's extractor does not see fill, so its timing of 1.2 equals 1.1's.
 The hand-off's parasitics of 1.2 are therefore extracted from a copy of the
 block with every filler tied to VSS, which bounds floating fill from above,
 and the timing models are written from them. Against 1.1's views the
-models differ in most tables (711 to 810 of 827 to 835 for each corner and
+models differ in most tables (703 to 810 of 827 to 835 for each corner and
 mode), by up to 281.8 ps (the ``adc_dclk`` minimum period at the slow
 corner), and the port budgets of each mode's constraints now count from
 another register clock pin, the one nearest the mean clock arrival with the
