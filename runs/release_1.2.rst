@@ -421,8 +421,10 @@ before, and found nothing.
 
 The stricter antenna deck (``make kit-decks``, 2,019 s with four threads)
 found no marker on the 1.2 GDS (31 rules). Fill is not connected to any
-net, so it adds nothing to a gate's antenna. The highest ratio under the
-limit was not measured on 1.2; on 1.1 it was 199.96 of 200.
+net, so it adds nothing to a gate's antenna. Its margin step with the limit
+lowered to 180 (``MARGIN_RATIO=180 scripts/kit_decks.sh antenna-margin``,
+1,565 s) found 16 gates over 180 on TopMetal1, the highest at 199.96, as
+on 1.1.
 
 
 Repeatable GDS

@@ -219,11 +219,10 @@ size. The function is unchanged.
   `TIMING_LOCK` set, 0.23 to 0.50%, so their one-sided 95% bounds are 1.10
   to 1.56%, over the 1% bar. They stand as listed misses (plan, Constants).
   The locked and unlocked margins there overlap (202 against 286).
-- The highest antenna ratio of the stricter deck was 199.96 of 200 on 1.1,
-  inside the block and without the chip's wires; on 1.2 the deck found no
-  marker, and its highest ratio was not measured. Four converter inputs
-  already use 147 to 186 of the ratio on TopMetal1 (integration notes,
-  Antennas).
+- The highest antenna ratio of the stricter deck is 199.96 of 200, inside
+  the block and without the chip's wires, on 1.2 as on 1.1 (16 gates above
+  180 on both; the fill joins no net). Four converter inputs already use
+  147 to 186 of the ratio on TopMetal1 (integration notes, Antennas).
 - The SRAMs are black boxes to DRC and LVS.
 
 ## Documents
