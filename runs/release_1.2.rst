@@ -409,7 +409,17 @@ with ``decks.extra_rules`` set), by ``make fill-extra-rules``'s command with
     SIGNOFF FAIL soqpsk_demod (not signed off): 0 passed; failed: drc; not run: lock, design, ...
 
 The run started before ``signoff/pending`` was written, so TM2.c shows as a
-failure there rather than as open. Its items: ``gds/wires`` (0 shapes of the
+failure there rather than as open. The same command ran again on the same
+GDS once the pending rows were in (6,005 s), with the same markers in every
+database and the verdict::
+
+    OPEN  drc          3 of 4 items passed, 6005 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (945.00, 472.50) in soqpsk_demod [open: tool: ...]
+    SIGNOFF PARTIAL soqpsk_demod (not signed off): 0 passed; open: drc; not run: lock, design, ...
+
+Both runs are ``--only drc``, which runs the main deck, the extra rules and
+the density rules together; no whole run of every check had the extra
+rules set. Its items: ``gds/wires`` (0 shapes of the
 database missing from the GDS), ``gds/cells`` (0 cells differ), ``deck`` (862
 KLayout rules and the density rules ran) and TM2.c. The marker databases,
 counted by ``scripts/kit_decks.py count``: the main deck's front-end, back-end

@@ -124,10 +124,12 @@ Closed in release 1.2:
 - The GDS repeats byte for byte: the clean release build and the working
   build gave the same file, and `make gds-repeat` streams it again and
   compares.
-- The kit's decks on the 1.2 GDS. Sign-off's own extra rules ran once
-  (`make fill-extra-rules`, 7,168 s): none of their 272 rules, and none of
-  the main deck's, found a marker, and the only marker was TM2.c. The
-  stricter antenna deck, which sign-off does not run, found none either.
+- The kit's decks on the 1.2 GDS. Sign-off's own extra rules ran through
+  its `drc` check (`make fill-extra-rules`'s command, 7,168 s, and again in
+  6,005 s once the pending rows were in, then OPEN on TM2.c alone): none of
+  their 272 rules, and none of the main deck's, found a marker, and the only
+  marker was TM2.c. The stricter antenna deck, which sign-off does not run,
+  found none either.
 - The lock study run long enough to bound its rates (plan, Constants, "Long
   held-out table"): all 35 rows meet the 1% bar on their counts, and 30
   bound their miss rate under 1% at 95%.
