@@ -4,7 +4,8 @@
 # configuration's.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_block.toml"]
-name = "soqpsk_demod"
+# The name of release 1.2's configuration, whose record is its own.
+name = "soqpsk_demod-1.2"
 design = "build/eco/lock/design.json"
 
 [files]

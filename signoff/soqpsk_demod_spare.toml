@@ -3,12 +3,14 @@
 # fills the result as release 1.2 filled 1.1. The design is release 1.1's.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_block.toml"]
-# The block's name with the release as its variant: the locked limits of
-# soqpsk_demod stand for it as for the earlier releases, and its record in
-# runs/signoff.csv is its own, since its exceptions cover 224 endpoints (the
-# diodes of the three reset inputs are endpoints under both reset exceptions)
-# against the 218 of releases 1.0 to 1.2, which keep the record of their name.
-name = "soqpsk_demod-1.3"
+# The layout that the chip takes signs off under the block's name, so that
+# the lock check holds this configuration to the locked limits of that name
+# (soqpsk_demod.limits.toml) as well as comparing the copies. The record of
+# the name in runs/signoff.csv is this release's: its exceptions cover 224
+# endpoints (the diodes of the three reset inputs are endpoints under both
+# reset exceptions). Releases 1.0 to 1.2, with 218, carry the names
+# soqpsk_demod-1.0 to soqpsk_demod-1.2 and records of their own.
+name = "soqpsk_demod"
 design = "build/eco/lock/design.json"
 
 [vars]

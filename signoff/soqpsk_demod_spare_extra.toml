@@ -4,8 +4,8 @@
 # configuration's.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_block.toml"]
-# The name of release 1.3's configuration, whose record is its own.
-name = "soqpsk_demod-1.3"
+# The block's name, as release 1.3's configuration has it.
+name = "soqpsk_demod"
 design = "build/eco/lock/design.json"
 
 [files]
