@@ -102,7 +102,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+.PHONY: power power-faults port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
   lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault fill-extra-rules \
   gds-1.0 gds-1.1 gds-1.2 gds-1.3 spare fill fill-wiring fill-wiring-fault fill-fault fill-tie fill-bound fill-capacitance fill-capacitance-fault picture-fill gds-repeat gds-repeat-fault lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
@@ -532,7 +532,8 @@ reset-domain-fault: $(RELEASE_NETLIST)
 # takes about 25 to 30 minutes and 30 GB, so the four run one after the other
 # and nothing else heavy runs beside them. The own checks judge the release in
 # the making, 1.3, on sign-off's parasitics, and again on the fill's timing
-# bound (fill-bound), with the fill's and the spare stage's own checks.
+# bound (fill-bound), with the fill's and the spare stage's own checks, and
+# its power is reported from the same run.
 SIGNOFF_OUT_1_0 = build/signoff-full-1.0
 SIGNOFF_OUT_1_1 = build/signoff-full-1.1
 SIGNOFF_OUT_1_2 = build/signoff-full-1.2
@@ -544,6 +545,7 @@ signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
 	signoff run signoff/soqpsk_demod_fill.toml --out $(SIGNOFF_OUT_1_2) | tee $(RUN_DIR)/signoff_1.2.txt || status=1; \
 	signoff run signoff/soqpsk_demod_spare.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) power power-faults || status=1; \
 	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
 	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault || status=1; \
 	$(MAKE) spare-map spare-map-fault spare-fill-wiring sram-layers sram-layers-fault gds-repeat gds-repeat-fault \
@@ -594,6 +596,79 @@ own-checks: $(RELEASE_DEF)
 	  > $(OWN_DIR)/reset_xcheck.txt 2>&1 || status=1; \
 	grep -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
 	exit $$status
+
+# Power of the release for the chip's budget: the workload on sign-off's
+# parasitics and activity at each corner, and scan shift at the tester's
+# 25 MHz with random data through every chain, each from a session of its own.
+# The typical workload is split by unit and searched for registers that a
+# clock gate would serve, and sign-off's IR analysis gives the grid's current
+# density. POWER_FROM names the sign-off run whose parasitics, activity and IR
+# segments are read.
+POWER_DIR = $(RUN_DIR)/power
+POWER_FROM ?= $(SIGNOFF_OUT)
+POWER_CORNERS = slow typical fast
+POWER_VOLTS_slow = 1.08
+POWER_VOLTS_typical = 1.2
+POWER_VOLTS_fast = 1.32
+POWER_SPEF_slow = $(SLOW_CORNER)
+POWER_SPEF_typical = typ_1p20V_25C
+POWER_SPEF_fast = $(FAST_CORNER)
+POWER_SHIFT_CYCLES = 1000
+power_run = OUT=$(POWER_DIR) TAG=$(1)_$(2) LIBS="$(HANDOFF_LIBS_$(2))" LEFS="$(OWN_LEFS)" DESIGN=$(RELEASE_DEF) \
+  SDC=constraints/soqpsk_demod_$(1).sdc SPEF=$(POWER_FROM)/parasitics/$(POWER_SPEF_$(2)).spef \
+  $(if $(filter func,$(1)),ACTIVITY=$(POWER_FROM)/activity/activity.tcl,NET_ACTIVITY=$(POWER_DIR)/shift/nets.txt) \
+  openroad -exit -no_init -threads 2 scripts/power_report.tcl > $(POWER_DIR)/$(1)_$(2).log 2>&1
+power_runs = $(foreach mode,func shift,$(foreach corner,$(POWER_CORNERS),\
+  --run $(mode)_$(corner):$(POWER_VOLTS_$(corner)):$(POWER_DIR)/$(mode)_$(corner).log:$(POWER_DIR)/instances_$(mode)_$(corner).tsv))
+GRID_CURRENT = python3 scripts/grid_current.py --def $(RELEASE_DEF) --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+power: $(RELEASE_DEF)
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+	scripts/scan_shift_activity $(RELEASE_RESULTS)/6_final.v $(RELEASE_RESULTS)/scan_chains.txt \
+	  --cycles $(POWER_SHIFT_CYCLES) --out $(POWER_DIR)/shift | tee $(POWER_DIR)/shift_activity.txt
+	python3 scripts/vcd_activity.py $(POWER_DIR)/shift/shift.vcd --scope tb_scan_shift.dut --clock scan_clk \
+	  --out $(POWER_DIR)/shift/nets.txt | tee -a $(POWER_DIR)/shift_activity.txt
+	rm $(POWER_DIR)/shift/shift.vcd
+	@pids=""; \
+	$(foreach mode,func shift,$(foreach corner,$(POWER_CORNERS),$(call power_run,$(mode),$(corner)) & pids="$$pids $$!"; )) \
+	$(await) || { grep -h "FAIL\|Error" $(POWER_DIR)/*.log; exit 1; }
+	python3 scripts/power_summary.py $(power_runs) --units func_typical --netlist $(RELEASE_RESULTS)/6_final.v \
+	  $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) --out $(POWER_DIR) | tee $(POWER_DIR)/power_summary.txt
+	python3 scripts/gating_candidates.py $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
+	  --sdc constraints/soqpsk_demod_func.sdc --activity $(POWER_FROM)/activity/activity.tcl \
+	  --power $(POWER_DIR)/instances_func_typical.tsv --out $(POWER_DIR) | tee $(POWER_DIR)/gating_candidates.txt
+	$(GRID_CURRENT) --current VDD:$(POWER_FROM)/ir/VDD.current.csv --current VSS:$(POWER_FROM)/ir/VSS.current.csv \
+	  --out $(POWER_DIR)/grid_current.csv | tee $(POWER_DIR)/grid_current.txt
+
+# Each of the power scripts that judges must fail on a bad input: the grid
+# check on segment currents with one rail segment at 1 mA, the summary on a
+# report whose activity reaches too few pins, the gating search on an activity
+# table without the registers, and the shift bench on a chain list that is one
+# flop short.
+POWER_FAULT = $(POWER_DIR)/fault
+power-faults: $(RELEASE_DEF)
+	rm -rf $(POWER_FAULT)
+	mkdir -p $(POWER_FAULT)
+	awk -F, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" && $$3 == $$6 {$$7 = "1.0e-03"; done = 1} 1' OFS=, \
+	  $(POWER_FROM)/ir/VSS.current.csv > $(POWER_FAULT)/VSS.current.csv
+	! $(GRID_CURRENT) --current VSS:$(POWER_FAULT)/VSS.current.csv > $(POWER_FAULT)/grid_current.txt
+	grep "^grid_current: FAIL, a segment is over its limit" $(POWER_FAULT)/grid_current.txt
+	sed 's/^unannotated .*/unannotated 150000/' $(POWER_DIR)/shift_typical.log > $(POWER_FAULT)/shift_typical.log
+	! python3 scripts/power_summary.py \
+	  --run shift_typical:1.2:$(POWER_FAULT)/shift_typical.log:$(POWER_DIR)/instances_shift_typical.tsv \
+	  --units shift_typical --netlist $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
+	  --out $(POWER_FAULT) > $(POWER_FAULT)/power_summary.txt
+	grep "^power_summary: FAIL, run shift_typical has activity on" $(POWER_FAULT)/power_summary.txt
+	grep -v '\\$$_[A-Z0-9_]*_\.[A-Z_]*)"' $(POWER_FROM)/activity/activity.tcl > $(POWER_FAULT)/activity.tcl
+	status=0; python3 scripts/gating_candidates.py $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
+	  --sdc constraints/soqpsk_demod_func.sdc --activity $(POWER_FAULT)/activity.tcl \
+	  --power $(POWER_DIR)/instances_func_typical.tsv > $(POWER_FAULT)/gating_candidates.txt || status=$$?; \
+	  test "$$status" = 2
+	grep "^gating_candidates: FAIL (cannot run): 0 of" $(POWER_FAULT)/gating_candidates.txt
+	awk '$$1 == 0 {NF = NF - 1} 1' $(RELEASE_RESULTS)/scan_chains.txt > $(POWER_FAULT)/scan_chains.txt
+	! scripts/scan_shift_activity $(RELEASE_RESULTS)/6_final.v $(POWER_FAULT)/scan_chains.txt --cycles 20 \
+	  --out $(POWER_FAULT)/shift > $(POWER_FAULT)/shift_activity.txt
+	grep "SHIFT FAIL: [0-9]* scan output mismatches" $(POWER_FAULT)/shift_activity.txt
 
 # hand-off views from the ECO's final database
 # One extraction serves the three corners, because sign-off times the slow
