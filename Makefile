@@ -102,7 +102,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: power power-faults port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+.PHONY: power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
   lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault fill-extra-rules \
   gds-1.0 gds-1.1 gds-1.2 gds-1.3 spare fill fill-wiring fill-wiring-fault fill-fault fill-tie fill-bound fill-capacitance fill-capacitance-fault picture-fill gds-repeat gds-repeat-fault lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
@@ -496,6 +496,21 @@ unit-lock-fault: $(LOCK_TREE_DESIGN)
 	cp rtl/lock_detect.sv $(UNIT_FAULT_TREE)/rtl/lock_detect.sv
 	! $(UNIT_FAULT_TREE)/tests/unit/run.sh lock_detect > $(UNIT_FAULT_TREE)/unit.log 2>&1
 	grep "^FAIL lock_detect: [0-9]* errors" $(UNIT_FAULT_TREE)/unit.log
+
+# The lock study extended on new seeds and judged on the blocks pooled with
+# the long held-out run, by the rule in the plan (Constants). The repeat of
+# that run must print its table again, or the pooled verdicts are void. A
+# pooled row that misses fails the target and stays a listed miss.
+LOCK_STUDY_OUT = $(RUN_DIR)/lock_study_30000.txt
+lock-study:
+	mkdir -p $(RUN_DIR)
+	status=0; python3 model/lock_study.py --seed-base 30000 --runs 9 --bits 300000 --pool-with 9000:6:60000 \
+	  --workers 6 > $(LOCK_STUDY_OUT) || status=$$?; \
+	sed -n '/^== earlier run/,/^$$/p' $(LOCK_STUDY_OUT) | sed '1d;/^$$/d' > $(RUN_DIR)/lock_study_9000_repeat.txt; \
+	if grep -v '^#' tests/cases/lock_study_9000.txt | diff - $(RUN_DIR)/lock_study_9000_repeat.txt; then \
+	  echo "lock-study: the base-9000 repeat prints its table again"; \
+	else echo "lock-study: FAIL, the base-9000 repeat differs, so the pooled verdicts are void"; status=2; fi; \
+	sed -n '/^== pooled/,$$p' $(LOCK_STUDY_OUT); exit $$status
 
 # The model's lock tests must fail with release 1.0's timing flag.
 test-model-fault:

@@ -1124,6 +1124,42 @@ unlocked margin as high as 286, so the two classes overlap on the workload
 channel below 14 dB. The held-out table with ``--seed-base 7000`` saw no
 such block, because it judged a third as many.
 
+*Extension of the long held-out table.* The five rows above miss the bound
+because about 400 blocks cannot bound a rate of 0.2 to 0.5% under 1%, not
+because any row has shown a rate over 1%. The study is therefore extended on
+new seeds under the rule below, which is fixed before the extension runs, and
+the extension runs once.
+
+- Seeds: base 30000 with nine runs a row, data seeds 30001 to 30814 and
+  noise seeds 31001 to 31814. No earlier run of the project has used them:
+  ``USED_SEEDS`` in ``model/lock_study.py`` lists the seeds of the tuning
+  runs, model tests, testbench cases and the three earlier tables, and the
+  script refuses a pooled run on a base that shares one.
+- Length: 300,000 bits a run, five times the long table's, so each row gets
+  2.7 million bits against 360,000. At the long table's blocks per bit, the
+  smallest row (slip, AWGN, 10 dB, about 51 judged blocks per 60,000 bits)
+  gets about 2,300 blocks and about 2,600 pooled, the unlocked workload rows
+  about 3,400 to 3,700 pooled, and the locked and carrier-free rows over
+  12,000.
+- Size: a row of 2,600 blocks whose true rate is 0.5% has 13 misses on
+  average, which bound its rate at 0.79%. It bounds under 1% with up to 17
+  misses, which happens with probability 0.89 at that rate (0.96 at 3,400
+  blocks).
+- Verdict: every row is judged once, by the one-sided 95% Clopper-Pearson
+  bound of its miss rate on the blocks of the base-9000 run and the
+  extension pooled. Within 1% the row meets its bar; otherwise it stays a
+  listed miss with its figures. Unlocked rows count blocks that set
+  ``TIMING_LOCK``, carrier-free rows blocks that set ``CARRIER_LOCK``, and
+  locked rows blocks without ``TIMING_LOCK``, so a locked row meets 99% when
+  its bound is within 1%. The extension alone judges nothing, and no
+  threshold, weight or part of the design changes.
+- The same command repeats the base-9000 run, whose table must equal the
+  one above row for row (``tests/cases/lock_study_9000.txt``); if it does
+  not, the pooled verdicts are void and are reported as such.
+- Command: ``make lock-study``, which runs ``model/lock_study.py --seed-base
+  30000 --runs 9 --bits 300000 --pool-with 9000:6:60000 --workers 6``. It
+  should take about an hour with six workers.
+
 The matched filters are the averaged rail waveforms of the model, at offsets
 -1, -1/2, 0, 1/2 and 1 bit around the on-time instant, scaled so that the
 largest coefficient is 31 (scale ``c = 36.8`` per unit envelope) and

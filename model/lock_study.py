@@ -161,29 +161,63 @@ def upper_bound(misses, n, confidence=0.95):
     return hi
 
 
-def main():
-    ap = argparse.ArgumentParser()
-    ap.add_argument("--bits", type=int, default=60000)
-    ap.add_argument("--workers", type=int, default=8)
-    ap.add_argument("--seed-base", type=int, default=SEED_BASE)
-    ap.add_argument("--runs", type=int, default=2, help="runs a row, at most 9")
-    a = ap.parse_args()
-    if not 1 <= a.runs <= 9:
-        ap.error("--runs takes 1 to 9, so that the rows' seeds stay apart")
-    with ProcessPoolExecutor(a.workers) as ex:
-        centres = dict(zip(("awgn", "workload"), ex.map(centre_of, ("awgn", "workload"), (a.bits, a.bits))))
-        print("eye centre (bit): " + ", ".join(f"{k} {v:+.4f}" for k, v in centres.items()))
-        rs = runs(a.seed_base, a.runs)
-        results = list(ex.map(job, [(r, a.bits, centres[r.channel]) for r in rs]))
+# Seeds that earlier runs of the project drew from, data and noise alike:
+# tuning runs and model tests below 2,700, the first table (base 1000, two
+# runs), the testbench cases (3001 to 3008, noise 4001 to 4008), the held-out
+# table (base 7000, two runs), the long held-out table (base 9000, six runs)
+# and a 3,000-bit trial of the pooled mode (base 40000, one run). The eye
+# centre runs keep seed 90 at every base.
+USED_SEEDS = [(1, 2700), (3001, 3008), (4001, 4008), (7001, 7114), (8001, 8114), (9001, 9514), (10001, 10514),
+              (40001, 40014), (41001, 41014)]
+POOLED_BAR = 0.01
+
+
+def seeds_of(seed_base, per_row):
+    data = sorted({r.seed for r in runs(seed_base, per_row)})
+    return data, [seed + 1000 for seed in data]
+
+
+def fresh(seed_base, per_row):
+    """Seeds of the base that no earlier run used."""
+    data, noise = seeds_of(seed_base, per_row)
+    return not any(lo <= seed <= hi for seed in data + noise for lo, hi in USED_SEEDS)
+
+
+def judge(misses, n):
+    """The pooled verdict of a row: its one-sided 95% bound within the bar."""
+    bound = upper_bound(misses, n)
+    return bound, bound <= POOLED_BAR
+
+
+def study(ex, seed_base, per_row, bits):
+    centres = dict(zip(("awgn", "workload"), ex.map(centre_of, ("awgn", "workload"), (bits, bits))))
+    rs = runs(seed_base, per_row)
+    results = list(ex.map(job, [(r, bits, centres[r.channel]) for r in rs]))
     table = {}
     for run, bl in results:
         key = (run.kind, run.channel, run.ebn0_db)
         table.setdefault(key, []).extend(classify(run, bl))
+    return centres, rs, table
+
+
+def row_misses(key, rows):
+    n = len(rows)
+    tl = sum(b[6] for b, _ in rows)
+    cl = sum(b[7] for b, _ in rows)
+    if key[0] == "locked":
+        return n - tl, n
+    if key[0] in ("held", "slip"):
+        return tl, n
+    return cl, n
+
+
+def print_table(table, bits, per_row, seed_base, centres, rs):
+    print("eye centre (bit): " + ", ".join(f"{k} {v:+.4f}" for k, v in centres.items()))
     thr_t, thr_c = consts.TIMING_LOCK_THRESHOLD, consts.CARRIER_LOCK_THRESHOLD
-    print(f"thresholds: timing margin > {thr_t}, carrier mean > {thr_c}; {a.bits} bits a run, {a.runs} runs a row")
-    if a.seed_base != SEED_BASE:
+    print(f"thresholds: timing margin > {thr_t}, carrier mean > {thr_c}; {bits} bits a run, {per_row} runs a row")
+    if seed_base != SEED_BASE:
         seeds = sorted(r.seed for r in rs)
-        print(f"seed base {a.seed_base}: data seeds {seeds[0]}..{seeds[-1]}, "
+        print(f"seed base {seed_base}: data seeds {seeds[0]}..{seeds[-1]}, "
               f"noise seeds {seeds[0] + 1000}..{seeds[-1] + 1000}, eye centre seed 90")
     print(f"{'case':9s} {'channel':9s} {'Eb/N0':>6s} {'blocks':>6s} {'margin':>13s} {'carrier':>13s} "
           f"{'TIMING_LOCK':>11s} {'CARRIER_LOCK':>12s} {'1.0 flag':>9s} {'misses':>6s} {'95% bound':>9s}")
@@ -191,19 +225,13 @@ def main():
     bounds = []
     for key in sorted(table, key=lambda k: (k[0], k[1], -(k[2] or 99))):
         rows = table[key]
-        n = len(rows)
         m = [b[4] for b, _ in rows]
         c = [b[5] for b, _ in rows]
         tl = sum(b[6] for b, _ in rows)
         cl = sum(b[7] for b, _ in rows)
         old = sum(b[8] for b, _ in rows)
         e = "none" if key[2] is None else f"{key[2]:.0f} dB"
-        if key[0] == "locked":
-            misses = n - tl
-        elif key[0] in ("held", "slip"):
-            misses = tl
-        else:
-            misses = cl
+        misses, n = row_misses(key, rows)
         bound = upper_bound(misses, n)
         print(f"{key[0]:9s} {key[1]:9s} {e:>6s} {n:6d} {min(m):6d}..{max(m):5d} {min(c):6d}..{max(c):5d} "
               f"{tl:7d} set {cl:8d} set {old:5d} set {misses:6d} {100 * bound:8.2f}%")
@@ -223,7 +251,62 @@ def main():
     over = [x for x in bounds if x[0] > 0.01]
     print(f"95% bounds: highest {100 * b[0]:.2f}% ({b[1]}: {b[2]} of {b[3]}); "
           f"{len(over)} of {len(bounds)} rows bound their miss rate above 1%")
-    return 0 if w[0] <= 0.01 else 1
+    return w[0]
+
+
+def print_pooled(first, second):
+    """Each row judged once, on the blocks of both runs together."""
+    print(f"{'case':9s} {'channel':9s} {'Eb/N0':>6s} {'first':>13s} {'extension':>13s} {'pooled':>13s} "
+          f"{'rate':>7s} {'95% bound':>9s}  verdict")
+    failed = 0
+    for key in sorted(first, key=lambda k: (k[0], k[1], -(k[2] or 99))):
+        m1, n1 = row_misses(key, first[key])
+        m2, n2 = row_misses(key, second.get(key, []))
+        misses, n = m1 + m2, n1 + n2
+        bound, meets = judge(misses, n)
+        failed += not meets
+        e = "none" if key[2] is None else f"{key[2]:.0f} dB"
+        print(f"{key[0]:9s} {key[1]:9s} {e:>6s} {m1:4d} of {n1:5d} {m2:4d} of {n2:5d} {misses:4d} of {n:5d} "
+              f"{100 * misses / n:6.2f}% {100 * bound:8.2f}%  {'meets' if meets else 'MISSES'}")
+    print(f"pooled: {len(first) - failed} of {len(first)} rows bound their miss rate within "
+          f"{100 * POOLED_BAR:.0f}% at 95%, {failed} miss")
+    return failed
+
+
+def main():
+    ap = argparse.ArgumentParser()
+    ap.add_argument("--bits", type=int, default=60000)
+    ap.add_argument("--workers", type=int, default=8)
+    ap.add_argument("--seed-base", type=int, default=SEED_BASE)
+    ap.add_argument("--runs", type=int, default=2, help="runs a row, at most 9")
+    ap.add_argument("--pool-with", metavar="BASE:RUNS:BITS",
+                    help="judge each row on its blocks pooled with those of this earlier run")
+    a = ap.parse_args()
+    if not 1 <= a.runs <= 9:
+        ap.error("--runs takes 1 to 9, so that the rows' seeds stay apart")
+    earlier = None
+    if a.pool_with:
+        try:
+            earlier = tuple(int(field) for field in a.pool_with.split(":"))
+        except ValueError:
+            ap.error("--pool-with takes BASE:RUNS:BITS")
+        if len(earlier) != 3 or not 1 <= earlier[1] <= 9:
+            ap.error("--pool-with takes BASE:RUNS:BITS with 1 to 9 runs")
+        if not fresh(a.seed_base, a.runs):
+            ap.error(f"seed base {a.seed_base} with {a.runs} runs shares seeds with an earlier run")
+    with ProcessPoolExecutor(a.workers) as ex:
+        if earlier:
+            first = study(ex, *earlier)
+        centres, rs, table = study(ex, a.seed_base, a.runs, a.bits)
+    if earlier:
+        print(f"== earlier run, repeated: seed base {earlier[0]}, {earlier[1]} runs a row")
+        print_table(first[2], earlier[2], earlier[1], earlier[0], first[0], first[1])
+        print(f"\n== extension: seed base {a.seed_base}, {a.runs} runs a row")
+    worst = print_table(table, a.bits, a.runs, a.seed_base, centres, rs)
+    if earlier:
+        print(f"\n== pooled: each row judged once on both runs' blocks")
+        return 1 if print_pooled(first[2], table) else 0
+    return 0 if worst <= 0.01 else 1
 
 
 if __name__ == "__main__":

@@ -307,3 +307,18 @@ def test_carrier_lock_8db(lock_blocks):
     assert len(locked) >= 100 and len(free) >= 50
     assert len(locked) - on <= len(locked) // 100
     assert off <= len(free) // 100
+
+
+# Pooled verdicts of the lock study's extension
+def test_pooled_judge():
+    assert not lock_study.judge(2, 401)[1]
+    assert lock_study.judge(0, 300)[1]
+    assert lock_study.judge(13, 2600)[1]
+    assert not lock_study.judge(18, 2600)[1]
+
+
+def test_extension_seeds_fresh():
+    assert lock_study.fresh(30000, 9)
+    assert not lock_study.fresh(9000, 6)
+    assert not lock_study.fresh(7000, 2)
+    assert not lock_study.fresh(1000, 2)
