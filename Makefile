@@ -556,8 +556,8 @@ SIGNOFF_OUT = build/signoff-full
 signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
 	status=0; \
 	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_0) | tee $(RUN_DIR)/signoff_1.0.txt || status=1; \
-	signoff run signoff/soqpsk_demod_lock.toml --out $(SIGNOFF_OUT_1_1) | tee $(RUN_DIR)/signoff_1.1.txt || status=1; \
-	signoff run signoff/soqpsk_demod_fill.toml --out $(SIGNOFF_OUT_1_2) | tee $(RUN_DIR)/signoff_1.2.txt || status=1; \
+	signoff run signoff/release_1.1/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_1) | tee $(RUN_DIR)/signoff_1.1.txt || status=1; \
+	signoff run signoff/release_1.2/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_2) | tee $(RUN_DIR)/signoff_1.2.txt || status=1; \
 	signoff run signoff/soqpsk_demod_spare.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power power-faults || status=1; \

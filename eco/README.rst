@@ -42,7 +42,7 @@ that release 1.0 never reads, so they stay in the tree.
 ``make lock-tree`` writes the patched copy into ``build/eco/lock`` and
 points its ``design.json`` at the copy's RTL and testbench. The 1.1
 synthesis, the unit tests, the bench runs and the ECO's sign-off
-configuration (``signoff/soqpsk_demod_lock.toml``) read that copy.
+configuration (``signoff/release_1.1/soqpsk_demod.toml``) read that copy.
 
 These runs fail without the patch:
 

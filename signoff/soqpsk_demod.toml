@@ -1,11 +1,9 @@
-# Release 1.0. Its name is the block's name with the release as its variant,
-# soqpsk_demod-1.0, because the released layout, 1.3, signs off under the
-# block's name so that its lock check holds it to the locked limits of that
-# name, and the record of a name holds one layout's figures: this release's
-# record in runs/signoff.csv is its own. Its limits are the block's all the
-# same: the include below names the locked soqpsk_demod.limits.toml, though the
-# lock check, finding no locked limits file of this name, now compares the
-# copies alone.
+# Release 1.0.
+# The record of a name holds one layout's figures, and the released layout,
+# 1.3, signs off under the block's name, so this release carries the name
+# soqpsk_demod-1.0 with a record of its own in runs/signoff.csv. The file keeps
+# the block's name, so that the lock check still holds it to the locked
+# soqpsk_demod.limits.toml, which the include below names.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml"]
 name = "soqpsk_demod-1.0"
 design = "design.json"

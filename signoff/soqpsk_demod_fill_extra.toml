@@ -1,7 +1,7 @@
 # The kit's extra rules on the release 1.2 GDS, which the fill configuration
 # leaves out because they take hours on one core at this area (make
-# fill-extra-rules runs this with --only drc). The files are the fill
-# configuration's.
+# fill-extra-rules runs this with --only drc). The files are those of
+# release_1.2/soqpsk_demod.toml.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_block.toml"]
 # The name of release 1.2's configuration, whose record is its own.

@@ -9,7 +9,8 @@ include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verificatio
 # the name in runs/signoff.csv is this release's: its exceptions cover 224
 # endpoints (the diodes of the three reset inputs are endpoints under both
 # reset exceptions). Releases 1.0 to 1.2, with 218, carry the names
-# soqpsk_demod-1.0 to soqpsk_demod-1.2 and records of their own.
+# soqpsk_demod-1.0 to soqpsk_demod-1.2 and records of their own, in files
+# named after the block so that their lock checks read the locked limits too.
 name = "soqpsk_demod"
 design = "build/eco/lock/design.json"
 

@@ -3,14 +3,11 @@
 # in the copy that make builds under build/eco/lock.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_block.toml", "signoff/soqpsk_demod_lock.except.toml"]
-# Its name is the block's name with the release as its variant,
-# soqpsk_demod-1.1, because the released layout, 1.3, signs off under the
-# block's name so that its lock check holds it to the locked limits of that
-# name, and the record of a name holds one layout's figures: this release's
-# record in runs/signoff.csv is its own. Its limits are the block's all the
-# same: the include above names the locked soqpsk_demod.limits.toml, though the
-# lock check, finding no locked limits file of this name, now compares the
-# copies alone.
+# The record of a name holds one layout's figures, and the released layout,
+# 1.3, signs off under the block's name, so this release carries the name
+# soqpsk_demod-1.1 with a record of its own in runs/signoff.csv. The file keeps
+# the block's name, so that the lock check still holds it to the locked
+# soqpsk_demod.limits.toml, which the include above names.
 name = "soqpsk_demod-1.1"
 design = "build/eco/lock/design.json"
 
