@@ -1710,10 +1710,16 @@ therefore 704, the diodes' exception is gone, and ``make spare-map`` counts
 the 98 diodes. It counted 319 nets rerouted. The diodes of the three reset
 inputs are timing endpoints under both reset exceptions, so 1.3's
 exceptions cover 224 endpoints against 218 in 1.0 to 1.2. One record per
-name cannot hold both, so 1.3's configurations are named
-``soqpsk_demod-1.3``, a variant of the block's name: the locked limits of
-``soqpsk_demod`` and its ``soqpsk_demod*`` pending rows cover it, and its
-record is its own.
+name cannot hold both. The layout that the chip takes signs off under the
+block's name, so 1.3's configuration is named ``soqpsk_demod`` and holds the
+block's record, and releases 1.0 to 1.2 are named ``soqpsk_demod-1.0`` to
+``soqpsk_demod-1.2`` with records of their own. Sign-off's lock check reads
+the locked limits of the configuration's name and of its file's name, so
+the configurations of 1.0 to 1.2 are files named ``soqpsk_demod.toml``
+(``signoff/``, ``signoff/release_1.1/``, ``signoff/release_1.2/``) and every
+release is held to the locked limits. A pending row's key matches a
+configuration's name, or its file's name exactly, so 1.3's rows are keyed
+by its files and 1.2's by its name, and none covers 1.0 or 1.1.
 
 Clock tree and skew schedule
 ----------------------------
