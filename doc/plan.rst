@@ -1160,6 +1160,116 @@ the extension runs once.
   30000 --runs 9 --bits 300000 --pool-with 9000:6:60000 --workers 6``. It
   should take about an hour with six workers.
 
+*Result of the extension.* ``make lock-study`` ran once, in the clean
+checkout of release 1.3.1 (66 minutes with six workers, beside the layout
+build). Its repeat of the base-9000 run printed the table above again, line
+for line. The extension printed:
+
+.. code-block:: text
+
+   eye centre (bit): awgn +0.0021, workload -0.0281
+   thresholds: timing margin > 200, carrier mean > 150; 300000 bits a run, 9 runs a row
+   seed base 30000: data seeds 30001..30813, noise seeds 31001..31813, eye centre seed 90
+   case      channel    Eb/N0 blocks        margin       carrier TIMING_LOCK CARRIER_LOCK  1.0 flag misses 95% bound
+   cfree     awgn        none  10412   -502..  156   -124..   98       0 set        0 set    34 set      0     0.03%
+   cfree     awgn       14 dB  10408   -464..  194   -109..  101       0 set        0 set     0 set      0     0.03%
+   cfree     awgn       12 dB  10404   -448..  212   -122..  112       1 set        0 set     1 set      0     0.03%
+   cfree     awgn       10 dB  10422   -502..  186   -117..  101       0 set        0 set     0 set      0     0.03%
+   cfree     awgn        8 dB  10404   -466..  176   -117..  105       0 set        0 set     0 set      0     0.03%
+   held      awgn        none    704  -1192..  -28   -204..  211       0 set       19 set     2 set      0     0.42%
+   held      awgn       14 dB    691  -1220..  -94   -205..  209       0 set       31 set     0 set      0     0.43%
+   held      awgn       12 dB    677  -1204..  -66   -181..  216       0 set       31 set     0 set      0     0.44%
+   held      awgn       10 dB    667  -1228..  110   -192..  206       0 set       33 set     0 set      0     0.45%
+   held      awgn        8 dB    649  -1208..  138   -152..  220       0 set       14 set     0 set      0     0.46%
+   held      workload    none    673  -1318..  220   -177..  255       1 set       68 set     2 set      1     0.70%
+   held      workload   14 dB    678  -1256..  174   -214..  260       0 set       46 set     0 set      0     0.44%
+   held      workload   12 dB    644  -1214..  174   -161..  255       0 set       44 set     0 set      0     0.46%
+   held      workload   10 dB    642  -1196..  248   -152..  220       1 set       33 set     0 set      1     0.74%
+   held      workload    8 dB    637  -1104..  274   -136..  244       2 set       24 set     0 set      2     0.99%
+   locked    awgn        none  10467    542..  922    274..  463   10467 set    10467 set 10467 set      0     0.03%
+   locked    awgn       14 dB  10467    406..  808    222..  414   10467 set    10467 set 10467 set      0     0.03%
+   locked    awgn       12 dB  10467    342..  772    204..  398   10467 set    10467 set 10461 set      0     0.03%
+   locked    awgn       10 dB  10467    256..  734    173..  377   10467 set    10467 set  6363 set      0     0.03%
+   locked    awgn        8 dB  10465    152..  684    136..  350   10461 set    10463 set    86 set      4     0.09%
+   locked    workload    none  10467    436..  924    232..  477   10467 set    10467 set 10467 set      0     0.03%
+   locked    workload   14 dB  10467    376..  824    216..  436   10467 set    10467 set 10466 set      0     0.03%
+   locked    workload   12 dB  10467    322..  788    193..  422   10467 set    10467 set  9997 set      0     0.03%
+   locked    workload   10 dB  10467    248..  760    160..  404   10467 set    10467 set  3007 set      0     0.03%
+   locked    workload    8 dB  10466    174..  714    123..  372   10457 set    10463 set    33 set      9     0.15%
+   slip      awgn        none    498  -1284.. -340   -193..  163       0 set        4 set     0 set      0     0.60%
+   slip      awgn       14 dB    508  -1274..  310   -180..  187       1 set        7 set     0 set      1     0.93%
+   slip      awgn       12 dB    504  -1250..   12   -175..  156       0 set        3 set     0 set      0     0.59%
+   slip      awgn       10 dB    480  -1222..   92   -186..  163       0 set        3 set     0 set      0     0.62%
+   slip      awgn        8 dB    452  -1164..  106   -156..  164       0 set        3 set     0 set      0     0.66%
+   slip      workload    none    741  -1304..  100   -181..  229       0 set       50 set     0 set      0     0.40%
+   slip      workload   14 dB    700  -1220..  224   -180..  234       1 set       52 set     0 set      1     0.68%
+   slip      workload   12 dB    699  -1224..  104   -192..  233       0 set       45 set     0 set      0     0.43%
+   slip      workload   10 dB    680  -1190..  174   -167..  221       0 set       42 set     0 set      0     0.44%
+   slip      workload    8 dB    653  -1116..  184   -159..  220       0 set       24 set     0 set      0     0.46%
+   worst: ('held', 'workload', 8.0): TIMING_LOCK set 2 of 637 (0.31%)
+   95% bounds: highest 0.99% (('held', 'workload', 8.0): 2 of 637); 0 of 35 rows bound their miss rate above 1%
+
+Each row judged once on the pooled blocks:
+
+.. code-block:: text
+
+   case      channel    Eb/N0         first     extension        pooled    rate 95% bound  verdict
+   cfree     awgn        none    0 of  1354    0 of 10412    0 of 11766   0.00%     0.03%  meets
+   cfree     awgn       14 dB    0 of  1355    0 of 10408    0 of 11763   0.00%     0.03%  meets
+   cfree     awgn       12 dB    0 of  1354    0 of 10404    0 of 11758   0.00%     0.03%  meets
+   cfree     awgn       10 dB    0 of  1354    0 of 10422    0 of 11776   0.00%     0.03%  meets
+   cfree     awgn        8 dB    0 of  1354    0 of 10404    0 of 11758   0.00%     0.03%  meets
+   held      awgn        none    0 of   444    0 of   704    0 of  1148   0.00%     0.26%  meets
+   held      awgn       14 dB    0 of   444    0 of   691    0 of  1135   0.00%     0.26%  meets
+   held      awgn       12 dB    0 of   431    0 of   677    0 of  1108   0.00%     0.27%  meets
+   held      awgn       10 dB    0 of   433    0 of   667    0 of  1100   0.00%     0.27%  meets
+   held      awgn        8 dB    0 of   411    0 of   649    0 of  1060   0.00%     0.28%  meets
+   held      workload    none    0 of   440    1 of   673    1 of  1113   0.09%     0.43%  meets
+   held      workload   14 dB    0 of   428    0 of   678    0 of  1106   0.00%     0.27%  meets
+   held      workload   12 dB    1 of   422    0 of   644    1 of  1066   0.09%     0.44%  meets
+   held      workload   10 dB    2 of   425    1 of   642    3 of  1067   0.28%     0.73%  meets
+   held      workload    8 dB    2 of   401    2 of   637    4 of  1038   0.39%     0.88%  meets
+   locked    awgn        none    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    awgn       14 dB    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    awgn       12 dB    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    awgn       10 dB    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    awgn        8 dB    0 of  1356    4 of 10465    4 of 11821   0.03%     0.08%  meets
+   locked    workload    none    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    workload   14 dB    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    workload   12 dB    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    workload   10 dB    0 of  1356    0 of 10467    0 of 11823   0.00%     0.03%  meets
+   locked    workload    8 dB    0 of  1355    9 of 10466    9 of 11821   0.08%     0.13%  meets
+   slip      awgn        none    0 of   345    0 of   498    0 of   843   0.00%     0.35%  meets
+   slip      awgn       14 dB    0 of   340    1 of   508    1 of   848   0.12%     0.56%  meets
+   slip      awgn       12 dB    0 of   333    0 of   504    0 of   837   0.00%     0.36%  meets
+   slip      awgn       10 dB    0 of   307    0 of   480    0 of   787   0.00%     0.38%  meets
+   slip      awgn        8 dB    0 of   314    0 of   452    0 of   766   0.00%     0.39%  meets
+   slip      workload    none    0 of   427    0 of   741    0 of  1168   0.00%     0.26%  meets
+   slip      workload   14 dB    1 of   431    1 of   700    2 of  1131   0.18%     0.56%  meets
+   slip      workload   12 dB    0 of   436    0 of   699    0 of  1135   0.00%     0.26%  meets
+   slip      workload   10 dB    1 of   417    0 of   680    1 of  1097   0.09%     0.43%  meets
+   slip      workload    8 dB    0 of   413    0 of   653    0 of  1066   0.00%     0.28%  meets
+   pooled: 35 of 35 rows bound their miss rate within 1% at 95%, 0 miss
+
+Every row meets its bar on the pooled count. The five rows that missed
+the bound on the base-9000 run now bound their rates at 0.44% (held, 12 dB),
+0.73% (held, 10 dB), 0.88% (held, 8 dB), 0.56% (slip, 14 dB) and 0.43%
+(slip, 10 dB). The locked rows miss 4 blocks at 8 dB on AWGN and 9 on the
+workload channel out of about 10,500 in the extension, where the base-9000
+run had none, and they bound their miss rate at 0.08% and 0.13%.
+
+The extension judged far fewer unlocked blocks than the rule's arithmetic
+expected: 452 to 741 a row, not 2,300 and more, because the number of
+unlocked blocks in a run does not grow with its length (51 to 74 a run at
+60,000 bits, 50 to 82 at 300,000). Where in a run they fall was not
+measured. The likely reason is that the opened loop, which still integrates
+at its smallest gains, pulls the phase in early in each run. The
+pooled unlocked rows hold 766 to 1,168 blocks, and at that size a true rate
+of 0.5% would bound at 1.0 to 1.2%, so the sample does not meet the aim the
+rule set for it. The verdicts stand as the rule defines them, and they rest
+on measured rates of at most 0.39%. A study that reaches the aim needs more
+runs a row, on further seed bases, not longer runs.
+
 The matched filters are the averaged rail waveforms of the model, at offsets
 -1, -1/2, 0, 1/2 and 1 bit around the on-time instant, scaled so that the
 largest coefficient is 31 (scale ``c = 36.8`` per unit envelope) and

@@ -17,7 +17,8 @@ row (R runs a row, two by default), and cases.py draws the noise from seed +
 held-out table, whose data and noise seeds no tuning run, default run or
 testbench case has used. Base 9000 with six runs a row gives the long
 held-out table, whose seeds (9001 to 9513, noise 10001 to 10513) no earlier
-run has used either. The
+run has used either. Base 30000 with nine runs of 300,000 bits, pooled with
+base 9000 (--pool-with 9000:6:60000), gives its extension. The
 noiseless eye centre runs keep seed 90 at every base, because they are a
 reference and judge no block.
 
@@ -165,10 +166,11 @@ def upper_bound(misses, n, confidence=0.95):
 # tuning runs and model tests below 2,700, the first table (base 1000, two
 # runs), the testbench cases (3001 to 3008, noise 4001 to 4008), the held-out
 # table (base 7000, two runs), the long held-out table (base 9000, six runs)
-# and a 3,000-bit trial of the pooled mode (base 40000, one run). The eye
-# centre runs keep seed 90 at every base.
+# a 3,000-bit trial of the pooled mode (base 40000, one run) and the
+# extension of the long table (base 30000, nine runs). The eye centre runs
+# keep seed 90 at every base.
 USED_SEEDS = [(1, 2700), (3001, 3008), (4001, 4008), (7001, 7114), (8001, 8114), (9001, 9514), (10001, 10514),
-              (40001, 40014), (41001, 41014)]
+              (40001, 40014), (41001, 41014), (30001, 30814), (31001, 31814)]
 POOLED_BAR = 0.01
 
 

@@ -318,7 +318,8 @@ def test_pooled_judge():
 
 
 def test_extension_seeds_fresh():
-    assert lock_study.fresh(30000, 9)
+    assert lock_study.fresh(50000, 9)
+    assert not lock_study.fresh(30000, 9)
     assert not lock_study.fresh(9000, 6)
     assert not lock_study.fresh(7000, 2)
     assert not lock_study.fresh(1000, 2)
