@@ -41,9 +41,326 @@ VDD and VSS are the block's TopMetal1 vertical straps, 3 um wide, one pair
 every 75.6 um across the whole width. The chip grid on TopMetal2 should drop
 vias onto every strap it crosses. The block's own static drop at the workload
 is 0.12% (1.43 mV) when fed at every strap (sign-off of r5, ``make signoff``
-at ``e25728f``). The chip-level budget of 3% per
-rail is split between the block and the grid above it, so the grid above
-has almost all of it.
+at ``e25728f``, and the same on 1.3 in the release 1.3.1 run). The
+chip-level budget of 3% per rail is split between the block and the grid
+above it, so the grid above has almost all of it.
+
+The block's power comes from ``make power`` on the final layout of 1.3,
+with sign-off's parasitics of each corner, in the release run of the record
+"Release 1.3.1". The workload is the testbench's sustained run at 30 Mbit/s
+with every clock at its signed-off period, and its activity is sign-off's
+simulation of that run on the final netlist. Scan shift is 1,000 shifts of
+random data through all eight chains at 25 MHz, after the chains were
+filled, with the functional clocks stopped and the other inputs at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - total (mW)
+     - internal
+     - switching
+     - leakage
+     - registers
+     - logic
+     - clock network
+     - SRAMs
+     - VDD current (mA)
+   * - workload
+     - slow
+     - 41.49
+     - 26.28
+     - 15.16
+     - 0.0490
+     - 20.64
+     - 13.38
+     - 7.24
+     - 0.226
+     - 38.4
+   * - workload
+     - typical
+     - 50.92
+     - 32.19
+     - 18.71
+     - 0.0109
+     - 25.03
+     - 16.58
+     - 9.04
+     - 0.272
+     - 42.4
+   * - workload
+     - fast
+     - 62.30
+     - 39.48
+     - 22.79
+     - 0.0248
+     - 30.28
+     - 20.42
+     - 11.23
+     - 0.376
+     - 47.2
+   * - scan shift
+     - slow
+     - 17.18
+     - 11.59
+     - 5.54
+     - 0.0498
+     - 9.25
+     - 5.13
+     - 1.84
+     - 0.951
+     - 15.9
+   * - scan shift
+     - typical
+     - 20.69
+     - 13.87
+     - 6.81
+     - 0.0111
+     - 10.89
+     - 6.34
+     - 2.30
+     - 1.154
+     - 17.2
+   * - scan shift
+     - fast
+     - 25.43
+     - 17.15
+     - 8.26
+     - 0.0249
+     - 13.24
+     - 7.80
+     - 2.88
+     - 1.511
+     - 19.3
+
+Both activities come from simulations without cell delays, so glitch power
+is left out. Leakage is highest at the slow corner (125 C), 0.049 mW on the
+workload and 0.050 mW in scan shift. The chip's budget should take the fast
+corner, 62.3 mW (47.2 mA) on the workload, and the tester's supply 25.4 mW
+(19.3 mA) in scan shift.
+
+By unit, on the workload at the typical corner, registers and SRAMs keep
+their hierarchy in the flat netlist. Each combinational cell is charged to
+the units whose registers and SRAMs it feeds, split equally where it feeds
+several, and the clock network (the buffers, inverters, muxes and clock
+gates from the clock pins to the registers) is one figure. The SRAMs' power
+is that of their own timing views, which the kit gives for each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - registers (mW)
+     - SRAMs (mW)
+     - logic (mW)
+     - total (mW)
+     - share
+   * - ``u_equalizer``
+     - 1,263
+     - 7.176
+     - 0.000
+     - 10.530
+     - 17.705
+     - 34.8%
+   * - clock network (944 cells)
+     - -
+     - -
+     - -
+     - -
+     - 9.048
+     - 17.8%
+   * - ``u_timing_recovery``
+     - 684
+     - 4.404
+     - 0.000
+     - 2.925
+     - 7.328
+     - 14.4%
+   * - ``u_traceback``
+     - 886
+     - 4.434
+     - 0.272
+     - 0.246
+     - 4.952
+     - 9.7%
+   * - ``u_viterbi``
+     - 402
+     - 2.259
+     - 0.000
+     - 1.080
+     - 3.339
+     - 6.6%
+   * - ``u_matched_filter``
+     - 414
+     - 2.411
+     - 0.000
+     - 0.561
+     - 2.972
+     - 5.8%
+   * - ``u_carrier_recovery``
+     - 287
+     - 1.833
+     - 0.000
+     - 0.924
+     - 2.756
+     - 5.4%
+   * - ``u_lock_detect``
+     - 136
+     - 0.733
+     - 0.000
+     - 0.124
+     - 0.858
+     - 1.7%
+   * - ``u_adc_fifo``
+     - 202
+     - 0.596
+     - 0.000
+     - 0.134
+     - 0.730
+     - 1.4%
+   * - ``u_axi_regs``
+     - 458
+     - 0.387
+     - 0.000
+     - 0.012
+     - 0.399
+     - 0.8%
+   * - ``u_byte_output``
+     - 48
+     - 0.282
+     - 0.000
+     - 0.007
+     - 0.290
+     - 0.6%
+   * - ``u_capture``
+     - 193
+     - 0.246
+     - 0.000
+     - 0.022
+     - 0.269
+     - 0.5%
+   * - spare cells and port diodes
+     - 44
+     - 0.206
+     - 0.000
+     - 0.000
+     - 0.206
+     - 0.4%
+   * - ``u_clock_reset``
+     - 14
+     - 0.060
+     - 0.000
+     - 0.000
+     - 0.060
+     - 0.1%
+   * - output ports only
+     - -
+     - 0.000
+     - 0.000
+     - 0.009
+     - 0.009
+     - 0.0%
+
+The grid's highest current at that power, from the segment currents of
+sign-off's IR analysis (``scripts/grid_current.py``), against the limits of
+the kit's "SG13G2 Process Specification", section 2.15 "Maximum Current
+Densities":
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - highest current
+     - width or cuts
+     - density
+     - limit
+     - used
+   * - Metal1
+     - 0.0595 mA
+     - 0.44 um
+     - 0.1353 mA/um
+     - 0.44 mA (1 mA/um)
+     - 13.5%
+   * - Metal1, off the grid wires
+     - 0.0547 mA
+     - 0.16 um
+     - 0.3418 mA/um
+     - 0.36 mA (narrow line)
+     - 15.2%
+   * - Metal4, off the grid wires
+     - 0.0036 mA
+     - 0.20 um
+     - 0.0181 mA/um
+     - 0.60 mA (narrow line)
+     - 0.6%
+   * - Metal5
+     - 0.0021 mA
+     - 1.80 um
+     - 0.0011 mA/um
+     - 3.60 mA (2 mA/um)
+     - 0.1%
+   * - TopMetal1
+     - 0.0000 mA
+     - 3.00 um
+     - 0.0000 mA/um
+     - 45.00 mA (15 mA/um)
+     - 0.0%
+   * - Via1
+     - 0.0596 mA
+     - 7 cuts
+     - 0.0085 mA/cut
+     - 0.4 mA a cut
+     - 2.1%
+   * - Via2
+     - 0.0596 mA
+     - 7 cuts
+     - 0.0085 mA/cut
+     - 0.4 mA a cut
+     - 2.1%
+   * - Via3
+     - 0.0596 mA
+     - 7 cuts
+     - 0.0085 mA/cut
+     - 0.4 mA a cut
+     - 2.1%
+   * - Via4
+     - 0.0596 mA
+     - 7 cuts
+     - 0.0085 mA/cut
+     - 0.4 mA a cut
+     - 2.1%
+   * - TopVia1
+     - 0.0596 mA
+     - 3 cuts
+     - 0.0199 mA/cut
+     - 1.4 mA a cut
+     - 1.4%
+
+The kit gives its limits for 11 years at 105 C and no derating, while the
+slow corner is at 125 C. The fast corner draws 1.11 times the typical
+current, which takes the rails to 15% of their limit. The analysis
+holds the TopMetal1 straps at the supply, since they are the block's pins,
+so their own current is for the chip's grid analysis. Segments that lie on
+no wire of the grid, the analysis's links from a rail to each cell's supply
+pin and the SRAMs' own pins on Metal4, are judged at the layer's minimum
+width, as a narrow line (at most 15.2% of that limit on Metal1).
+
+A later power recovery would start from the registers without a clock gate
+that load in fewer than half the cycles of the workload. Of the 3,948
+functional registers without a gate (1,039 sit behind the 18 clock gates),
+2,600 do: 2,335 on ``core_clk``, 100 on ``axi_clk`` and 165 on
+``adc_dclk``, in 691 groups that share an enable. They take 13.7 of the
+25.0 mW of register power (54.7%). Their clock pins draw an estimated
+8.7 mW, 41.7% of the clock power counted as the clock network's cells plus
+every flop's clock pin (20.9 mW). The load fraction is the share of cycles
+in which the register's enable, found from the netlist around its data
+input, is at its load value. ``scripts/gating_candidates.py`` estimates
+that a clock gate on each enable would save about 4.9 mW, 9.7% of the
+block's 50.9 mW. The estimate counts the flops' clock pins against the
+gates' own and leaves out the clock tree's leaf wires, the feedback logic a
+gate makes redundant, and glitches.
 
 Antennas
 --------
@@ -335,9 +652,11 @@ Views
 
 ``make handoff`` writes the views of the final layout into
 ``build/flow/eq6/handoff_1.3/`` (the run folder of ``EQ_TAPS``). Every view
-below comes from the final database of release 1.3, and all but the GDS were
-written by one ``make handoff`` run on its DEF. The run record "Release 1.3"
-gives that run and the checksums, and "Hand-off views of r5" describes how
+below comes from the final database of release 1.3, and all but the GDS and
+the power figures were written by one ``make handoff`` run on its DEF. The
+column "power" says which views carry power; none of them carries the
+block's power figures, which ``make power`` writes beside them. The run
+record "Release 1.3.1" gives that run and the checksums, and "Hand-off views of r5" describes how
 each view is built. ``make handoff-1.2`` and ``make handoff-1.1`` write the
 views of the earlier releases into ``handoff_1.2/`` and ``handoff_1.1/``.
 
@@ -347,28 +666,33 @@ views of the earlier releases into ``handoff_1.2/`` and ``handoff_1.1/``.
    * - file
      - corner
      - mode
+     - power
      - made by
      - leaves out
    * - ``soqpsk_demod.gds``
      - all
      - all
+     - none
      - the flow's GDS merge in ``make gds`` with the Activ fill added to its
        top cell, copied
      - TopMetal2 fill, which is the chip's
    * - ``soqpsk_demod.lef``
      - all
      - all
+     - supply pins only
      - ``flow/handoff/abstract.tcl`` (``write_abstract_lef``), layout tool
      - the wiring under the obstructions, which cover Metal1 to TopMetal1
        over the whole block
    * - ``soqpsk_demod.v``
      - all
      - all
+     - none
      - ``flow/handoff/abstract.tcl`` (``write_verilog``), layout tool
      - supply pins and supply nets
    * - ``soqpsk_demod_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - each its own
      - both
+     - none
      - ``flow/handoff/extract.tcl``, OpenRCX with the kit's nominal rules,
        capacitance scaled by ``*C_UNIT`` (1.12, 1, 0.88), on the copy with
        its fill tied to VSS (``flow/fill/tie_fill.tcl``)
@@ -377,12 +701,14 @@ views of the earlier releases into ``handoff_1.2/`` and ``handoff_1.1/``.
    * - ``soqpsk_demod_func.sdc``, ``soqpsk_demod_shift.sdc``
      - all
      - each its own
+     - none
      - ``flow/handoff/standalone_sdc.tcl`` from ``constraints/``, openroad
      - the flow's extra setup margin before the clock tree
    * - ``soqpsk_demod_func_slow.lib`` and the five others
        (``MODE_CORNER``)
      - each its own
      - each its own
+     - none: supply pins and the leakage unit, no power tables
      - ``flow/handoff/timing_view.tcl`` (``write_timing_model``), layout
        tool, one session for each
      - the driving cell, exceptions with ``-to`` or ``-through``, and all
@@ -390,21 +716,34 @@ views of the earlier releases into ``handoff_1.2/`` and ``handoff_1.1/``.
    * - ``clock_schedule.csv``
      - slow
      - func
+     - none
      - ``scripts/clock_report.tcl``, openroad
      - the typical and fast corners
    * - ``hold_buffers.txt``
      - each
      - each
+     - none
      - ``scripts/hold_buffer_report.tcl``, layout tool, tabled by
        ``flow/handoff/hold_table.py``
      - the failing or nearest paths themselves
    * - ``soqpsk_demod_spares.csv``
      - all
      - all
+     - none
      - ``flow/spare/spare_map.py`` from the final DEF, written only when
        the plan's spare rules hold
      - the port diodes, which are one ``port_diode_PORT`` on each input
        port's net
+   * - ``power_runs.csv``, ``power_units_func_typical.csv``,
+       ``gating_candidates.csv``, ``grid_current.csv`` in
+       ``build/flow/eq6/power/``
+     - slow, typical, fast
+     - both
+     - the block's power by corner, mode and unit, with the grid's current
+       density (Power, above)
+     - ``make power`` (``scripts/power_report.tcl`` in openroad and the
+       scripts it names), not ``make handoff``
+     - glitch power; the TopMetal1 straps' own current
 
 The corners are those of sign-off. The slow corner takes the cells at
 1.08 V and 125 C with the SRAMs' slow view, the typical one 1.2 V and 25 C,
