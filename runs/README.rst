@@ -180,6 +180,20 @@ um2 of placed cells and macros.
      - 0
      - 1,042,471
      - ``release_1.3.rst``
+   * - the same layout (release 1.3.1)
+     - 6
+     - clean checkout of ``fc7a749``, moved to ``c048276`` for sign-off;
+       the four layouts rebuilt as the same files, whole sign-off of the
+       four configurations under their new names (1.2 and 1.3 OPEN on
+       TM2.c), own checks, power and its fault cases, the fill's bound,
+       the lock study's extension, hand-off, port slack, release run
+     - +0.423 (+0.270 with fill tied to ground)
+     - 0.00
+     - +0.079
+     - 0
+     - 0
+     - 1,042,471
+     - ``release_1.3.1.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -252,4 +266,6 @@ applied by make to a copy (record "Release 1.1.1"). Release 1.2 fills 1.1's
 final database without changing a cell or a wire (record "Release 1.2"). Release
 1.3 adds spare cells, their tie cells and port diodes to 1.1's final database
 as a base-layer ECO, with every cell of 1.1 in place, and fills the result
-(record "Release 1.3").
+(record "Release 1.3"). Release 1.3.1 hands off 1.3's layout unchanged, with
+the block's power, the lock study's extension and the configurations
+renamed (record "Release 1.3.1").
