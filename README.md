@@ -19,72 +19,90 @@ and the SRAM, which takes no fill on Metal2, on the right.
 
 ## Status
 
-**Release 1.3** is commit `02450d2`. It is release 1.1 with spare cells for
-later metal-only fixes and an antenna diode on the input ports, added as one
-base-layer ECO on 1.1's final database (`flow/spare/spare.tcl`), and then
-filled by release 1.2's fill stage unchanged. The ECO places 528 spare cells
-in 44 groups (twelve kinds each: two inverters, `nand2`, `nor2`, `nand3`,
-`a21oi`, `o21ai`, `a22oi`, `xnor2`, `mux2`, `buf_4` and the scan flop with
-reset), 176 tie cells that hold every spare input low, and one
-`sg13g2_antennanp` on each of 98 input port nets. No cell of 1.1 moves, is
-resized or goes; the router rebuilt only the 176 tie nets, the 98 port nets
-and the 44 clock leaf nets that took a spare flop, with every other net held.
-The final DEFs of 1.0, 1.1 and 1.2 stay byte for byte as they were (sha256
-`adc268ed`, `6fb0a950`, `db57b4db`). The plan's section "Spare cells and
-port diodes" gives the mix, count, places, tie-offs and names, and the
-record "Release 1.3" (`runs/release_1.3.rst`) gives the runs. All figures
-below come from the release run of that record, a clean checkout of
-`8420e3b` with an empty `build/`, moved to `02450d2` after `make signoff`
-for two faults that it found outside the layout (below), unless a row names
-another run.
+**Release 1.3.1** is commit `ae4017b`. It hands off release 1.3's
+layout unchanged, byte for byte (final DEF sha256 `85c89eb2`, GDS
+`b3ff9fde`; 1.0, 1.1 and 1.2 stay `adc268ed`, `6fb0a950` and `db57b4db`),
+and adds what the chip needs beside it:
 
-![spare groups and port diodes over the floorplan (make picture-spare)](doc/spare_groups.png)
+- The block's power for the chip's budget, package, grid and tester: total
+  and split at the slow, typical and fast corners on the workload and in
+  scan shift, with the average current on VDD, power by unit, the grid's
+  highest current density against the kit's limits, and where a later
+  power recovery would start (integration notes, Power; `make power`).
+- The lock study's five listed misses judged again, once, on an extension
+  whose rule the plan fixed before it ran (plan, Constants). Every row now
+  meets its bar on the pooled count, though on fewer blocks than the rule
+  aimed for (Known limitations).
+- The release that the chip takes signs off under the block's name, so its
+  lock check holds it to the locked limits of that name as well as
+  comparing the copies. Releases 1.0 to 1.2 carry the names
+  `soqpsk_demod-1.0` to `soqpsk_demod-1.2` with records of their own, in
+  files still named after the block, so their lock checks read the locked
+  limits too.
 
-`make signoff` rebuilt the four layouts (final DEFs `adc268ed`, `6fb0a950`,
-`db57b4db` and, for 1.3, `85c89eb2`; 1.3's GDS `b3ff9fde`) and signed each
-off under its own configuration. It found that one record cannot serve
-four configurations of one name, since 1.3's exceptions cover 224
-endpoints (the diodes of the three reset inputs are endpoints under both
-reset exceptions) and the others' 218, and that a fault case still looked
-for 1.2's layer. Since `7798aa7` 1.3's configurations are named
-`soqpsk_demod-1.3`, a variant of the block's name with its own record, and
-`94c16f8` mends the fault case. On `02450d2`, with the same build, whole
-runs of each configuration read:
+No RTL, constraint or layout input changed. The record "Release 1.3.1"
+(`runs/release_1.3.1.rst`) gives the runs. All figures below come from its
+release run, a clean checkout of `fc7a749` with an empty `build/` that
+built the four layouts and ran the lock study, moved to `c048276`
+(configuration names and records, no layout input) before `make signoff`,
+unless a row names another run.
 
-    SIGNOFF PASS soqpsk_demod: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS soqpsk_demod: 31 passed; not applicable: rebuilt, levels, faults
-    SIGNOFF OPEN soqpsk_demod (not signed off): 29 passed; open: drc, goals; not applicable: rebuilt, levels, faults
-    SIGNOFF OPEN soqpsk_demod-1.3 (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, faults
+`make signoff` signed off each layout under its own configuration:
+
+    SIGNOFF PASS soqpsk_demod-1.0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS soqpsk_demod-1.1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN soqpsk_demod-1.2 (not signed off): 29 passed; open: drc, goals; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN soqpsk_demod (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, faults
 
 The lines are release 1.0 (`signoff/soqpsk_demod.toml`), 1.1
-(`signoff/soqpsk_demod_lock.toml`), 1.2 (`signoff/soqpsk_demod_fill.toml`)
-and 1.3 (`signoff/soqpsk_demod_spare.toml`). Releases 1.0 and 1.1 are signed
-off. Releases 1.2 and 1.3 are OPEN, not signed off, and nothing in them
-fails. Each open item stands in `signoff/pending` with its reason:
+(`signoff/release_1.1/soqpsk_demod.toml`), 1.2
+(`signoff/release_1.2/soqpsk_demod.toml`) and 1.3
+(`signoff/soqpsk_demod_spare.toml`). Each one's lock check read "2 of 2
+items passed": the copies equal the locked files, and the configuration
+includes the locked `soqpsk_demod.limits.toml`. Releases 1.0 and 1.1 are
+signed off. Releases 1.2 and 1.3 are OPEN, not signed off, and nothing in
+them fails. Each open item stands in `signoff/pending` with its reason:
 
-- `drc`, rule TM2.c (1.2 and 1.3; a `tool:` row keyed `soqpsk_demod*`):
+- `drc`, rule TM2.c (1.2 and 1.3; `tool:` rows keyed by 1.3's two
+  configuration files and by 1.2's name, so that none covers 1.0 or 1.1):
   TopMetal2's global minimum of 25%. Sign-off holds the block to the kit's
   chip-level rule, but the specification and the locked limits leave
   TopMetal2 over the block to the chip's grid, and the block draws nothing
   there (0.00%). The integration notes ask the chip to fill it. Tried again
-  on 1.3 with sign-off 1.6d: unchanged.
+  in this run with sign-off 1.6d: unchanged.
 - `goals`, zero nets rerouted (1.2 only, a `tool:` row). Sign-off's
   `frozen` check counts all fill shapes as one net named `fill`, so any
   fill-only ECO reads 1. `make fill-wiring` stands in: every net of 1.1
   keeps its connections and wiring in 1.2. Tried again: unchanged. Release
   1.3's goals count the fill in its bound of 319 and pass.
 
-`signoff run signoff/soqpsk_demod_spare.toml --release` (1,935 s), where
+`signoff run signoff/soqpsk_demod_spare.toml --release` (1,317 s), where
 nothing may be open, fails on TM2.c and nothing else:
 
-    SIGNOFF FAIL soqpsk_demod-1.3 (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+    SIGNOFF FAIL soqpsk_demod (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
 
 `make handoff` then wrote 1.3's views with the spare map and read them
 back, `make handoff-compare` set them beside 1.2's, and every own check
 passed on 1.3, with sign-off's parasitics and with the fill's bound.
 
-Sign-off's density check on 1.1 (record "Release 1.2"), 1.2 and 1.3 (this
-release run):
+**Release 1.3** (`02450d2`), the layout that 1.3.1 hands off, is release
+1.1 with spare cells for later metal-only fixes and an antenna diode on the
+input ports, added as one base-layer ECO on 1.1's final database
+(`flow/spare/spare.tcl`), and then filled by release 1.2's fill stage
+unchanged. The ECO places 528 spare cells in 44 groups (twelve kinds each:
+two inverters, `nand2`, `nor2`, `nand3`, `a21oi`, `o21ai`, `a22oi`,
+`xnor2`, `mux2`, `buf_4` and the scan flop with reset), 176 tie cells that
+hold every spare input low, and one `sg13g2_antennanp` on each of 98 input
+port nets. No cell of 1.1 moves, is resized or goes; the router rebuilt
+only the 176 tie nets, the 98 port nets and the 44 clock leaf nets that
+took a spare flop, with every other net held. The plan's section "Spare
+cells and port diodes" gives the mix, count, places, tie-offs and names,
+and the record "Release 1.3" gives its runs.
+
+![spare groups and port diodes over the floorplan (make picture-spare)](doc/spare_groups.png)
+
+Sign-off's density check on 1.1 (record "Release 1.2"), 1.2 and 1.3 (the
+release 1.3.1 run):
 
 | layer | limits | release 1.1 | release 1.2 | release 1.3 |
 |---|---|---|---|---|
@@ -118,6 +136,7 @@ that bound.
 | 1.1.1 | `a69974e` | same layout as 1.1; the ECO kept as a patch (`eco/lock_detect.patch`) with its own sign-off configuration (`signoff/soqpsk_demod_lock.toml`); antenna figures of the abstract checked against the final database | `make gds-1.1` on main, or `make signoff` at `a69974e` |
 | 1.2 | `a0f3724` | release 1.1 filled to the kit's density rules as a fill-only ECO on its final database, with its own sign-off configuration (`signoff/soqpsk_demod_fill.toml`); repeatable GDS; hand-off parasitics with the fill's bound | `make signoff` on main: builds 1.0, the 1.1 ECO on it and the fill on 1.1, and signs off all three |
 | 1.3 | `02450d2` | release 1.1 with 528 spare cells in 44 groups, 176 tie cells and a diode on 98 input port nets, as a base-layer ECO on 1.1's final database, filled by 1.2's stage, with its own sign-off configuration (`signoff/soqpsk_demod_spare.toml`); spare map in the hand-off | `make signoff` on main: builds 1.0, 1.1, 1.2 and 1.3 and signs off all four |
+| 1.3.1 | `ae4017b` | same layout as 1.3; the block's power for the chip (`make power`); the lock study's extension pooled with the long held-out run (`make lock-study`); 1.3 signs off under the block's name, 1.0 to 1.2 under `soqpsk_demod-1.0` to `-1.2`, every configuration held to the locked limits | `make signoff` on main, then `make lock-study` |
 
 A fresh checkout lists no tags, so this table stands in for them.
 
@@ -128,6 +147,33 @@ fill tied to ground), Liberty models for each corner and mode, the clock
 schedule with its achieved latencies, the hold-buffer table and the spare
 map. `make handoff-compare` writes 1.2's beside them and compares the two. The
 integration notes list the views and what changed for the chip.
+
+Closed in release 1.3.1:
+
+- Power for the chip (integration notes, Power): on the workload 41.5,
+  50.9 and 62.3 mW at the slow, typical and fast corners (38.4, 42.4 and
+  47.2 mA on VDD). At the typical corner that is 32.2 mW internal, 18.7 mW
+  switching and 0.011 mW leakage, or 25.0 mW in registers, 16.6 mW in
+  logic, 9.0 mW in the clock network and 0.27 mW in the SRAMs. Leakage is
+  highest at the slow corner, 0.049 mW on the workload and 0.050 mW in
+  shift. Scan shift at 25 MHz with random data through every chain takes
+  17.2, 20.7 and 25.4 mW (15.9, 17.2 and 19.3 mA). The largest unit is the
+  equalizer, 17.7 mW (34.8%). The grid's highest current density is 0.135
+  mA/um on the Metal1 rails, 13.5% of the kit's 1 mA/um ("SG13G2 Process
+  Specification", section 2.15), and the vias take at most 2.1% of theirs.
+  Of the 3,948 registers without a clock gate, 2,600 load in fewer than
+  half the workload's cycles. They take 54.7% of the register power, and a
+  clock gate on each of their 691 enables would save about 4.9 mW (9.7%).
+  Each judging script fails on a bad input (`make power-faults`), and the
+  hand-off's table of views says which views carry power. None carries the
+  block's figures, which `make power` writes beside them.
+- The lock study's misses: the extension ran once on seeds no earlier run
+  used, under the rule written first in the plan, and every one of the 35
+  rows meets its bar on the blocks pooled with the long held-out run
+  (unlocked rows bound at 0.26 to 0.88%, locked rows at 0.03 to 0.13%).
+- Every configuration's lock line reads "2 of 2", 1.3's under the block's
+  name, and the `tool:` rows on TM2.c cover exactly 1.2's and 1.3's
+  configurations.
 
 Closed in release 1.3:
 
@@ -179,13 +225,14 @@ Closed in release 1.3:
   byte-repeatable GDS (`make gds-repeat`; the release build and the working
   build gave the same file, sha256 `b3ff9fde`).
 
-Still open, for the reasons under Known limitations: the `tool:` row of
+Still open, for the reasons under Known limitations: the `tool:` rows of
 1.2 and 1.3 (TM2.c), the 1.2 row on nets rerouted, the coupling of fill to
-the SRAMs' array, five rows of the long held-out lock study whose 95% bound exceeds 1% (1.10% to 1.56%, listed
-misses), and four mutants that survive sign-off's general mutant draw.
+the SRAMs' array, the lock study's sample, which falls short of the size
+its rule aimed for, and four mutants that survive sign-off's general mutant
+draw.
 
-| target | limit | release 1.0 | release 1.1 and 1.1.1 | release 1.2 | release 1.3 | source |
-|---|---|---|---|---|---|---|---|
+| target | limit | release 1.0 | release 1.1 and 1.1.1 | release 1.2 | release 1.3 and 1.3.1 | source |
+|---|---|---|---|---|---|---|
 | setup, both modes, slow corner with OCV | met | +0.405 ns (func), +21.8 ns (shift) | +0.409 ns (func), +21.8 ns (shift) | +0.409 ns and +21.8 ns without fill; +0.261 and +21.3 ns with fill tied to ground | +0.423 ns and +21.8 ns without fill; +0.270 and +21.3 ns with fill tied to ground | sign-off; `make fill-bound` |
 | hold, both modes, slow and fast corners | met | +0.346 and +0.086 ns | +0.339 and +0.084 ns | +0.339 and +0.084 ns; +0.345 and +0.085 ns with fill tied to ground | +0.326 and +0.079 ns; +0.339 and +0.080 ns with fill tied to ground | sign-off; `make fill-bound` |
 | `core_clk` insertion delay, slow | 2.7 ns at most | 2.190 ns | 2.190 ns | 2.190 ns; 2.300 ns with fill tied to ground | 2.193 ns; 2.304 ns with fill tied to ground | `make own-checks`; `make fill-bound` |
@@ -205,6 +252,14 @@ misses), and four mutants that survive sign-off's general mutant draw.
 | `TIMING_LOCK` in locked / unlocked blocks, 8 dB and up | 99% at least / 1% at most | fails (3 of 452 at 8 dB) | 100% / at most 0.8% | as 1.1 | as 1.1 | model, `model/lock_study.py` |
 | the same on held-out seeds | 99% at least / 1% at most | fails (3 of 452 at 8 dB) | 100% / 0% | as 1.1 | as 1.1 | model, `lock_study.py --seed-base 7000` |
 | the same, long held-out run, and its 95% bound | rate and bound within 1% | not run | not run | rates 100% / at most 0.50%; bounds within 1% on 30 of 35 rows, 1.10 to 1.56% on five | as 1.2 | model, `lock_study.py --seed-base 9000 --runs 6` |
+| the same, pooled with an extension on new seeds, each row judged once | bound within 1% (locked rows 99%) | not run | not run | not run | 35 of 35 rows meet; unlocked bounds 0.26 to 0.88%, locked 0.03 to 0.13% (1.3.1) | model, `make lock-study` |
+| power, workload, slow / typical / fast corner | none, figures for the chip's budget | not run | not run | not run | 41.5 / 50.9 / 62.3 mW; 38.4 / 42.4 / 47.2 mA on VDD | `make power` |
+| power split, workload, typical corner | none | not run | not run | not run | internal 32.2, switching 18.7, leakage 0.011 mW; registers 25.0, logic 16.6, clock network 9.0, SRAMs 0.27 mW | `make power` |
+| leakage, highest corner (slow) | none | not run | not run | not run | 0.049 mW on the workload, 0.050 mW in shift | `make power` |
+| scan shift at 25 MHz, random data, slow / typical / fast | none | not run | not run | not run | 17.2 / 20.7 / 25.4 mW; 15.9 / 17.2 / 19.3 mA | `make power` |
+| largest unit, workload, typical | none | not run | not run | not run | `u_equalizer` 17.7 mW, 34.8%; clock network 9.0 mW, 17.8% | `make power` |
+| grid current density, highest, typical workload | kit's limits, "SG13G2 Process Specification" 2.15 | not run | not run | not run | Metal1 rails 0.135 mA/um (13.5% of 1 mA/um); vias at most 2.1% | `make power` |
+| registers without a clock gate loading in under half the cycles, and what gating them would save | none | not run | not run | not run | 2,600 registers, 54.7% of register power; gating them would save about 4.9 mW (9.7%) | `make power` |
 | input port budgets, worst setup (slow) and hold (fast), functional: converter, AXI, `fs_ready` | met | not run | as 1.2 | +7.714/+0.855, +5.026/+0.175, +1.521/+0.195 ns | +7.690/+0.865, +5.005/+0.179, +1.512/+0.197 ns | `make port-slack` |
 | spare cells | about 1% of logic cells, in groups | none | none | none | 528 in 44 groups (1.01%), 176 tie cells; each gate kind within 251 um of every logic cell, a flop within 286 um | `make spare-map` |
 | input port diodes | one on each input with a gate | 1 (antenna repair) | 1 | 1 | 99 (98 added) | `make spare-map` |
@@ -257,9 +312,13 @@ diodes protect the input gates; none of them is logic of the design.
   (a `tool:` row). Release 1.2 is OPEN on TM2.c and on the goal of zero
   nets rerouted, which sign-off's count of the fill as one net cannot meet
   on any fill (a `tool:` row; `make fill-wiring` stands in).
-- Release 1.3's configurations carry the name `soqpsk_demod-1.3` and a
-  record of their own, because 1.3 has six more endpoints under the timing
-  exceptions than 1.0 to 1.2, which keep the record of `soqpsk_demod`.
+- Releases 1.0 to 1.2 sign off under the names `soqpsk_demod-1.0` to
+  `soqpsk_demod-1.2`, each with a record of its own, since one record per
+  name cannot hold 1.3's 224 excepted endpoints and the others' 218, and
+  the released layout takes the block's name. Their files keep the block's
+  name, because sign-off's lock check reads the locked limits of the
+  file's name too. A pending row keyed by the block's name would therefore
+  also cover 1.0 to 1.2, so 1.3's rows are keyed by its files.
 - Sign-off's extraction does not see fill, so sign-off's timing, power and
   own checks on its parasitics are those of the block without fill. The
   fill's effect is bounded by our own run with the fill tied to ground
@@ -275,11 +334,26 @@ diodes protect the input gates; none of them is logic of the design.
   no macro metal. The datasheet gives no rule for metal over the macro and
   its timing views are characterised without it, so the fill's coupling to
   the array's Metal4 is neither stated by the kit nor measured here.
-- Five rows of the long held-out lock study (unlocked blocks on the
-  workload channel at 8 to 14 dB) have one or two blocks with
-  `TIMING_LOCK` set, 0.23 to 0.50%, so their one-sided 95% bounds are 1.10
-  to 1.56%, over the 1% bar. They stand as listed misses (plan, Constants).
-  The locked and unlocked margins there overlap (202 against 286).
+- The lock study's extension judged 452 to 741 unlocked blocks a row, not
+  the 2,300 and more that its rule expected, because a run's unlocked
+  blocks do not grow with its length. Every row meets its bar on the pooled
+  count, on measured rates of at most 0.39%, but at the pooled sizes
+  reached (766 to 1,168 unlocked blocks) a true rate of 0.5% would bound at
+  1.0 to 1.2%, so the sample falls short of the aim the rule set (plan,
+  Constants). A further study needs more runs a row, not longer ones. The
+  locked and unlocked margins overlap on the workload channel (174 against
+  274 at 8 dB in the extension).
+- Power: both activities come from simulations without cell delays, so
+  glitch power is left out, and the shift figure is for random data, which
+  a real pattern set may exceed or not reach. The grid's current densities
+  come from sign-off's static analysis at the typical workload. The kit
+  gives its limits for 105 C, with no derating for the slow corner's
+  125 C, and the TopMetal1 straps' own current is left to the chip's
+  analysis. The gating
+  estimate counts the flops' clock pins only, takes each enable's duty as
+  its share of cycles (exact only for enables launched by the register's
+  own clock), and missed the enable of 49 registers that have one in the
+  RTL.
 - The highest antenna ratio of the stricter deck is 199.96 of 200, inside
   the block and without the chip's wires, on 1.1, 1.2 and 1.3 (six gates
   above 180 on 1.3's margin run, none within 80 um of the die edge). The
@@ -327,10 +401,12 @@ and `make gds-1.3` (or `make gds`) adds the spare cells and port diodes to
 1.1's final database (`make spare`) and fills the result. `make signoff`
 builds every stage that is out of date, runs the whole sign-off of the four
 configurations (`signoff/soqpsk_demod.toml` for 1.0,
-`signoff/soqpsk_demod_lock.toml` for 1.1, `signoff/soqpsk_demod_fill.toml`
-for 1.2, `signoff/soqpsk_demod_spare.toml` for 1.3), the project's own
-checks on 1.3, the reset-domain check, the fault cases of the patch plan,
-its except list and the patch, the fill's own checks (`fill-wiring`,
+`signoff/release_1.1/soqpsk_demod.toml` for 1.1,
+`signoff/release_1.2/soqpsk_demod.toml` for 1.2,
+`signoff/soqpsk_demod_spare.toml` for 1.3), the project's own checks on
+1.3, `make power` with its fault cases (`make power-faults`), the
+reset-domain check, the fault cases of the patch plan, its except list and
+the patch, the fill's own checks (`fill-wiring`,
 `fill-capacitance`, each with its fault case), the spare stage's
 (`spare-map`, the spare rules and the map, with its fault case;
 `spare-fill-wiring`, every net of the spare stage unchanged by the fill),
@@ -346,9 +422,11 @@ with sign-off's parasitics. `make spare-extra-rules` runs the kit's extra
 rules on the 1.3 GDS through sign-off (about two hours), and `make
 kit-decks` the stricter antenna deck (about half an hour); neither is part
 of `make signoff`. `make picture-spare` draws `doc/spare_groups.png`.
-CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of `02450d2`
-in 1,974 s, beside a sign-off run that held most cores, and on `9b3a903`
-alone in 1,379 s.
+`make lock-study` runs the lock study's extension pooled with the long
+held-out run (about an hour with six workers), outside `make signoff`.
+CI (`.ci/run`, which calls `make ci`) passed on a fresh clone of `f5f584a`
+in about 1,725 s (`make ci` 1,699 s), beside the release run's sign-off at
+lower priority; the commits after it change documents and records only.
 
 ## Tools needed
 
