@@ -530,12 +530,510 @@ def microwatts(value):
     return f"{value * 1e6:.1f}"
 
 
+# planned clock gates
+
+GROUP_COLUMNS = ["group", "unit", "clock", "gates", "registers", "enable"]
+
+
+def read_groups(path):
+    try:
+        with open(path, newline="") as source:
+            rows = list(csv.reader(source))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        raise CheckError(f"cannot read the groups file {path}: {error}")
+    if not rows or rows[0] != GROUP_COLUMNS:
+        raise CheckError(f"{path}: header is not {','.join(GROUP_COLUMNS)}")
+    plan = []
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) != len(GROUP_COLUMNS):
+            raise CheckError(f"{path}:{number}: {len(row)} columns, not {len(GROUP_COLUMNS)}")
+        entry = dict(zip(GROUP_COLUMNS, row))
+        try:
+            entry["gates"] = int(entry["gates"])
+            entry["pattern"] = re.compile(entry["registers"])
+        except (ValueError, re.error) as error:
+            raise CheckError(f"{path}:{number}: {error}")
+        if entry["gates"] < 1:
+            raise CheckError(f"{path}:{number}: group {entry['group']} has no gate")
+        if any(other["group"] == entry["group"] for other in plan):
+            raise CheckError(f"{path}:{number}: group {entry['group']} is given twice")
+        plan.append(entry)
+    if not plan:
+        raise CheckError(f"{path}: no groups")
+    return plan
+
+
+def read_internal(path):
+    with open(path) as source:
+        rows = csv.reader(source, delimiter="\t")
+        next(rows)
+        return {row[0]: float(row[2]) for row in rows}
+
+
+def clock_path(design, net, cache):
+    """Buffers, inverters and clock gates from a clock pin's net back to the port."""
+    if net not in cache:
+        driver = design.driver.get(net)
+        if driver is None or driver[0] == "port":
+            cache[net] = ()
+        else:
+            source, pin = driver
+            cell = design.instances[source]
+            if cell.kind == "clock_gate":
+                cache[net] = (source,) + clock_path(design, design.pins[source][cell.gate_clock], cache)
+            else:
+                (through,) = design.active_inputs(source, pin)
+                cache[net] = (source,) + clock_path(design, design.pins[source][through], cache)
+    return cache[net]
+
+
+def logic_driver(design, net):
+    source = design.driver.get(net)
+    if source is None or source[0] == "port":
+        return None
+    instance, output = source
+    cell = design.instances[instance]
+    if cell.kind != "logic" or output not in cell.functions:
+        return None
+    return instance, output
+
+
+def cone_nets(design, root, max_depth):
+    depth = {root: 0}
+    pending = [root]
+    while pending:
+        net = pending.pop()
+        driver = logic_driver(design, net)
+        if driver is None or depth[net] >= max_depth or design.value(net) is not None:
+            continue
+        for pin in design.active_inputs(*driver):
+            other = design.pins[driver[0]][pin]
+            if other not in depth or depth[other] > depth[net] + 1:
+                depth[other] = depth[net] + 1
+                pending.append(other)
+    return set(depth)
+
+
+def held_by(design, root, q_net, forced, max_depth, max_leaves=12):
+    """Whether D equals Q in every state in which the forced nets hold their values."""
+    value = {}
+    expanded = set()
+
+    def resolve(net, depth):
+        if net in value:
+            return value[net]
+        result = forced.get(net, design.value(net))
+        driver = logic_driver(design, net)
+        if result is None and net != q_net and driver is not None and depth < max_depth:
+            instance, output = driver
+            known = {}
+            for pin in sorted(function_pins(design.instances[instance].functions[output])):
+                other = design.pins[instance].get(pin)
+                bit = None if other is None else resolve(other, depth + 1)
+                if bit is not None:
+                    known[pin] = bit
+            result = design.output_constant(design.instances[instance], output, known)
+            expanded.add(net)
+        value[net] = result
+        return result
+
+    if resolve(root, 0) is not None:
+        return False
+
+    # the cone that still matters with the constants in place
+    leaves = []
+    drivers = {}
+    pending = [root]
+    while pending:
+        net = pending.pop()
+        if net in drivers or net in leaves or value.get(net) is not None:
+            continue
+        if net not in expanded:
+            leaves.append(net)
+            if len(leaves) > max_leaves:
+                return False
+            continue
+        instance, output = logic_driver(design, net)
+        cell = design.instances[instance]
+        tree = cell.functions[output]
+        known = {pin: value[design.pins[instance][pin]] for pin in function_pins(tree)
+                 if pin in design.pins[instance] and value.get(design.pins[instance][pin]) is not None}
+        active = [pin for pin in function_pins(tree) if pin in design.pins[instance]
+                  and design.depends(cell, output, pin, known)]
+        drivers[net] = (instance, output, known, active)
+        pending.extend(design.pins[instance][pin] for pin in active)
+    if q_net not in leaves:
+        return False
+
+    full = (1 << (1 << len(leaves))) - 1
+    masks = dict(zip(leaves, leaf_patterns(len(leaves))))
+
+    def mask(net):
+        if net not in masks:
+            instance, output, known, active = drivers[net]
+            tree = design.instances[instance].functions[output]
+            values = {pin: full if bit else 0 for pin, bit in known.items()}
+            values.update({pin: mask(design.pins[instance][pin]) for pin in active})
+            values.update({pin: 0 for pin in function_pins(tree) if pin not in values})
+            masks[net] = evaluate_masks(tree, values, full)
+        return masks[net]
+
+    return mask(root) == masks[q_net]
+
+
+def match_groups(plan, registers):
+    members = {}
+    for entry in plan:
+        members[entry["group"]] = [name for name in registers if entry["pattern"].search(name)]
+        if not members[entry["group"]]:
+            raise CheckError(f"group {entry['group']}: pattern {entry['registers']} matches no register")
+    return members
+
+
+def estimate_groups(plan, context):
+    """Saving of the planned gates: each group's flop clock pins in the cycles its gate is closed, less the
+    gates, with the flop energy taken from the Liberty and again from the power table."""
+    design = context["design"]
+    activity = context["activity"]
+    power = context["power"]
+    frequency = context["frequency"]
+    gated_by = context["gated_by"]
+    clock_of = context["clock_of"]
+    enables = context["enables"]
+    clock_pin = context["clock_pin"]
+    liberty = context["groups"]
+    voltage = context["voltage"]
+    transition = context["transition"]
+    block_power = context["block_power"]
+    functional = context["functional"]
+    candidates = set(context["candidates"])
+    max_depth = context["cone_depth"]
+
+    def pin_cap(name):
+        cell = design.instances[name]
+        return pin_capacitance(liberty[cell.name], next(iter(cell.clock_pins))) * 1e-12
+
+    def change_rate(name):
+        cell = design.instances[name]
+        key = next((f"{name}.{pin}" for pin in cell.outputs() if pin in design.pins[name]), None)
+        if key not in activity or not frequency.get(name):
+            return 0.0
+        return activity[key][0] / frequency[name]
+
+    # members of each group
+    members = context["members"]
+    owner = {}
+    overlap = collections.Counter()
+    for entry in plan:
+        for name in members[entry["group"]]:
+            if name in owner:
+                overlap[entry["group"]] += 1
+            else:
+                owner[name] = entry["group"]
+
+    # Calibration. A flop on a running, ungated clock whose other pins never
+    # toggle spends only clock-pin internal energy in the table. The table
+    # books the pin's C*V^2 to the driver of the clock net, so it is added back.
+    samples = collections.defaultdict(list)
+    for name in context["registers"]:
+        if gated_by.get(name) or not frequency.get(name):
+            continue
+        cell = design.instances[name]
+        quiet = True
+        for pin, net in design.pins[name].items():
+            if pin in cell.clock_pins or design.value(net) is not None:
+                continue
+            key = f"{name}.{pin}"
+            if key not in activity or activity[key][0] > 0:
+                quiet = False
+                break
+        if quiet:
+            table = power[name][1] / frequency[name]
+            model = clock_pin[name] / frequency[name] - pin_cap(name) * voltage ** 2
+            samples[cell.name].append((name, table, model))
+    calibrated_energy = {}
+    print(f"  planned gates ({context['groups_path']})")
+    print("    flop clock pin, pJ a cycle, from the table's clock-only flops (ungated, every other pin still):")
+    print(f"    {'cell':<20}{'flops':>6}{'spare':>6}{'table':>8}{'Liberty':>9}{'factor':>8}"
+          f"{'C*V^2':>8}{'pin':>8}{'was':>8}{'factor':>8}")
+    for cell_name in sorted({design.instances[name].name for name in functional}):
+        rows = samples.get(cell_name)
+        if not rows:
+            raise CheckError(f"no clock-only {cell_name} in the power table to calibrate on")
+        table = sum(row[1] for row in rows) / len(rows)
+        model = sum(row[2] for row in rows) / len(rows)
+        switched = pin_cap(rows[0][0]) * voltage ** 2
+        calibrated_energy[cell_name] = table + switched
+        spare_count = sum(row[0].startswith("spare_") for row in rows)
+        print(f"    {cell_name:<20}{len(rows):>6}{spare_count:>6}{table * 1e12:>8.4f}{model * 1e12:>9.4f}"
+              f"{table / model:>8.2f}{switched * 1e12:>8.4f}{(table + switched) * 1e12:>8.4f}"
+              f"{(model + switched) * 1e12:>8.4f}{(table + switched) / (model + switched):>8.2f}")
+    print("    table: the flops' power over their clock rate; Liberty: the internal energy of this report; "
+          "pin: table plus C*V^2, the calibrated energy; was: the energy of this report")
+
+    # The gate model against the table's own gates: clock pin every cycle,
+    # output stage in the cycles in which the gated clock runs.
+    gate_group = context["gate_group"]
+    gate_cell = context["cells"][context["gate_cell"]]
+    gate_clock = gate_cell.gate_clock
+    gate_output = gate_cell.gate_output
+    gate_energy = cycle_energy(gate_group, gate_clock, None, [{}], transition) * 1e-12
+    gate_switched = pin_capacitance(gate_group, gate_clock) * 1e-12 * voltage ** 2
+    internal = read_internal(context["power_path"])
+    table_total = 0.0
+    model_total = 0.0
+    for name in context["gates"]:
+        clock_key = f"{name}.{gate_clock}"
+        output_key = f"{name}.{gate_output}"
+        if design.instances[name] is not gate_cell or not activity.get(clock_key, (0,))[0] \
+                or output_key not in activity:
+            continue
+        rate = activity[clock_key][0] / 2
+        open_share = activity[output_key][0] / activity[clock_key][0]
+        fanout = sum(pin_capacitance(liberty[design.instances[load].name], pin)
+                     for load, pin in design.loads.get(design.pins[name][gate_output], [])
+                     if design.instances[load].kind == "register")
+        output_energy = cycle_energy(gate_group, gate_output, gate_clock, [{}], transition, fanout) * 1e-12
+        table_total += internal[name]
+        model_total += (gate_energy + output_energy * open_share) * rate
+    gate_factor = table_total / model_total if model_total else 1.0
+    print(f"    the table's {context['gate_cell']} take {table_total * 1e6:.1f} uW internal, the gate model "
+          f"{model_total * 1e6:.1f} uW, factor {gate_factor:.2f} (applied to the calibrated gate cost)")
+
+    # clock cells above each sink
+    path_cache = {}
+    sinks = collections.Counter()
+    paths = {}
+    for name, cell in design.instances.items():
+        if cell.kind not in ("register", "macro"):
+            continue
+        for pin in sorted(cell.clock_pins):
+            net = design.pins[name].get(pin)
+            if net is None or design.value(net) is not None:
+                continue
+            path = tuple(other for other in clock_path(design, net, path_cache)
+                         if design.instances[other].kind != "clock_gate")
+            paths[name, pin] = path
+            for other in path:
+                sinks[other] += 1
+
+    rows = []
+    member_rows = []
+    unheld_saving = [0.0, 0.0]
+    for entry in plan:
+        group = entry["group"]
+        found = members[group]
+        usable = [name for name in found if owner[name] == group and not gated_by.get(name)
+                  and clock_of.get(name) == entry["clock"] and frequency.get(name)]
+
+        # Covers. Each enable found in the group is tried on every member: it
+        # holds a member when forcing it makes D equal Q whatever the other
+        # inputs do. The most common enables are tried first.
+        inputs = {}
+        cones = {}
+        for name in usable:
+            cell = design.instances[name]
+            data = data_pin(liberty[cell.name], cell, quiet_values(design, name))
+            (q_pin,) = [pin for pin in cell.outputs() if pin in design.pins[name]]
+            inputs[name] = (design.pins[name][data], design.pins[name][q_pin])
+            cones[name] = cone_nets(design, inputs[name][0], max_depth)
+        load_of = {}
+        users = collections.Counter()
+        for name in usable:
+            conditions, load, _ = enables.get(name, (None, None, None))
+            if load is not None:
+                load_of[conditions] = load
+                users[conditions] += 1
+        cover = {}
+        covers = collections.Counter()
+
+        def try_cover(conditions, forced):
+            taken = [name for name in usable if name not in cover and any(net in cones[name] for net in forced)
+                     and held_by(design, *inputs[name], forced, max_depth)]
+            for name in taken:
+                cover[name] = conditions
+            if taken and conditions is not None:
+                covers[conditions] += len(taken)
+
+        ranked = sorted(users, key=lambda item: (len(item), -users[item], load_of[item], item))
+        for conditions in [item for item in ranked if len(item) == 1]:
+            try_cover(conditions, dict(conditions))
+
+        # A member that no single enable holds may still hold when every
+        # enable chosen so far is off, and then adds nothing to the union.
+        def try_combined():
+            combined = {}
+            for conditions in covers:
+                for net, value in conditions:
+                    combined[net] = value if combined.get(net, value) == value else None
+            if combined and None not in combined.values():
+                try_cover(None, combined)
+
+        try_combined()
+        for conditions in [item for item in ranked if len(item) > 1]:
+            try_cover(conditions, dict(conditions))
+        try_combined()
+        for name in usable:
+            if name not in cover and name in enables and enables[name][1] is not None:
+                cover[name] = enables[name][0]
+                covers[cover[name]] += 1
+        unheld = [name for name in usable if name not in cover]
+
+        # Open share of each member's gate. One enable on one net holding the
+        # group gives its union. Otherwise the largest share is a lower bound
+        # (a hold on two nets counts with its larger net, a free member with
+        # its change rate) and the sum of the loads, shared over the gates,
+        # an upper one. The sum for two nets is itself an upper bound.
+        def lowest(conditions):
+            if len(conditions) == 1:
+                return load_of[conditions]
+            shares = []
+            for net, value in conditions:
+                duty = net_duty(design, activity, net)
+                if duty is not None:
+                    shares.append(duty if value == 0 else 1 - duty)
+            return max(shares, default=0.0)
+
+        plain = all(len(conditions) == 1 for conditions in covers)
+        lows = [lowest(conditions) for conditions in covers] + [change_rate(name) for name in unheld]
+        single = len(covers) == 1 and plain and not unheld
+        per_gate = entry["gates"] > 1 and len(covers) <= entry["gates"] and plain and not unheld
+        largest = max(lows, default=1.0)
+        upper = max(largest, min(1.0, sum(load_of[conditions] for conditions in covers) / entry["gates"]))
+        member_load = {}
+        member_upper = {}
+        for name in usable:
+            own = load_of[cover[name]] if cover.get(name) is not None else largest
+            member_load[name] = own if per_gate else largest
+            member_upper[name] = own if per_gate else upper
+        method = "union" if single or per_gate else "bound"
+        for name in usable:
+            if name not in cover:
+                held = "no"
+            elif cover[name] is None:
+                held = "every enable off"
+            else:
+                held = " & ".join(f"{net}={value}" for net, value in cover[name])
+            member_rows.append([name, group, held, f"{member_load[name]:.4f}", f"{change_rate(name):.4f}"])
+
+        pins = sum(clock_pin[name] for name in usable)
+        saving = sum((1 - member_load[name]) * clock_pin[name] for name in usable)
+        energy = {name: calibrated_energy[design.instances[name].name] * frequency[name] for name in usable}
+        calibrated = sum((1 - member_load[name]) * energy[name] for name in usable)
+        pessimistic = sum((1 - member_upper[name]) * energy[name] for name in usable)
+        unheld_saving[0] += sum((1 - member_load[name]) * clock_pin[name] for name in unheld)
+        unheld_saving[1] += sum((1 - member_load[name]) * energy[name] for name in unheld)
+        mean_load = sum(member_load.values()) / len(usable) if usable else 0.0
+        mean_upper = sum(member_upper.values()) / len(usable) if usable else 0.0
+        rate = frequency[usable[0]] if usable else 0.0
+        fanout = sum(pin_cap(name) for name in usable) * 1e12 / entry["gates"]
+        output_energy = cycle_energy(gate_group, gate_output, gate_clock, [{}], transition, fanout) * 1e-12
+        cost = entry["gates"] * rate * (gate_energy + gate_switched + output_energy * mean_load)
+        cost_calibrated = entry["gates"] * rate * (gate_energy * gate_factor + gate_switched
+                                                   + output_energy * gate_factor * mean_load)
+        cost_pessimistic = entry["gates"] * rate * (gate_energy * gate_factor + gate_switched
+                                                    + output_energy * gate_factor * mean_upper)
+
+        # Clock cells pro rata by sink count in closed cycles, less the flop
+        # pins' own C*V^2, which the flop figure already holds.
+        last_level = 0.0
+        every_level = 0.0
+        for name in usable:
+            closed = 1 - member_load[name]
+            path = paths[name, next(iter(design.instances[name].clock_pins))]
+            own = closed * pin_cap(name) * voltage ** 2 * frequency[name]
+            if not path:
+                continue
+            shares = [power[other][1] / sinks[other] * closed for other in path]
+            last_level += shares[0] - own
+            every_level += sum(shares) - own
+        rows.append({
+            "group": group,
+            "unit": entry["unit"],
+            "clock": entry["clock"],
+            "gates": entry["gates"],
+            "registers": len(found),
+            "excluded": len(found) - len(usable),
+            "candidates": sum(name in candidates for name in usable),
+            "enables": len(covers),
+            "not_held": len(unheld),
+            "load_fraction": f"{largest:.4f}",
+            "load_method": method,
+            "load_upper": f"{upper if not (single or per_gate) else largest:.4f}",
+            "clock_pin_uw": microwatts(pins),
+            "saving_uw": microwatts(saving),
+            "saving_calibrated_uw": microwatts(calibrated),
+            "gate_cost_uw": microwatts(cost),
+            "gate_cost_calibrated_uw": microwatts(cost_calibrated),
+            "net_calibrated_uw": microwatts(calibrated - cost_calibrated),
+            "net_upper_load_uw": microwatts(pessimistic - cost_pessimistic),
+            "leaf_last_level_uw": microwatts(max(last_level, 0.0)),
+            "leaf_every_level_uw": microwatts(max(every_level, 0.0)),
+            "values": (saving, calibrated, cost, cost_calibrated, pessimistic - cost_pessimistic,
+                       max(last_level, 0.0), max(every_level, 0.0)),
+        })
+
+    print(f"    {'group':<20}{'gates':>6}{'regs':>6}{'excl':>5}{'cand':>6}{'enab':>5}{'free':>5}"
+          f"{'load':>8}{'upper':>7}{'saved':>8}{'calib':>8}{'gate':>7}{'calib':>7}{'net':>8}{'leaf':>7}")
+    for row in rows:
+        mark = " " if row["load_method"] == "union" else "*"
+        print(f"    {row['group']:<20}{row['gates']:>6}{row['registers']:>6}{row['excluded']:>5}"
+              f"{row['candidates']:>6}{row['enables']:>5}{row['not_held']:>5}{row['load_fraction']:>7}{mark}"
+              f"{row['load_upper']:>7}{row['saving_uw']:>8}{row['saving_calibrated_uw']:>8}"
+              f"{row['gate_cost_uw']:>7}{row['gate_cost_calibrated_uw']:>7}{row['net_calibrated_uw']:>8}"
+              f"{row['leaf_last_level_uw']:>7}")
+    print("    uW; excl: behind a 1.x gate, on another clock or in an earlier group; cand: candidates above;")
+    print("    enab: netlist enables that together hold the members; free: members that none of them holds;")
+    print("    load: the load fraction of the one enable that holds the group (of each gate's own enable);")
+    print("    * the largest share among the enables and the free members' change rates, a lower bound of")
+    print("    the union, used for saved and calib; upper: the enables' loads added and shared over the gates;")
+    print("    net: calib less the calibrated gate; leaf: the rough last-level figure below")
+    high = [row["group"] for row in rows if float(row["load_fraction"]) >= LOAD_LIMIT]
+    if high:
+        print(f"    load fraction {LOAD_LIMIT} or more: {', '.join(high)}")
+    if overlap:
+        print("    registers in two groups: " + ", ".join(f"{group} {count}" for group, count in overlap.items()))
+    saving, calibrated, cost, cost_calibrated, pessimistic, last_level, every_level = \
+        [sum(row["values"][index] for row in rows) for index in range(7)]
+    registers = sum(row["registers"] - row["excluded"] for row in rows)
+    gates = sum(row["gates"] for row in rows)
+    print(f"  planned saving, {len(rows)} groups, {registers} registers, {gates} gates:")
+    print(f"    uncalibrated: {saving * 1e3:.3f} mW of flop clock pins less {cost * 1e3:.3f} mW of gates "
+          f"= {(saving - cost) * 1e3:.3f} mW ({(saving - cost) / block_power:.2%} of {block_power * 1e3:.2f} mW)")
+    net = calibrated - cost_calibrated
+    print(f"    calibrated: {calibrated * 1e3:.3f} mW less {cost_calibrated * 1e3:.3f} mW = {net * 1e3:.3f} mW "
+          f"({net / block_power:.2%}), block {(block_power - net) * 1e3:.2f} mW")
+    print(f"    of which on free members: {unheld_saving[0] * 1e3:.3f} mW uncalibrated, "
+          f"{unheld_saving[1] * 1e3:.3f} mW calibrated")
+    print(f"    calibrated with each union at its upper bound: {pessimistic * 1e3:.3f} mW, "
+          f"block {(block_power - pessimistic) * 1e3:.2f} mW")
+    print(f"    rough, not in the figures above: clock buffers and wires below the gates, pro rata by sink count, "
+          f"in closed cycles: {last_level * 1e3:.3f} mW at the last level, {every_level * 1e3:.3f} mW at every level")
+    print("    left out: the leaf buffers and wires (only the rough figure), the enable logic the gates add, "
+          "the hold muxes they make redundant, and glitches")
+
+    if context["out"]:
+        os.makedirs(context["out"], exist_ok=True)
+        with open(os.path.join(context["out"], "gating_groups.csv"), "w", newline="") as target:
+            writer = csv.DictWriter(target, fieldnames=[field for field in rows[0] if field != "values"],
+                                    extrasaction="ignore")
+            writer.writeheader()
+            writer.writerows(rows)
+        with open(os.path.join(context["out"], "gating_group_members.csv"), "w", newline="") as target:
+            writer = csv.writer(target)
+            writer.writerow(["register", "group", "held_by", "load_fraction", "change_rate"])
+            writer.writerows(member_rows)
+
+
 def run(args):
     started = time.time()
     for path in [args.netlist, args.sdc, args.activity, args.power] + args.liberty:
         if not os.path.isfile(path):
             raise CheckError(f"missing file {path}")
 
+    plan = read_groups(args.groups) if args.groups else None
     cells = read_liberty(args.liberty)
     clock_ports, case_values = read_sdc(args.sdc)
     design = Design(Netlist(args.netlist), cells, clock_ports, case_values)
@@ -548,6 +1046,7 @@ def run(args):
     functional = [name for name in registers if not name.startswith("spare_")]
     if not functional:
         raise CheckError("no functional registers in the netlist")
+    planned = match_groups(plan, functional) if plan else None
     for name in registers + gates:
         if name not in power:
             raise CheckError(f"{name} is not in the instance power table")
@@ -779,6 +1278,14 @@ def run(args):
                                  " & ".join(str(value) for _, value in conditions), f"{load:.4f}",
                                  microwatts(power[name][1]), microwatts(clock_pin[name]), microwatts(saving[name]),
                                  len(by_group[key])])
+    if plan:
+        estimate_groups(plan, {
+            "design": design, "cells": cells, "groups": groups, "activity": activity, "power": power,
+            "power_path": args.power, "registers": registers, "functional": functional, "gates": gates,
+            "gated_by": gated_by, "clock_of": clock_of, "frequency": frequency, "enables": enables,
+            "candidates": candidates, "clock_pin": clock_pin, "voltage": voltage, "transition": transition,
+            "gate_cell": gate_cell, "gate_group": gate_group, "block_power": block_power,
+            "groups_path": args.groups, "members": planned, "out": args.out, "cone_depth": args.cone_depth})
     print(f"  run time {time.time() - started:.0f} s")
     return 0
 
@@ -797,6 +1304,9 @@ def main():
                         help="logic levels of that cone; buffers and inverters are not counted")
     parser.add_argument("--top", type=int, default=10, help="enable groups listed")
     parser.add_argument("--out", help="folder for the candidate and unit tables")
+    parser.add_argument("--groups", help="planned clock gates (group,unit,clock,gates,registers,enable) to estimate")
+    parser.add_argument("--cone-depth", type=int, default=64,
+                        help="logic levels searched behind D when an enable is tried on a planned group's member")
     args = parser.parse_args()
     try:
         status = run(args)
