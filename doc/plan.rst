@@ -1927,3 +1927,301 @@ domain. No chain ends on the first stage of a synchronizer. Clock gates are
 tree. On r5 the chains hold 184 flops (``adc_dclk``), 453 (``axi_clk``) and
 725 each (``core_clk``), and the scan flush passed all eight in 13 passes of
 749 shifts.
+
+Release 2.0: power recovery
+---------------------------
+
+Release 2.0 is a derivative of release 1.3 for the chip's next revision. It
+keeps 1.3's function (release 1.1's RTL: 1.0's sources with the lock
+detector patch), testbench, workload, outline, pins, macro places, power
+grid, clocks, modes, port budgets and every target of this plan, and spends
+less power on the same workload. Releases 1.0 to 1.3 stay as they are and
+rebuild from the same checkout. 2.0's changed modules stand whole in
+``release_2.0/rtl``, and make builds a copy of the 1.1 tree with them in
+place (``make tree-2.0``).
+
+*Why.* The power report of release 1.3.1 (typical corner, the workload,
+sign-off's parasitics and activity) gives 50.92 mW, of which the registers
+take 25.0 mW and the clock network 9.0 mW. Of the 4,987 functional
+registers, 1,039 sit behind the 18 clock gates of 1.x. Of the other 3,948,
+2,600 load in fewer than half the cycles (2,335 on ``core_clk``, 100 on
+``axi_clk``, 165 on ``adc_dclk``). Their clock pins toggle in every cycle for
+nothing. In scan shift the six SRAMs draw 1.15 mW, 4.2 times their workload
+power, because their enables follow whatever the chains hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - rule
+   * - a clock gate on each enable that loads in under half the cycles
+     - the ``core_clk`` and ``axi_clk`` groups below, from the 1.3.1 gating
+       report (``scripts/gating_candidates.py``)
+     - through the ``clock_gate`` wrapper (``sg13g2_slgcp_1``, test enable
+       on ``scan_en``); a gate serves at least 8 register bits; the enable is
+       a register output or a short decode of registers and ports, never an
+       SRAM output
+   * - the enable covers every load
+     - every gated group
+     - the enable is true in every cycle in which any register of the group
+       can change: synchronous clears while a reset is asserted, tap loads
+       and the MMSE reload after a core reset, capture writes and AXI writes
+   * - ``adc_dclk`` stays ungated
+     - the converter FIFO's write side
+     - input hold at the converter pins keeps the ``adc_dclk`` tree under
+       1.2 ns (1.02 ns in 1.3), and a gate stage would add 0.3 ns
+   * - SRAMs idle in shift
+     - the uses of ``sram_256x16`` and ``sram_256x32``
+     - a macro's enable is held low while ``scan_en`` is high, so the
+       macros are neither read nor written during shift
+
+Inside a gated block the load condition that the gate's enable equals is
+taken out of the RTL, because the gate now holds the registers and the hold
+mux in front of each flop would be redundant. Where a gate's enable is the
+OR of several loads (a counter that also clears, for example), the inner
+conditions stay. Registers with an asynchronous reset clear through their
+reset pin whether the gate is open or not, so their enables leave the reset
+out. A register that shares a block with one that loads every cycle moves to
+a block of its own.
+
+*Groups.* The gates are those of the table below, 82 new ones on 2,485
+register bits (counted in the RTL), beside 1.x's 18. Each group's enable
+is written as its load condition in the RTL. ``!rst_n`` in an enable covers
+a synchronous clear, or lets a register with an asynchronous reset also
+clear at clock edges while the reset is held, which a simulation that
+starts in reset needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - group (gates)
+     - registers (bits)
+     - enable
+   * - ``traceback``
+     - block buffer words (32)
+     - one 16-bit word of a block buffer (512)
+     - ``decoded_store && block_accept``, that buffer, that word of
+       ``decoded_index``
+   * -
+     - buffer block numbers (2)
+     - ``buffer_block`` of one buffer (48)
+     - ``block_start`` into that buffer while it is empty
+   * -
+     - bank addresses (4)
+     - ``bank_addr`` of one bank (32)
+     - a write or a read of that bank
+   * -
+     - write side (1)
+     - ``write_step``, ``full_banks``, ``bank_wdata`` (28)
+     - ``dec_valid || !rst_n``
+   * -
+     - read sequencer (1)
+     - ``read_count``, ``merge_bank``, ``read_active`` (13)
+     - pass start, ``read_active`` or ``!rst_n``
+   * -
+     - block count (1)
+     - ``decode_block``, ``block_accept`` (25)
+     - ``block_start || !rst_n``
+   * -
+     - bit output (1)
+     - ``read_pointer``, ``bit_data``, ``output_first``, ``output_block`` (34)
+     - ``take || !rst_n``
+   * -
+     - bit counter (1)
+     - ``bit_count`` (32)
+     - a bit handshake or ``!rst_n`` (synchronous clear)
+   * -
+     - traced word (1)
+     - ``word`` (16)
+     - ``dout_valid``
+   * - ``viterbi``
+     - branch metrics (1)
+     - ``branch_plus``, ``branch_minus`` (128)
+     - ``mf_valid``
+   * -
+     - add-compare-select (1)
+     - path metrics and decisions of all 16 units (272)
+     - ``branch_valid || !rst_n``
+   * - ``matched_filter``
+     - sample line (1)
+     - ``line_*`` (130)
+     - ``eq_valid``
+   * -
+     - rail select (1)
+     - ``rail_sample``, ``select_rail`` (61)
+     - ``line_new``
+   * -
+     - partial sums (1)
+     - ``partial_early``, ``partial_late``, ``partial_rail`` (161)
+     - ``select_valid``
+   * -
+     - results (1)
+     - ``mf_z``, ``mf_rail`` (65)
+     - ``partial_valid``
+   * - ``byte_output``
+     - byte FIFO (1)
+     - entries 1 to 3 and ``fs_data`` (32)
+     - push, pop or ``!rst_n`` (synchronous clear)
+   * -
+     - byte assembly (1)
+     - ``shift``, ``shift_count`` (10)
+     - ``accept || !rst_n``
+   * - ``timing_recovery``
+     - interpolator pipelines (2, one a rail)
+     - ``p1`` to ``p3``, ``c0`` to ``c3`` of ``farrow_interpolator`` (172)
+     - the FIFO pop that loads the interpolator
+   * -
+     - NCO sample (1)
+     - ``eta``, ``mu_held`` (34)
+     - the same pop
+   * -
+     - Gardner detector (1)
+     - ``last_*``, ``before_*``, ``gardner_difference``, ``gardner_middle`` (73)
+     - ``drot_valid && drot_ontime``
+   * -
+     - loop filter (1)
+     - ``integral``, ``proportional`` (48)
+     - ``timing_error_valid``
+   * - ``carrier_recovery``
+     - frequency integrator (1)
+     - ``frequency`` (24)
+     - an on-time phase error or ``!rst_n`` (synchronous clear)
+   * -
+     - phase (1)
+     - ``theta`` (24)
+     - ``step_valid``
+   * - ``lock_detect``
+     - timing window (1)
+     - ``timing_sum``, ``error_count`` (32)
+     - ``error_valid``
+   * -
+     - carrier window (1)
+     - ``carrier_sum``, ``sample_count`` (29)
+     - ``sample_valid``
+   * -
+     - window totals (1)
+     - ``timing_total``, ``carrier_total`` (45)
+     - the end of either window
+   * - ``equalizer``
+     - tap accumulators (6, one a tap)
+     - ``accumulator_imag`` of one tap (150)
+     - the third sample of a slot or the fourth update step, a superset
+       of the exact load, whose ``!discard`` term is too deep for a gate
+   * -
+     - outputs (2)
+     - ``eq_i`` (12); ``eq_q``, ``eq_ontime``, ``eq_rail`` (14)
+     - ``valid_delay[3]``; ``valid_delay[4]``
+   * -
+     - CMA error queue (6, one an entry and part)
+     - one queue entry's real or imaginary part (72)
+     - a write of that part to that entry
+   * -
+     - CMA squares (2)
+     - ``partial``, ``dispersion`` (38); ``held_output`` (12)
+     - a square step; a square step of the imaginary part or a real write
+   * - ``axi_regs``
+     - write address and data (1)
+     - ``write_address``, ``write_data``, ``write_strobe`` (46)
+     - an accepted write address or data, or ``!rst_n`` (synchronous clear)
+   * -
+     - read address and data (1)
+     - ``read_address``, ``s_axi_rdata`` of the slave (42)
+     - an accepted read address, a pending read, or ``!rst_n``
+   * -
+     - capture read address (1)
+     - ``read_address`` of the register bank (9)
+     - a capture read launch, a core release, or the AXI reset
+   * - ``capture``
+     - start search (1)
+     - ``take_index``, ``taking`` (10)
+     - a sample while armed or taking, or ``!rst_n``, a superset of the
+       exact load, which holds a 32-bit compare
+
+Groups under 8 bits, registers that load in half the cycles or more (the
+accumulators' real parts, the CMA modulus, the NCO fraction ``mu``, every
+valid flag), the SRAM read registers ``dout_word``, which load in every
+cycle so that no mux follows the macros' 5 ns output, and the converter
+FIFO's write side stay ungated. The gating report of 2.0 lists every
+candidate that is left with its reason (record "Release 2.0").
+
+*Clock tree.* The tree keeps 1.x's structure and budget: pin, root mux and
+buffer (0.50 ns), trunk to four quadrant taps (0.70 ns), one gate stage of
+0.30 ns in which every ungated branch gets a matching delay, and leaf trees
+(0.90 ns), 2.40 ns against the 2.7 ns limit. A gate stands at the head of
+its own leaf tree, near its registers. Where a group's registers lie in
+more than one quadrant, the gate is copied into each of them on the same
+enable before the trunk is built (``flow/release_2.0/clock_gates.tcl``), and
+each copy drives only its quadrant's registers. Gates hang below drivers of
+their own, eight at most, and the branch balance of 1.x gives every
+ungated branch the gate stage's delay, so a schedule group may mix gated
+and ungated registers, as 1.x's SRAM drivers already do. The clock report
+holds each group within 100 ps of plan. The SRAM clock pins stay ungated.
+
+*Enable budget.* A gate's clock pin sits at the head of the gate stage,
+about 1.2 ns (gate and leaf tree) before its registers' clocks. Its enable
+path therefore has about 7.27 - 0.22 - 1.2 - 0.8 - 0.15 = 4.9 ns at the slow
+corner, about 4.6 ns after the 5% derate, counting the launching flop's
+clock-to-output and the gate's setup as 0.8 ns and 0.15 ns of OCV. The
+enables are register outputs or decodes of a few levels (the deepest, the
+bit output's ``take`` through the byte assembly's ready and the bank
+addresses through a 2-bit subtract, are five or six levels), so they fit.
+Hold at the enable pin gains the built delay from the gate to its
+registers. Sign-off times the gates' setup and hold at both corners as
+ordinary checks, and the record of 2.0 gives the worst of each.
+
+*Scan.* In shift every gate is open through its test enable, so the eight
+chains and their lengths stay as in 1.x. In the capture cycle of a scan test
+the gates follow their enables. The scan shift run checks that no SRAM
+enable is high while ``scan_en`` is high (``scripts/scan_shift_activity
+--sram-idle``), and fails on release 1.3, whose macros follow the chains.
+
+*Layout.* 2.0 runs from its own netlist to GDS in one pass on 1.3's
+outline, pins, macro places and grid (``flow/release_2.0``). The spare
+groups of 1.3 are made after global placement and scan stitching, and the
+port diodes after placement repair, so detailed placement legalises both
+with the rest, and each diode's port net is kept from later repair. The
+hold ECO of 1.0 and the fill stage of 1.2 follow, on 2.0's own databases.
+The gates take the hold mux out of about 2,600 registers, so 2.0's netlist
+fills the frozen core to 50.7%, under the 51 to 55% of RTL freeze. The
+floorplan stage of 2.0 holds it to 49 to 55%.
+
+*Power target.* The 1.3.1 report's one gate per enable group saves 7.0 mW
+of register clock pins for 2.1 mW of gates (4.9 mW). Fewer, shared gates
+(82 new ones in place of 691) take about 1.8 mW of that gate cost away.
+Leaving ``adc_dclk`` and the small groups ungated costs about 0.3 mW. The
+leaf buffers and wires behind a gate stop with it: the clock network took
+9.0 mW in 1.3, most of it in the leaf trees, and about half the sinks are
+gated and idle in most cycles, roughly 1 to 3 mW more. That puts 2.0 near 43
+to 45 mW. The estimate on 2.0's groups (record "Gating estimate for release
+2.0") gives 44.08 mW with the Liberty's clock-pin energy and 38.34 mW with
+that energy calibrated against the power table, whose clock-only flops draw
+1.84 times the Liberty figure. The target of 46.0 mW leaves at least 1.9 mW
+for the estimate's errors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (typical corner, the workload)
+     - 1.3
+     - 2.0 target
+   * - block power, sign-off's ``power_mw``
+     - 50.93 mW
+     - at most 46.0 mW
+   * - scan shift power (the project's shift run)
+     - 20.69 mW
+     - at most 20.69 mW
+   * - every target of this plan
+     - met
+     - met
+
+*Verification.* 2.0's bench is 1.1's: the locked bench with the lock patch's
+bench hunk, every test, the same cases. Gating must not move any output by
+a cycle, so both releases run every test of the bench and every output port
+is compared in every cycle (``make compare-ports``); the comparison fails on
+a copy whose carrier frequency gate misses its load (``make
+compare-ports-fault``). Equivalence of the netlists with 2.0's RTL, coverage
+and mutants run on 2.0. A mutant of an enable that only widens it (a gate
+opened in more cycles than its group loads) changes power, not function,
+and cannot be seen at the ports; each such survivor is argued in the record.
