@@ -4,6 +4,7 @@
 import argparse
 import collections
 import math
+import os
 import re
 import sys
 
@@ -140,9 +141,16 @@ class Checker:
 
 
 def read_settings(path):
+    """Exported settings of a flow configuration, through the files it
+    includes from the project; a later setting wins, as in make."""
     settings = {}
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     with open(path) as handle:
         for line in handle:
+            included = re.match(r"^\s*include\s+\$\(PROJECT_DIR\)/(\S+)\s*$", line)
+            if included:
+                settings.update(read_settings(os.path.join(root, included.group(1))))
+                continue
             match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
@@ -399,8 +407,11 @@ def check_scan(checker, design, lef, settings):
         checker.check(f"chain {index} runs from scan_in[{index}] to scan_out[{index}]",
                       start is not None and ended and chain, f"{len(chain)} flops, ended {ended}")
         chains.append(chain)
-    missing = flops - stitched
+    # Spare flops stay out of the chains, so that a later fix can use one.
+    spares = {inst for inst in flops if inst.startswith("spare_")}
+    missing = flops - stitched - spares
     checker.check("every scan flop in a chain", not missing, f"{len(missing)}, such as {sorted(missing)[:3]}")
+    checker.check("no spare flop in a chain", not spares & stitched, f"{len(spares & stitched)} of {len(spares)}")
 
     by_domain = collections.defaultdict(list)
     for index, chain in enumerate(chains):
