@@ -64,13 +64,13 @@ SPARE_FILL_RESULTS = $(RUN_DIR)/results/ihp-sg13g2/soqpsk_demod/spare_fill
 SPARE_FILL_LOGS = $(RUN_DIR)/logs/ihp-sg13g2/soqpsk_demod/spare_fill
 SPARE_FILL_DEF = $(SPARE_FILL_RESULTS)/6_final.def
 SPARE_FILL_GDS = $(SPARE_FILL_RESULTS)/6_final.gds
-# The release in the making is 1.3, release 1.1 with spare cells and port
-# diodes, filled: the hand-off, the own checks and the pictures read its final
-# database. Its netlist is 1.1's.
-RELEASE_NETLIST = $(NETLIST_1_1)
-RELEASE_RESULTS = $(SPARE_FILL_RESULTS)
-RELEASE_DEF = $(SPARE_FILL_DEF)
-RELEASE_GDS = $(SPARE_FILL_GDS)
+# The release in the making is 2.0, built from its own RTL in one pass
+# (flow/release_2.0/release.mk): the hand-off, the own checks, the power and
+# the pictures read its final, filled database.
+RELEASE_NETLIST = $(R2_NETLIST)
+RELEASE_RESULTS = $(R2_FILL_RESULTS)
+RELEASE_DEF = $(R2_FILL_DEF)
+RELEASE_GDS = $(R2_FILL_GDS)
 PICTURE = doc/layout.png
 PICTURE_FILL = doc/layout_fill.png
 
@@ -102,7 +102,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+.PHONY: spare-map-1.3 spare-fill-wiring-1.3 handoff-1.3 power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
   lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault fill-extra-rules \
   gds-1.0 gds-1.1 gds-1.2 gds-1.3 spare fill fill-wiring fill-wiring-fault fill-fault fill-tie fill-bound fill-capacitance fill-capacitance-fault picture-fill gds-repeat gds-repeat-fault lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
@@ -314,7 +314,10 @@ $(SPARE_FILL_GDS): $(STAMPS)/spare_front_fill.hash $(SPARE_FILL_DEF)
 	$(PYTHON_EXE) flow/fill/front_fill.py $(SPARE_FILL_RESULTS)/6_1_merged.gds $@ --def $(SPARE_FILL_DEF) \
 	  --report $(SPARE_FILL_LOGS)/6_front_fill.log
 gds-1.3: $(SPARE_FILL_GDS)
-gds: $(FILL_GDS) $(SPARE_FILL_GDS)
+gds: $(FILL_GDS) $(SPARE_FILL_GDS) $(R2_FILL_GDS)
+
+# Release 2.0, from its own RTL to GDS
+include flow/release_2.0/release.mk
 
 # Sign-off counts the fill as one rerouted net (signoff/pending), so this
 # stands in: every net and special net of 1.1 must have the same connections
@@ -326,17 +329,23 @@ fill-wiring-fault: $(FILL_DEF)
 	! python3 flow/fill/same_wiring.py $(ECO_DEF) $(LOCK_DEF) > $(RUN_DIR)/fill_wiring_fault.txt
 	grep "^same_wiring: FAIL 458 nets differ" $(RUN_DIR)/fill_wiring_fault.txt
 
-# Release 1.3: the spare map and the plan's rules for spares, tie cells and
-# diodes on the final DEF, against release 1.1's cells; the fault case breaks
-# a tie and removes a spare in copies of the DEF. The fill of 1.3 must keep
-# every net of the spare ECO as it is.
+# The spare map and the plan's rules for spares, tie cells and diodes on the
+# release's final DEF; the fault case breaks a tie and removes a spare in
+# copies of the DEF. The fill of the release must keep every net of the
+# stage before it as it is. Release 1.3's map is also held against release
+# 1.1's cells.
 spare-map: $(RELEASE_DEF)
 	python3 flow/spare/spare_map.py $(RELEASE_DEF) $(addprefix --lef ,$(OWN_LEFS)) --map $(RUN_DIR)/spare_map.csv \
-	  --start $(LOCK_DEF) | tee $(RUN_DIR)/spare_map.txt
+	  | tee $(RUN_DIR)/spare_map.txt
+spare-map-1.3: $(SPARE_FILL_DEF)
+	python3 flow/spare/spare_map.py $(SPARE_FILL_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
+	  --map $(RUN_DIR)/spare_map_1.3.csv --start $(LOCK_DEF) | tee $(RUN_DIR)/spare_map_1.3.txt
 spare-map-fault: $(RELEASE_DEF)
 	flow/spare/spare_map_fault.sh $(RELEASE_DEF) $(RUN_DIR)/spare_map_fault $(OWN_LEFS)
 spare-fill-wiring: $(RELEASE_DEF)
-	python3 flow/fill/same_wiring.py $(SPARE_DEF) $(RELEASE_DEF) | tee $(RUN_DIR)/spare_fill_wiring.txt
+	python3 flow/fill/same_wiring.py $(R2_ECO_DEF) $(RELEASE_DEF) | tee $(RUN_DIR)/spare_fill_wiring.txt
+spare-fill-wiring-1.3: $(SPARE_FILL_DEF)
+	python3 flow/fill/same_wiring.py $(SPARE_DEF) $(SPARE_FILL_DEF) | tee $(RUN_DIR)/spare_fill_wiring_1.3.txt
 
 # The SRAMs' datasheet gives their metal up to Metal4 (Physical Layout), and
 # fill over them on Metal5 and TopMetal1 rests on that: their GDS must draw
@@ -351,18 +360,18 @@ sram-layers-fault:
 	! $(PYTHON_EXE) flow/fill/macro_layers.py $(RUN_DIR)/sram_layers_fault/sram.gds > $(RUN_DIR)/sram_layers_fault/check.txt
 	grep "^macro_layers: FAIL 1 layers above Metal4" $(RUN_DIR)/sram_layers_fault/check.txt
 
-# Worst slack from each group of input ports on sign-off's parasitics of 1.2
-# and 1.3, for the diodes' load on the port nets
+# Worst slack from each group of input ports on sign-off's parasitics of 1.3
+# and 2.0, for the diodes' load on the port nets
 port_slack = DESIGN=$(1) LEFS="$(OWN_LEFS)" LIBS="$(if $(filter slow,$(3)),$(SLOW_LIBS),$(FAST_LIBS))" \
   SDC=constraints/soqpsk_demod_func.sdc SPEF=$(2)/parasitics/$(call bound_spef_name,$(3)).spef CORNER=$(3) \
   $(TIMER) scripts/port_slack.tcl > $(RUN_DIR)/port_slack/$(4)_$(3).log 2>&1
-port-slack: $(FILL_DEF) $(RELEASE_DEF)
+port-slack: $(SPARE_FILL_DEF) $(RELEASE_DEF)
 	@mkdir -p $(RUN_DIR)/port_slack
 	@pids=""; \
-	$(foreach corner,slow fast,$(call port_slack,$(FILL_DEF),$(SIGNOFF_OUT_1_2),$(corner),1.2) & pids="$$pids $$!"; \
-	  $(call port_slack,$(RELEASE_DEF),$(SIGNOFF_OUT),$(corner),1.3) & pids="$$pids $$!"; ) \
+	$(foreach corner,slow fast,$(call port_slack,$(SPARE_FILL_DEF),$(SIGNOFF_OUT_1_3),$(corner),1.3) & pids="$$pids $$!"; \
+	  $(call port_slack,$(RELEASE_DEF),$(SIGNOFF_OUT),$(corner),2.0) & pids="$$pids $$!"; ) \
 	$(await) || { cat $(RUN_DIR)/port_slack/*.log | grep FAIL; exit 1; }
-	$(foreach release,1.2 1.3,$(foreach corner,slow fast,echo "release $(release)"; \
+	$(foreach release,1.3 2.0,$(foreach corner,slow fast,echo "release $(release)"; \
 	  grep -A4 "^port_slack:" $(RUN_DIR)/port_slack/$(release)_$(corner).log; )) true
 
 # spare groups and port diodes over the floorplan
@@ -469,16 +478,16 @@ test-model:
 test-units: $(LOCK_TREE_DESIGN)
 	$(LOCK_TREE)/tests/run_units.sh
 
-# Every run of the top-level testbench with the SRAM pin checks bound to the
-# macros. Sign-off's testbench may not reach inside the design, so these runs
-# are the project's own.
-bench-sram: $(LOCK_TREE_DESIGN)
-	$(LOCK_TREE)/tests/run_sram_pins.sh
+# Every run of the top-level testbench on release 2.0 with the SRAM pin checks
+# bound to the macros. Sign-off's testbench may not reach inside the design,
+# so these runs are the project's own.
+bench-sram: $(R2_DESIGN)
+	$(R2_TREE)/tests/run_sram_pins.sh
 
 # The pin checks must fail on capture banks whose read enable stays on in
 # write cycles.
-bench-sram-fault: $(LOCK_TREE_DESIGN)
-	$(LOCK_TREE)/tests/run_sram_pins.sh fault
+bench-sram-fault: $(R2_DESIGN)
+	$(R2_TREE)/tests/run_sram_pins.sh fault
 
 # the lock cases one by one, and their fault case on the tree's own lock
 # detector (release 1.0's), which must miss the locked blocks at 8 and 10 dB
@@ -517,13 +526,17 @@ test-model-fault:
 	! MODEL_FAULT=lock10 python3 -m pytest -q model/test_model.py -k lock > build/model_fault_lock10.txt 2>&1
 	grep "FAILED .*test_timing_lock_locked_blocks\[awgn-8dB\]" build/model_fault_lock10.txt
 
+# CI judges release 2.0: its design, bench, coverage and mutants, its flow
+# through global placement and the checks of the placed design. The unit
+# tests and the lock cases run on release 1.1's tree, which 2.0's function
+# equals port for port (compare-ports).
 ci:
-	$(MAKE) lock-tree
-	signoff run signoff/soqpsk_demod_spare.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+	$(MAKE) lock-tree tree-2.0
+	signoff run signoff/soqpsk_demod_power.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault \
-	  lock-tree-fault unit-lock-fault
-	$(MAKE) place
-	$(MAKE) check-placed paths equivalence signoff-early check-fault check-outline-fault check \
+	  lock-tree-fault unit-lock-fault compare-ports compare-ports-fault
+	$(MAKE) place-2.0
+	$(MAKE) check-placed-2.0 paths-2.0 equivalence-2.0 signoff-early-2.0 check-fault-2.0 outline-2.0-fault check-2.0 \
 	  reset-domain reset-domain-fault
 
 # reset domains of the synthesized netlist
@@ -542,33 +555,37 @@ reset-domain-fault: $(RELEASE_NETLIST)
 # Release 1.0 is judged by its own configuration, the 1.1 ECO by one with the
 # same limits, its [frozen] table and its goals, the 1.2 fill by one with the
 # same limits, its own [frozen] table and goals, and the kit's density rules,
-# and the 1.3 spare ECO, filled, by one with the same limits, a [frozen] table
-# from 1.1's final DEF, its goals and the density rules. A whole sign-off run
-# takes about 25 to 30 minutes and 30 GB, so the four run one after the other
-# and nothing else heavy runs beside them. The own checks judge the release in
-# the making, 1.3, on sign-off's parasitics, and again on the fill's timing
-# bound (fill-bound), with the fill's and the spare stage's own checks, and
-# its power is reported from the same run.
+# the 1.3 spare ECO, filled, by one with the same limits, a [frozen] table
+# from 1.1's final DEF, its goals and the density rules, and release 2.0 by
+# one with the same limits, its power goal and the density rules. A whole
+# sign-off run takes about 25 to 30 minutes and 30 GB, so the five run one
+# after the other and nothing else heavy runs beside them. The own checks
+# judge the release in the making, 2.0, on sign-off's parasitics, and again on
+# the fill's timing bound (fill-bound), with the fill's and the spare cells'
+# own checks, the port comparison with 1.1, and its power from the same run.
 SIGNOFF_OUT_1_0 = build/signoff-full-1.0
 SIGNOFF_OUT_1_1 = build/signoff-full-1.1
 SIGNOFF_OUT_1_2 = build/signoff-full-1.2
+SIGNOFF_OUT_1_3 = build/signoff-full-1.3
 SIGNOFF_OUT = build/signoff-full
-signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
+signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(SPARE_FILL_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN) $(R2_DESIGN)
 	status=0; \
 	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_0) | tee $(RUN_DIR)/signoff_1.0.txt || status=1; \
 	signoff run signoff/release_1.1/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_1) | tee $(RUN_DIR)/signoff_1.1.txt || status=1; \
 	signoff run signoff/release_1.2/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_2) | tee $(RUN_DIR)/signoff_1.2.txt || status=1; \
-	signoff run signoff/soqpsk_demod_spare.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
+	signoff run signoff/release_1.3/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_3) | tee $(RUN_DIR)/signoff_1.3.txt || status=1; \
+	signoff run signoff/soqpsk_demod_power.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power power-faults || status=1; \
+	$(MAKE) compare-ports compare-ports-fault outline-2.0-fault || status=1; \
 	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
 	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault || status=1; \
-	$(MAKE) spare-map spare-map-fault spare-fill-wiring sram-layers sram-layers-fault gds-repeat gds-repeat-fault \
-	  fill-bound || status=1; \
+	$(MAKE) spare-map spare-map-fault spare-fill-wiring spare-map-1.3 spare-fill-wiring-1.3 sram-layers \
+	  sram-layers-fault gds-repeat gds-repeat-fault fill-bound port-slack || status=1; \
 	exit $$status
 
-signoff-timing: $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
-	signoff run signoff/soqpsk_demod_spare.toml --only slack,electrical,clocks --out build/signoff-timing
+signoff-timing: $(RELEASE_GDS) $(R2_DESIGN)
+	signoff run signoff/soqpsk_demod_power.toml --only slack,electrical,clocks --out build/signoff-timing
 
 # The project's own checks on the final layout: clock tree and schedule,
 # hold buffer area and worst hold in both modes at each corner, scan flush and
@@ -640,7 +657,7 @@ power: $(RELEASE_DEF)
 	rm -rf $(POWER_DIR)
 	mkdir -p $(POWER_DIR)
 	scripts/scan_shift_activity $(RELEASE_RESULTS)/6_final.v $(RELEASE_RESULTS)/scan_chains.txt \
-	  --cycles $(POWER_SHIFT_CYCLES) --out $(POWER_DIR)/shift | tee $(POWER_DIR)/shift_activity.txt
+	  --cycles $(POWER_SHIFT_CYCLES) --sram-idle --out $(POWER_DIR)/shift | tee $(POWER_DIR)/shift_activity.txt
 	python3 scripts/vcd_activity.py $(POWER_DIR)/shift/shift.vcd --scope tb_scan_shift.dut --clock scan_clk \
 	  --out $(POWER_DIR)/shift/nets.txt | tee -a $(POWER_DIR)/shift_activity.txt
 	rm $(POWER_DIR)/shift/shift.vcd
@@ -659,9 +676,9 @@ power: $(RELEASE_DEF)
 # check on segment currents with one rail segment at 1 mA, the summary on a
 # report whose activity reaches too few pins, the gating search on an activity
 # table without the registers, and the shift bench on a chain list that is one
-# flop short.
+# flop short and on release 1.3, whose SRAMs follow the chains in shift.
 POWER_FAULT = $(POWER_DIR)/fault
-power-faults: $(RELEASE_DEF)
+power-faults: $(RELEASE_DEF) $(SPARE_FILL_DEF)
 	rm -rf $(POWER_FAULT)
 	mkdir -p $(POWER_FAULT)
 	awk -F, 'NR > 1 && !done && $$1 == "Metal1" && $$4 == "Metal1" && $$3 == $$6 {$$7 = "1.0e-03"; done = 1} 1' OFS=, \
@@ -684,8 +701,11 @@ power-faults: $(RELEASE_DEF)
 	! scripts/scan_shift_activity $(RELEASE_RESULTS)/6_final.v $(POWER_FAULT)/scan_chains.txt --cycles 20 \
 	  --out $(POWER_FAULT)/shift > $(POWER_FAULT)/shift_activity.txt
 	grep "SHIFT FAIL: [0-9]* scan output mismatches" $(POWER_FAULT)/shift_activity.txt
+	! scripts/scan_shift_activity $(SPARE_FILL_RESULTS)/6_final.v $(SPARE_FILL_RESULTS)/scan_chains.txt --cycles 20 \
+	  --sram-idle --out $(POWER_FAULT)/shift_1.3 > $(POWER_FAULT)/shift_activity_1.3.txt
+	grep "SHIFT FAIL: a macro enable was not low in [1-9][0-9]* of" $(POWER_FAULT)/shift_activity_1.3.txt
 
-# hand-off views from the ECO's final database
+# hand-off views from the release's final database
 # One extraction serves the three corners, because sign-off times the slow
 # corner with the kit's nominal capacitance scaled by 1.12 and the fast corner
 # with it scaled by 0.88, and we match it. Each mode's constraints are written
@@ -695,21 +715,24 @@ power-faults: $(RELEASE_DEF)
 # corner's libraries loaded. The models are written from those constraints
 # without set_driving_cell, because the driving cell would otherwise be counted
 # into every arc of the model.
-# HANDOFF_RELEASE=1.2 writes the views of release 1.2 to compare with (1.1
-# and 1.0 those of the earlier releases).
-HANDOFF_RELEASE ?= 1.3
+# HANDOFF_RELEASE=1.3 writes the views of release 1.3 (1.2, 1.1 and 1.0 those
+# of the earlier releases).
+HANDOFF_RELEASE ?= 2.0
 HANDOFF_RESULTS = $(strip $(if $(filter 1.0,$(HANDOFF_RELEASE)),$(ECO_RESULTS),\
   $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(LOCK_RESULTS),\
-  $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(FILL_RESULTS),$(RELEASE_RESULTS)))))
+  $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(FILL_RESULTS),\
+  $(if $(filter 1.3,$(HANDOFF_RELEASE)),$(SPARE_FILL_RESULTS),$(RELEASE_RESULTS))))))
 HANDOFF_DEF = $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_GDS = $(HANDOFF_RESULTS)/6_final.gds
 # Sign-off's extractor does not see fill, so the parasitics of a filled
 # release are extracted from the copy with its fill tied to ground, the bound
 # of the fill's effect.
 TIED_DEF_1_2 = $(RUN_DIR)/fill_tied/tied.def
-TIED_DEF = $(RUN_DIR)/spare_tied/tied.def
+TIED_DEF_1_3 = $(RUN_DIR)/spare_tied/tied.def
+TIED_DEF = $(R2_DIR)/fill_tied/tied.def
 HANDOFF_EXTRACT_DEF = $(strip $(if $(filter 1.0 1.1,$(HANDOFF_RELEASE)),$(HANDOFF_DEF),\
-  $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(TIED_DEF_1_2),$(TIED_DEF))))
+  $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(TIED_DEF_1_2),\
+  $(if $(filter 1.3,$(HANDOFF_RELEASE)),$(TIED_DEF_1_3),$(TIED_DEF)))))
 HANDOFF_DIR = $(RUN_DIR)/handoff_$(HANDOFF_RELEASE)
 HANDOFF_WORK = $(RUN_DIR)/handoff_work_$(HANDOFF_RELEASE)
 HANDOFF_CHECK = $(HANDOFF_WORK)/check_views.txt
@@ -780,7 +803,7 @@ $(HANDOFF_CHECK): $(STAMPS)/handoff_$(HANDOFF_RELEASE).hash
 	$(ANTENNA_FIGURES) --abstract $(HANDOFF_DIR)/soqpsk_demod.lef > $(HANDOFF_WORK)/antenna_figures.txt \
 	  || { grep "^FAIL" $(HANDOFF_WORK)/antenna_figures.txt; exit 1; }
 	tail -1 $(HANDOFF_WORK)/antenna_figures.txt
-	$(if $(filter 1.3,$(HANDOFF_RELEASE)),python3 flow/spare/spare_map.py $(HANDOFF_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
+	$(if $(filter 1.3 2.0,$(HANDOFF_RELEASE)),python3 flow/spare/spare_map.py $(HANDOFF_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
 	  --map $(HANDOFF_DIR)/soqpsk_demod_spares.csv > $(HANDOFF_WORK)/spare_map.txt \
 	  || { tail -3 $(HANDOFF_WORK)/spare_map.txt; exit 1; })
 	@echo "standalone constraints"
@@ -868,7 +891,9 @@ handoff-1.1:
 	$(MAKE) handoff HANDOFF_RELEASE=1.1
 handoff-1.2:
 	$(MAKE) handoff HANDOFF_RELEASE=1.2
-handoff-compare: handoff-1.2 $(HANDOFF_CHECK)
+handoff-1.3:
+	$(MAKE) handoff HANDOFF_RELEASE=1.3
+handoff-compare: handoff-1.2 handoff-1.3
 	python3 flow/handoff/compare_views.py $(RUN_DIR)/handoff_1.2 $(RUN_DIR)/handoff_1.3 \
 	  --abstract $(HANDOFF_TEXT_VIEWS) --constraints $(HANDOFF_CONSTRAINT_VIEWS) --liberty $(HANDOFF_MODELS) \
 	  | tee $(HANDOFF_COMPARE)
@@ -901,14 +926,14 @@ gds-repeat-fault: $(RELEASE_GDS)
 # bounded here: a scratch copy of the filled block with every fill shape tied
 # to VSS (fill tied to ground couples at least as much as floating fill) is
 # extracted as the hand-off extracts, beside the release before its fill
-# (1.3's spare ECO) extracted the same way, and both are timed in
+# (2.0's hold ECO) extracted the same way, and both are timed in
 # both modes at the slow and fast corners with the hand-off's standalone
 # constraints. The own clock and hold checks then run on the bound's
 # parasitics. fill-capacitance compares the flow's extractions of 1.1 and 1.2
 # (the final report's, which see the fill) and sign-off's own (which do not);
 # its fault case compares 1.1's with itself.
 BOUND_DIR = $(RUN_DIR)/fill_bound
-BOUND_BEFORE_DEF = $(SPARE_DEF)
+BOUND_BEFORE_DEF = $(R2_ECO_DEF)
 BOUND_CORNERS = slow fast
 bound_spef_name = $(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER))
 bound_timing = LIBS="$(if $(filter slow,$(2)),$(SLOW_LIBS),$(FAST_LIBS))" LEFS="$(OWN_LEFS)" \
@@ -926,7 +951,8 @@ $(3): $$(STAMPS)/$(1).hash
 	mv $$@.new $$@
 endef
 $(eval $(call tie_rule,fill_tie,$(FILL_DEF),$(TIED_DEF_1_2)))
-$(eval $(call tie_rule,spare_tie,$(SPARE_FILL_DEF),$(TIED_DEF)))
+$(eval $(call tie_rule,spare_tie,$(SPARE_FILL_DEF),$(TIED_DEF_1_3)))
+$(eval $(call tie_rule,fill_tie_2.0,$(R2_FILL_DEF),$(TIED_DEF)))
 fill-tie: $(TIED_DEF)
 fill-bound: $(HANDOFF_CHECK) $(TIED_DEF)
 	rm -rf $(BOUND_DIR)
@@ -982,7 +1008,7 @@ fill-extra-rules: $(FILL_GDS) $(LOCK_TREE_DESIGN)
 # The kit's main, extra and density rules on the 1.3 GDS, through sign-off,
 # outside make signoff and CI for the same reason.
 spare-extra-rules: $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
-	signoff run signoff/soqpsk_demod_spare_extra.toml --only drc --out build/signoff-spare-extra \
+	signoff run signoff/release_1.3/extra/soqpsk_demod.toml --only drc --out build/signoff-spare-extra \
 	  | tee $(RUN_DIR)/signoff_spare_extra.txt
 
 # Both must fail: a cut-off marker report, and a deck given a file that is not a GDS.
