@@ -59,3 +59,18 @@ soqpsk_demod-1.2,setup_slack_ns,0.409483
 soqpsk_demod-1.2,synth_cells,53703
 soqpsk_demod-1.2,timed_endpoints,27474
 soqpsk_demod-1.2,wire_length_um,2.17457e+06
+soqpsk_demod-1.3,bench_bit_rate_mbps,30.002
+soqpsk_demod-1.3,cell_area_um2,830986
+soqpsk_demod-1.3,core_area_um2,1.72525e+06
+soqpsk_demod-1.3,die_area_um2,1.78605e+06
+soqpsk_demod-1.3,die_aspect,2
+soqpsk_demod-1.3,excepted_endpoints,224
+soqpsk_demod-1.3,exceptions,10
+soqpsk_demod-1.3,hold_slack_ns,0.079493
+soqpsk_demod-1.3,max_delays_ns,7.27
+soqpsk_demod-1.3,period_ns,7.27
+soqpsk_demod-1.3,power_mw,50.9335
+soqpsk_demod-1.3,setup_slack_ns,0.423199
+soqpsk_demod-1.3,synth_cells,53703
+soqpsk_demod-1.3,timed_endpoints,27477
+soqpsk_demod-1.3,wire_length_um,2.18634e+06

@@ -3,15 +3,13 @@
 # fills the result as release 1.2 filled 1.1. The design is release 1.1's.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_block.toml"]
-# The layout that the chip takes signs off under the block's name, so that
-# the lock check holds this configuration to the locked limits of that name
-# (soqpsk_demod.limits.toml) as well as comparing the copies. The record of
-# the name in runs/signoff.csv is this release's: its exceptions cover 224
-# endpoints (the diodes of the three reset inputs are endpoints under both
-# reset exceptions). Releases 1.0 to 1.2, with 218, carry the names
-# soqpsk_demod-1.0 to soqpsk_demod-1.2 and records of their own, in files
-# named after the block so that their lock checks read the locked limits too.
-name = "soqpsk_demod"
+# Release 2.0 is the layout the chip takes and signs off under the block's
+# name, so release 1.3 carries the name soqpsk_demod-1.3 and a record of its
+# own in runs/signoff.csv (its exceptions cover 224 endpoints: the diodes of
+# the three reset inputs are endpoints under both reset exceptions). The
+# file is named after the block, as those of 1.1 and 1.2 are, so that its
+# lock check reads the locked limits.
+name = "soqpsk_demod-1.3"
 design = "build/eco/lock/design.json"
 
 [vars]
@@ -63,8 +61,8 @@ figure = "nets_rerouted"
 max = 319
 
 # The kit's density rules run on the filled GDS. The extra rules run on one
-# core for hours at this area, so a separate --only drc run of
-# soqpsk_demod_spare_extra.toml takes them.
+# core for hours at this area, so a separate --only drc run of the
+# configuration in extra/ takes them.
 [decks]
 density = true
 extra_rules = false

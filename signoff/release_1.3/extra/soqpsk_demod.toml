@@ -4,8 +4,8 @@
 # configuration's.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
            "signoff/soqpsk_demod_block.toml"]
-# The block's name, as release 1.3's configuration has it.
-name = "soqpsk_demod"
+# release 1.3's name
+name = "soqpsk_demod-1.3"
 design = "build/eco/lock/design.json"
 
 [files]
