@@ -189,7 +189,7 @@ module carrier_recovery (
   end
 
   // d5: phase NCO, one step per sample
-  assign theta_load = step_valid;
+  assign theta_load = step_valid || !rst_n;
 
   clock_gate u_theta_gate (
     .clk     (clk),

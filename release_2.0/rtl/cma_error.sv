@@ -60,7 +60,7 @@ module cma_error (
   logic square_load;
   logic square_clk;
 
-  assign square_load = square_real || square_imag;
+  assign square_load = square_real || square_imag || !rst_n;
 
   clock_gate u_square_gate (
     .clk     (clk),
@@ -94,7 +94,7 @@ module cma_error (
   logic               held_load;
   logic               held_clk;
 
-  assign held_load = square_imag || write_real;
+  assign held_load = square_imag || write_real || !rst_n;
 
   clock_gate u_held_gate (
     .clk     (clk),
@@ -151,8 +151,8 @@ module cma_error (
     logic signed [11:0] real_part;
     logic signed [11:0] imag_part;
 
-    assign queue_real_load = write_real && (write_pointer == 2'(entry));
-    assign queue_imag_load = write_imag && (write_pointer == 2'(entry));
+    assign queue_real_load = (write_real && (write_pointer == 2'(entry))) || !rst_n;
+    assign queue_imag_load = (write_imag && (write_pointer == 2'(entry))) || !rst_n;
 
     clock_gate u_queue_real_gate (
       .clk     (clk),

@@ -295,8 +295,8 @@ module equalizer #(
   logic eq_q_load;
   logic eq_q_clk;
 
-  assign eq_i_load = valid_delay[3];
-  assign eq_q_load = valid_delay[4];
+  assign eq_i_load = valid_delay[3] || !rst_n;
+  assign eq_q_load = valid_delay[4] || !rst_n;
 
   clock_gate u_eq_i_gate (
     .clk     (clk),

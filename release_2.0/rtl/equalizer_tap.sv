@@ -162,7 +162,7 @@ module equalizer_tap #(
   logic accumulator_imag_load;
   logic accumulator_imag_clk;
 
-  assign accumulator_imag_load = (sample_valid && select_third) || update_fourth;
+  assign accumulator_imag_load = (sample_valid && select_third) || update_fourth || !rst_n;
 
   clock_gate u_accumulator_imag_gate (
     .clk     (clk),

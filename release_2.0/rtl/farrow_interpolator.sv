@@ -56,7 +56,7 @@ module farrow_interpolator (
   assign c0_next = 14'sd6 * 14'(p2);
 
   // line and coefficient gate
-  assign line_load = load;
+  assign line_load = load || !rst_n;
 
   clock_gate u_line_gate (
     .clk     (clk),

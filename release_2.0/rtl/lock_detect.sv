@@ -82,7 +82,7 @@ module lock_detect (
   // 256 errors of at most 2^14 in magnitude: the sum fits 24 bits
   assign timing_next = timing_sum + 24'(error_magnitude);
   assign error_last = (error_count == 8'd255);
-  assign timing_sum_load = error_valid;
+  assign timing_sum_load = error_valid || !rst_n;
 
   clock_gate u_timing_sum_gate (
     .clk     (clk),
@@ -112,7 +112,7 @@ module lock_detect (
   // carrier accumulation
   assign carrier_next = carrier_sum + 21'($signed({1'b0, magnitude_on})) - 21'($signed({1'b0, magnitude_off}));
   assign sample_last = (sample_count == 8'd255);
-  assign carrier_sum_load = sample_valid;
+  assign carrier_sum_load = sample_valid || !rst_n;
 
   clock_gate u_carrier_sum_gate (
     .clk     (clk),
@@ -140,7 +140,7 @@ module lock_detect (
   end
 
   // block totals, one gate for both ends
-  assign total_load = (error_valid & error_last) | (sample_valid & sample_last);
+  assign total_load = (error_valid & error_last) | (sample_valid & sample_last) | ~rst_n;
 
   clock_gate u_total_gate (
     .clk     (clk),

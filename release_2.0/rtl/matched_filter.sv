@@ -61,7 +61,7 @@ module matched_filter
     end
   end
 
-  assign line_load = eq_valid;
+  assign line_load = eq_valid || !rst_n;
 
   clock_gate u_line_gate (
     .clk     (clk),
@@ -101,7 +101,7 @@ module matched_filter
     end
   end
 
-  assign select_load = line_new;
+  assign select_load = line_new || !rst_n;
 
   clock_gate u_select_gate (
     .clk     (clk),
@@ -141,7 +141,7 @@ module matched_filter
     end
   end
 
-  assign partial_load = select_valid;
+  assign partial_load = select_valid || !rst_n;
 
   clock_gate u_partial_gate (
     .clk     (clk),
@@ -184,7 +184,7 @@ module matched_filter
     end
   end
 
-  assign result_load = partial_valid;
+  assign result_load = partial_valid || !rst_n;
 
   clock_gate u_result_gate (
     .clk     (clk),

@@ -177,7 +177,7 @@ module timing_recovery (
   assign mu_second = (fraction_product_next[40:38] != 3'b000) ? 10'd1023 : fraction_product_next[37:28];
 
   // NCO update on the pop
-  assign nco_load = pop;
+  assign nco_load = pop || !rst_n;
 
   clock_gate u_nco_gate (
     .clk     (clk),
@@ -247,7 +247,7 @@ module timing_recovery (
   assign rail_last = drot_rail ? last_q : last_i;
   assign rail_before = drot_rail ? before_q : before_i;
 
-  assign gardner_load = drot_valid & drot_ontime;
+  assign gardner_load = (drot_valid & drot_ontime) | ~rst_n;
 
   clock_gate u_gardner_gate (
     .clk     (clk),
@@ -302,7 +302,7 @@ module timing_recovery (
   assign proportional_term = error_wide >>> kp_shift;
   assign integral_sum = 25'(integral) + 25'(integral_term);
 
-  assign filter_load = timing_error_valid;
+  assign filter_load = timing_error_valid || !rst_n;
 
   clock_gate u_filter_gate (
     .clk     (clk),

@@ -191,7 +191,7 @@ module traceback (
     logic       bank_addr_clk;
     logic [7:0] address;
 
-    assign bank_addr_load = (dec_valid && write_step[9:8] == 2'(b)) || (read_active && read_bank == 2'(b));
+    assign bank_addr_load = (dec_valid && write_step[9:8] == 2'(b)) || (read_active && read_bank == 2'(b)) || !rst_n;
 
     clock_gate u_bank_addr_gate (
       .clk     (clk),
@@ -411,7 +411,7 @@ module traceback (
     logic        buffer_block_clk;
     logic [23:0] block_number;
 
-    assign buffer_block_load = block_start && write_buffer == 1'(n) && !buffer_full[n];
+    assign buffer_block_load = (block_start && write_buffer == 1'(n) && !buffer_full[n]) || !rst_n;
 
     clock_gate u_buffer_block_gate (
       .clk     (clk),

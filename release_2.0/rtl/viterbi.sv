@@ -35,7 +35,7 @@ module viterbi
     end
   end
 
-  assign branch_load = mf_valid;
+  assign branch_load = mf_valid || !rst_n;
 
   clock_gate u_branch_gate (
     .clk     (clk),
