@@ -116,7 +116,14 @@ read_def [need_file [need DESIGN]]
 set ::clock_tree_built 1
 read_sdc [need_file [need SDC]]
 set_propagated_clock [all_clocks]
-read_spef [need_file [need SPEF]]
+# Before routing the wires are estimated from the placement (SPEF=placement).
+if {[need SPEF] eq "placement"} {
+  source [need_file [need RC_TCL]]
+  estimate_parasitics -placement
+  puts "parasitics: estimated from the placement"
+} else {
+  read_spef [need_file [need SPEF]]
+}
 
 # activity
 if {[info exists ::env(ACTIVITY)] && $::env(ACTIVITY) ne ""} {

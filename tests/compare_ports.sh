@@ -1,19 +1,22 @@
 #!/bin/bash
-# Release 2.0 against release 1.1 at the ports, every testbench run: compare_ports.sh [fault] [--tree DIR] [--out DIR]
+# Release 2.0 against release 1.1 at the ports, every testbench run:
+# compare_ports.sh [fault [carrier|axi]] [--tree DIR] [--out DIR]
 set -eo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 mode=equal
+fault=carrier
 tree=
 out=build/compare_ports
 while [ $# -gt 0 ]; do
   case $1 in
     fault) mode=fault ;;
+    carrier|axi) fault=$1 ;;
     --tree) tree=$2; shift ;;
     --out) out=$2; shift ;;
-    *) echo "usage: $0 [fault] [--tree DIR] [--out DIR]"; exit 2 ;;
+    *) echo "usage: $0 [fault [carrier|axi]] [--tree DIR] [--out DIR]"; exit 2 ;;
   esac
   shift
 done
@@ -31,18 +34,28 @@ if [ -z "$tree" ]; then
 fi
 [ -f $tree/rtl/files.f ] || { echo "FAIL no rtl/files.f in $tree"; exit 1; }
 
-# The fault case drops the phase error load from the enable of the carrier
+# The carrier fault drops the phase error load from the enable of the carrier
 # frequency gate, so the integrator holds its reset value (read back as
-# CARRIER_FREQ) and the carrier loop moves off release 1.1.
+# CARRIER_FREQ) and the carrier loop moves off release 1.1, in every bit. The
+# AXI fault drops the accepted write data from the enable of the slave's write
+# gate, a load of a rare event, so a write whose data comes after its address
+# keeps the data of the write before.
 if [ $mode = fault ]; then
   rm -rf $out/fault_tree
   cp -r $tree $out/fault_tree
   tree=$out/fault_tree
-  sed -i 's/^\(\s*assign frequency_load = \)~rst_n | (error_valid & error_ontime);/\1~rst_n;/' \
-    $tree/rtl/carrier_recovery.sv
-  grep -q "assign frequency_load = ~rst_n;" $tree/rtl/carrier_recovery.sv \
-    || { echo "FAIL the fault does not apply to $tree/rtl/carrier_recovery.sv"; exit 1; }
-  runs="+test=workload"
+  if [ $fault = carrier ]; then
+    sed -i 's/^\(\s*assign frequency_load = \)~rst_n | (error_valid & error_ontime);/\1~rst_n;/' \
+      $tree/rtl/carrier_recovery.sv
+    grep -q "assign frequency_load = ~rst_n;" $tree/rtl/carrier_recovery.sv \
+      || { echo "FAIL the fault does not apply to $tree/rtl/carrier_recovery.sv"; exit 1; }
+    runs="+test=workload"
+  else
+    sed -i 's/^\(\s*assign write_load = aw_accept | \)w_accept | ~rst_n;/\1~rst_n;/' $tree/rtl/axi_slave.sv
+    grep -q "assign write_load = aw_accept | ~rst_n;" $tree/rtl/axi_slave.sv \
+      || { echo "FAIL the fault does not apply to $tree/rtl/axi_slave.sv"; exit 1; }
+    runs="+test=axi"
+  fi
 else
   runs=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
     $reference/design.json)

@@ -193,12 +193,33 @@ equivalence-2.0: $(R2_PLACED_DEF)
 	$(EQUIVALENCE) $(R2_DIR) $(EQ_TAPS) $(R2_NETLIST) proof-rtl
 	$(EQUIVALENCE) $(R2_DIR) $(EQ_TAPS) $(R2_PLACED_ODB) proof-placed $(R2_NETLIST)
 
+# Power on 2.0's first clock tree, before routing, to set beside the gating
+# estimate: the typical corner with the wires estimated from the placement,
+# and the activity of sign-off's workload simulation of 2.0 (POWER_FROM)
+R2_POWER_CTS = $(R2_DIR)/power_cts
+power-cts: $(R2_CTS_DEF)
+	rm -rf $(R2_POWER_CTS)
+	mkdir -p $(R2_POWER_CTS)
+	{ $(foreach lef,$(OWN_LEFS),echo "read_lef $(lef)";) echo "read_def $(R2_CTS_DEF)"; \
+	  echo "write_verilog $(R2_POWER_CTS)/4_cts.v"; } > $(R2_POWER_CTS)/netlist.tcl
+	$(TIMER) $(R2_POWER_CTS)/netlist.tcl > $(R2_POWER_CTS)/netlist.log 2>&1
+	OUT=$(R2_POWER_CTS) TAG=func_typical LIBS="$(HANDOFF_LIBS_typical)" LEFS="$(OWN_LEFS)" DESIGN=$(R2_CTS_DEF) \
+	  SDC=constraints/soqpsk_demod_func.sdc SPEF=placement RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  ACTIVITY=$(POWER_FROM)/activity/activity.tcl openroad -exit -no_init -threads 2 scripts/power_report.tcl \
+	  > $(R2_POWER_CTS)/func_typical.log 2>&1 || { grep -h "FAIL\|Error" $(R2_POWER_CTS)/func_typical.log; exit 1; }
+	python3 scripts/power_summary.py \
+	  --run func_typical:$(POWER_VOLTS_typical):$(R2_POWER_CTS)/func_typical.log:$(R2_POWER_CTS)/instances_func_typical.tsv \
+	  --units func_typical --netlist $(R2_POWER_CTS)/4_cts.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
+	  --out $(R2_POWER_CTS) | tee $(R2_POWER_CTS)/power_summary.txt
+
 # Release 2.0 against release 1.1 at every output port in every cycle of every
-# testbench run, and a copy whose carrier frequency gate misses its load,
-# which the comparison must catch
+# testbench run, and two copies whose gates miss a load, which the comparison
+# must catch: the carrier frequency integrator's (a load every bit) and the
+# AXI slave's write data (a load of a rare event)
 compare-ports: $(LOCK_TREE_DESIGN) $(R2_DESIGN)
 	tests/compare_ports.sh --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports
 compare-ports-fault: $(LOCK_TREE_DESIGN) $(R2_DESIGN)
-	tests/compare_ports.sh fault --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports_fault
+	tests/compare_ports.sh fault carrier --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports_fault
+	tests/compare_ports.sh fault axi --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports_fault_axi
 
-.PHONY: check-placed-2.0 paths-2.0 check-2.0 check-fault-2.0 outline-2.0-fault signoff-early-2.0 equivalence-2.0 compare-ports compare-ports-fault tree-2.0 synth-2.0 floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 finish-2.0 eco-2.0 gds-2.0
+.PHONY: power-cts check-placed-2.0 paths-2.0 check-2.0 check-fault-2.0 outline-2.0-fault signoff-early-2.0 equivalence-2.0 compare-ports compare-ports-fault tree-2.0 synth-2.0 floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 finish-2.0 eco-2.0 gds-2.0
