@@ -102,7 +102,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: spare-map-1.3 spare-fill-wiring-1.3 handoff-1.3 power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+.PHONY: gate-enable-slack-fault spare-map-1.3 spare-fill-wiring-1.3 handoff-1.3 power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
   lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault fill-extra-rules \
   gds-1.0 gds-1.1 gds-1.2 gds-1.3 spare fill fill-wiring fill-wiring-fault fill-fault fill-tie fill-bound fill-capacitance fill-capacitance-fault picture-fill gds-repeat gds-repeat-fault lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
@@ -577,7 +577,7 @@ signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(SPARE_FILL_GDS) $(RELEASE_GDS) $(L
 	signoff run signoff/soqpsk_demod_power.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power power-faults || status=1; \
-	$(MAKE) compare-ports compare-ports-fault outline-2.0-fault || status=1; \
+	$(MAKE) compare-ports compare-ports-fault outline-2.0-fault gate-enable-slack-fault || status=1; \
 	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
 	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault || status=1; \
 	$(MAKE) spare-map spare-map-fault spare-fill-wiring spare-map-1.3 spare-fill-wiring-1.3 sram-layers \
@@ -588,7 +588,8 @@ signoff-timing: $(RELEASE_GDS) $(R2_DESIGN)
 	signoff run signoff/soqpsk_demod_power.toml --only slack,electrical,clocks --out build/signoff-timing
 
 # The project's own checks on the final layout: clock tree and schedule,
-# hold buffer area and worst hold in both modes at each corner, scan flush and
+# hold buffer area and worst hold in both modes at each corner, the worst
+# setup and hold at the clock gates' enables at each corner, scan flush and
 # the four-state reset check.
 # Each writes its report and the target fails if any of them fails.
 OWN_DIR = $(RUN_DIR)/own
@@ -622,12 +623,23 @@ own-checks: $(RELEASE_DEF)
 	  > $(OWN_DIR)/hold_buffer_report_shift_slow.txt 2>&1 || status=1; \
 	$(call own_env,fast,shift) $(TIMER) scripts/hold_buffer_report.tcl \
 	  > $(OWN_DIR)/hold_buffer_report_shift_fast.txt 2>&1 || status=1; \
+	$(call own_env,slow) $(TIMER) scripts/gate_enable_slack.tcl > $(OWN_DIR)/gate_enable_slack_slow.txt 2>&1 || status=1; \
+	$(call own_env,fast) $(TIMER) scripts/gate_enable_slack.tcl > $(OWN_DIR)/gate_enable_slack_fast.txt 2>&1 || status=1; \
 	scripts/scan_flush $(RELEASE_RESULTS)/6_final.v $(RELEASE_RESULTS)/scan_chains.txt --out $(CURDIR)/$(OWN_DIR)/scan_flush \
 	  > $(OWN_DIR)/scan_flush.txt 2>&1 || status=1; \
 	scripts/reset_xcheck $(RELEASE_RESULTS)/6_final.v --out $(CURDIR)/$(OWN_DIR)/reset_xcheck \
 	  > $(OWN_DIR)/reset_xcheck.txt 2>&1 || status=1; \
 	grep -E "^[a-z_]+: (PASS|FAIL)" $(OWN_DIR)/*.txt; \
 	exit $$status
+
+# The enable check must fail with core_clk at 2 ns, which no enable meets.
+gate-enable-slack-fault: $(RELEASE_DEF)
+	@mkdir -p $(OWN_DIR)/gate_enable_fault
+	sed '/^create_clock -name core_clk/s/-period 7.27/-period 2.0/' constraints/soqpsk_demod_func.sdc \
+	  > $(OWN_DIR)/gate_enable_fault/func.sdc
+	! $(call own_env,slow) SDC=$(OWN_DIR)/gate_enable_fault/func.sdc $(TIMER) scripts/gate_enable_slack.tcl \
+	  > $(OWN_DIR)/gate_enable_fault/check.txt 2>&1
+	grep "^gate_enable_slack: FAIL .* worst setup -" $(OWN_DIR)/gate_enable_fault/check.txt
 
 # Power of the release for the chip's budget: the workload on sign-off's
 # parasitics and activity at each corner, and scan shift at the tester's

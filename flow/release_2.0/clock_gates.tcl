@@ -13,8 +13,10 @@ proc quadrant_of {inst centre_x centre_y} {
 }
 
 # Each gate keeps the quadrant that holds most of its registers. Every other
-# quadrant gets a copy of the gate on the same clock, enable and test enable,
-# placed at the centre of its registers there.
+# quadrant with at least eight of them gets a copy of the gate on the same
+# clock, enable and test enable, placed at the centre of its registers there.
+set min_copy_loads 8
+set kept 0
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
@@ -44,6 +46,13 @@ foreach gate $gates {
   }
   dict for {quadrant loads} $by_quadrant {
     if {$quadrant eq $home} {
+      continue
+    }
+    # A copy serves eight registers at least; fewer stay on the home gate,
+    # whose leaf tree then crosses the quadrant line.
+    if {[llength $loads] < $min_copy_loads} {
+      dict lappend by_quadrant $home {*}$loads
+      incr kept [llength $loads]
       continue
     }
     set name [$gate getName]_$quadrant
@@ -79,6 +88,7 @@ foreach gate $gates {
   $gate setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
 }
 global_connect
-puts "clock gates: [llength $gates] gates, $copies copies for other quadrants"
+puts "clock gates: [llength $gates] gates, $copies copies for other quadrants,\
+  $kept registers left on their home gate across a quadrant line"
 
 source $::env(PROJECT_DIR)/flow/cts/trunk.tcl
