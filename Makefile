@@ -577,7 +577,7 @@ signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(SPARE_FILL_GDS) $(RELEASE_GDS) $(L
 	signoff run signoff/soqpsk_demod_power.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power power-faults || status=1; \
-	$(MAKE) compare-ports compare-ports-fault outline-2.0-fault gate-enable-slack-fault || status=1; \
+	$(MAKE) compare-ports compare-ports-fault bench-4state-2.0 outline-2.0-fault gate-enable-slack-fault || status=1; \
 	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
 	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault || status=1; \
 	$(MAKE) spare-map spare-map-fault spare-fill-wiring spare-map-1.3 spare-fill-wiring-1.3 sram-layers \

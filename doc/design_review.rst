@@ -222,3 +222,140 @@ review, and are kept in the same form.
        times the mean signed Gardner error, as an ECO on the 1.0 layout.
      - ``lock`` run (eight cases), model lock tests, lock detector unit
        test, each seen failing on 1.0's lock detector
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (plan, Release 2.0: power recovery) was reviewed
+twice before it was built on: once as the plan of the derivative, and again
+as written in the specification, by a reviewer who got only the
+requirements and the plan. The second review's case on the tap accumulators
+read them as the tap weights, which the plan did not rule out; the plan now
+says what they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - The 46.0 mW target had no shown margin: the report's estimate saves
+       4.945 mW against the 4.93 mW needed, and the plan's own exclusions
+       take about 0.5 mW off it, to about 46.4 mW.
+     - serious
+     - The plan derives the saving with what the estimate leaves out
+       (fewer, shared gates; the leaf buffers and wires behind each gate)
+       and what the exclusions cost. The target stays at 46.0 mW.
+     - the gating estimate on 2.0's groups, calibrated against the power
+       table (record "Gating estimate for release 2.0"); ``make power-cts``
+       on the first tree; sign-off's ``power_mw`` goal
+   * - DR-16
+     - Gating the converter FIFO puts a 0.3 ns gate stage on a 1.02 ns
+       ``adc_dclk`` tree: 1.32 ns, over the 1.2 ns that input hold at the
+       converter pins allows.
+     - serious
+     - ``adc_dclk`` stays ungated (about 0.2 mW).
+     - the ``adc_dclk`` insertion delay in ``make own-checks``; hold at the
+       ``adc_`` ports at both corners in sign-off
+   * - DR-17
+     - "One gate or none per schedule group" would have left the loop,
+       traceback and SRAM-driver groups ungated, though 1.x's SRAM-driver
+       group already mixes gated and ungated registers within 49 ps.
+     - moderate
+     - A group may mix gated and ungated registers; every branch carries
+       the gate-stage delay, and the clock report holds each group within
+       100 ps.
+     - the schedule groups in ``make own-checks``
+   * - DR-18
+     - The enable budget counted the gate as 0.9 ns ahead of its
+       registers, not 1.2 ns (gate and leaf tree), and left out OCV and the
+       derate: about 4.6 ns, not 5.3.
+     - minor
+     - The plan gives 4.9 ns, 4.6 ns after the derate, and the hold gain
+       as the built gate-to-register delay.
+     - setup and hold at every gate's enable pin at both corners
+       (sign-off; ``scripts/gate_enable_slack.tcl`` in ``make own-checks``)
+   * - DR-19
+     - The list of places named groups that 1.x already gates and missed
+       the largest candidates.
+     - minor
+     - The groups are the gating report's, less the exclusions, with the
+       load rule defining each enable.
+     - the gating report rerun on 2.0 in ``make power``, with every
+       remaining candidate and its reason
+   * - R2-1
+     - Firmware loads MMSE taps with nonzero imaginary parts in a cycle that
+       is not the accumulators' sample cycle, and the tap accumulator gate,
+       taken for the weights' gate, stays closed, so the FIR would run on a
+       mixed tap set.
+     - serious
+     - None needed in the RTL: ``accumulator_imag`` is the CMA correction's
+       accumulator, and the weights stay behind 1.x's tap gate, which tap
+       loads, the MMSE reload and the CMA restart open. The plan now says
+       so.
+     - ``mmse`` and ``resets`` runs in ``make compare-ports``
+   * - R2-2
+     - Nothing showed 2.0's RTL equal to 1.1's beyond the bench, and the
+       planted fault was on a register that loads every bit, so a missed
+       rare load (an AXI write, a mode change) could pass.
+     - serious
+     - Every test of the bench is compared port by port with 1.1, and a
+       second planted fault drops a rare load (the AXI slave's write data).
+     - ``make compare-ports``; ``make compare-ports-fault`` (carrier
+       integrator on ``workload``, AXI write data on ``axi``)
+   * - R2-3
+     - A widened enable on a group whose load condition was taken out of
+       the RTL (``theta``) loads in extra cycles and is seen at the ports,
+       yet the plan would have argued such a survivor away.
+     - moderate
+     - Only groups that keep their load condition in the RTL get a written
+       argument; a survivor elsewhere gets a test.
+     - sign-off ``mutants`` on 2.0, survivors sorted in the record
+   * - R2-4
+     - A gated accumulator with an asynchronous reset and no reset term in
+       its enable gets no clock edge in a simulation that starts in reset
+       without a falling edge of it, and stays unknown.
+     - moderate
+     - Every enable of a group with a reset is also true while the reset
+       is held.
+     - ``make bench-4state-2.0`` (every test in the four-state
+       simulator); the four-state reset check in ``make own-checks``
+   * - R2-5
+     - Quadrant copies had no size floor: a 12-bit group on the core's
+       centre could be split into copies of a few bits each, and the copies
+       were counted nowhere.
+     - moderate
+     - A copy needs eight registers; fewer stay on the home gate. The flow
+       prints the copies and the registers left across a line.
+     - the clock tree log of ``make cts-2.0``; record "Release 2.0"
+   * - R2-6
+     - The byte FIFO's enable starts at ``fs_ready``, 2.9 ns into the cycle,
+       and has 2.8 ns, not 4.9 ns.
+     - minor
+     - The plan budgets port-fed enables apart.
+     - ``scripts/gate_enable_slack.tcl`` in ``make own-checks``; sign-off
+   * - R2-7
+     - The power range did not follow from its own terms (44.5 mW less 1
+       to 3 mW is 41.5 to 43.5 mW, not 43 to 45 mW).
+     - minor
+     - Corrected.
+     - sign-off's ``power_mw`` on 2.0
+   * - R2-8
+     - The gated bits (2,485 in the RTL) and the report's 2,435 candidates
+       on the two clocks do not reconcile.
+     - minor
+     - The gating report on 2.0 counts the gated registers of the netlist
+       and lists every candidate left with its reason.
+     - ``make power``; record "Release 2.0"
+   * - R2-9
+     - The 50.7% fill was derived on 1.0's netlist, and the band was
+       widened while the plan said every target stays.
+     - minor
+     - The figure is the check's on 2.0's synthesized netlist, and the band
+       change is stated as a floorplan rule that 2.0 changes, with its
+       reason; no target changes.
+     - ``make floorplan-2.0``; ``make outline-2.0-fault``

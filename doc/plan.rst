@@ -1987,10 +1987,14 @@ a block of its own.
 
 *Groups.* The gates are those of the table below, 82 new ones on 2,485
 register bits (counted in the RTL), beside 1.x's 18. Each group's enable
-is written as its load condition in the RTL. ``!rst_n`` in an enable covers
-a synchronous clear, or lets a register with an asynchronous reset also
-clear at clock edges while the reset is held, which a simulation that
-starts in reset needs.
+is written as its load condition in the RTL. Every enable is also true
+while the core reset is held (``!rst_n``, or the AXI reset on ``axi_clk``),
+as 1.x's capture gates already are, except those of the block buffer words
+and the traced word, whose registers have no reset. For a synchronous clear
+that term is part of the load. For a register with an asynchronous reset it
+changes nothing in the logic, but it gives the register clock edges during
+reset as in 1.1, so a simulation that starts in reset without a falling
+edge of the reset still clears it.
 
 .. list-table::
    :header-rows: 1
@@ -2105,10 +2109,14 @@ starts in reset needs.
      - ``timing_total``, ``carrier_total`` (45)
      - the end of either window
    * - ``equalizer``
-     - tap accumulators (6, one a tap)
-     - ``accumulator_imag`` of one tap (150)
-     - the third sample of a slot or the fourth update step, a superset
-       of the exact load, whose ``!discard`` term is too deep for a gate
+     - CMA correction accumulators (6, one a tap)
+     - ``accumulator_imag`` of one tap, the imaginary part of the CMA
+       correction that a tap builds over four cycles (150); the tap weights
+       stay behind 1.x's tap gate, which tap loads, the MMSE reload and the
+       CMA restart open
+     - ``sample_valid && select_third`` or ``update_fourth``, a superset of
+       the exact load ``update_third || update_fourth``, whose ``!discard``
+       term is too deep for a gate; the load condition stays in the RTL
    * -
      - outputs (2)
      - ``eq_i`` (12); ``eq_q``, ``eq_ontime``, ``eq_rail`` (14)
@@ -2151,9 +2159,12 @@ buffer (0.50 ns), trunk to four quadrant taps (0.70 ns), one gate stage of
 0.30 ns in which every ungated branch gets a matching delay, and leaf trees
 (0.90 ns), 2.40 ns against the 2.7 ns limit. A gate stands at the head of
 its own leaf tree, near its registers. Where a group's registers lie in
-more than one quadrant, the gate is copied into each of them on the same
-enable before the trunk is built (``flow/release_2.0/clock_gates.tcl``), and
-each copy drives only its quadrant's registers. Gates hang below drivers of
+more than one quadrant, the gate is copied into each quadrant that holds
+eight of them or more, on the same enable, before the trunk is built
+(``flow/release_2.0/clock_gates.tcl``), and each copy drives only its
+quadrant's registers. Fewer stay on the home gate, whose leaf tree then
+crosses the quadrant line. The flow prints the copies and the registers
+left across a line, and the record of 2.0 gives them. Gates hang below drivers of
 their own, eight at most, and the branch balance of 1.x gives every
 ungated branch the gate stage's delay, so a schedule group may mix gated
 and ungated registers, as 1.x's SRAM drivers already do. The clock report
@@ -2167,9 +2178,15 @@ clock-to-output and the gate's setup as 0.8 ns and 0.15 ns of OCV. The
 enables are register outputs or decodes of a few levels (the deepest, the
 bit output's ``take`` through the byte assembly's ready and the bank
 addresses through a 2-bit subtract, are five or six levels), so they fit.
+The byte FIFO's enable starts at the ``fs_ready`` port, 2.9 ns after the
+mean clock arrival, which leaves 7.27 - 0.22 - 1.2 - 2.9 - 0.15 = 2.8 ns,
+2.66 ns after the derate, for a decode of two levels. Skew between the
+launching register and the gate's branch (0.2 ns between connected
+registers, as the stage budget counts) takes the register budget to 4.47 ns.
 Hold at the enable pin gains the built delay from the gate to its
 registers. Sign-off times the gates' setup and hold at both corners as
-ordinary checks, and the record of 2.0 gives the worst of each.
+ordinary checks, and ``make own-checks`` reports the worst of each at every
+gate's enable pin (``scripts/gate_enable_slack.tcl``).
 
 *Scan.* In shift every gate is open through its test enable, so the eight
 chains and their lengths stay as in 1.x. In the capture cycle of a scan test
@@ -2183,9 +2200,12 @@ groups of 1.3 are made after global placement and scan stitching, and the
 port diodes after placement repair, so detailed placement legalises both
 with the rest, and each diode's port net is kept from later repair. The
 hold ECO of 1.0 and the fill stage of 1.2 follow, on 2.0's own databases.
-The gates take the hold mux out of about 2,600 registers, so 2.0's netlist
-fills the frozen core to 50.7%, under the 51 to 55% of RTL freeze. The
-floorplan stage of 2.0 holds it to 49 to 55%.
+The gates take the hold mux out of most of their registers, so 2.0's
+synthesized netlist fills the frozen core to 50.7% (``make floorplan-2.0``),
+under the 51 to 55% that the floorplan stage of RTL freeze allows. The
+outline is fixed for a derivative, so the floorplan stage of 2.0 holds the
+fill to 49 to 55% instead. This is the one rule of the floorplan that 2.0
+changes, and no target changes with it.
 
 *Power target.* The 1.3.1 report's one gate per enable group saves 7.0 mW
 of register clock pins for 2.1 mW of gates (4.9 mW). Fewer, shared gates
@@ -2193,8 +2213,8 @@ of register clock pins for 2.1 mW of gates (4.9 mW). Fewer, shared gates
 Leaving ``adc_dclk`` and the small groups ungated costs about 0.3 mW. The
 leaf buffers and wires behind a gate stop with it: the clock network took
 9.0 mW in 1.3, most of it in the leaf trees, and about half the sinks are
-gated and idle in most cycles, roughly 1 to 3 mW more. That puts 2.0 near 43
-to 45 mW. The estimate on 2.0's groups (record "Gating estimate for release
+gated and idle in most cycles, roughly 1 to 3 mW more. That puts 2.0 near
+50.92 - 4.9 - 1.8 + 0.3 - (1 to 3), about 41.5 to 43.5 mW. The estimate on 2.0's groups (record "Gating estimate for release
 2.0") gives 44.08 mW with the Liberty's clock-pin energy and 38.34 mW with
 that energy calibrated against the power table, whose clock-only flops draw
 1.84 times the Liberty figure. The target of 46.0 mW leaves at least 1.9 mW
@@ -2207,7 +2227,7 @@ for the estimate's errors.
      - 1.3
      - 2.0 target
    * - block power, sign-off's ``power_mw``
-     - 50.93 mW
+     - 50.93 mW (the power report's 50.92 mW)
      - at most 46.0 mW
    * - scan shift power (the project's shift run)
      - 20.69 mW
@@ -2221,7 +2241,13 @@ bench hunk, every test, the same cases. Gating must not move any output by
 a cycle, so both releases run every test of the bench and every output port
 is compared in every cycle (``make compare-ports``); the comparison fails on
 a copy whose carrier frequency gate misses its load (``make
-compare-ports-fault``). Equivalence of the netlists with 2.0's RTL, coverage
-and mutants run on 2.0. A mutant of an enable that only widens it (a gate
-opened in more cycles than its group loads) changes power, not function,
-and cannot be seen at the ports; each such survivor is argued in the record.
+compare-ports-fault``), and on a copy whose AXI write gate misses the
+accepted write data, a rare load. Equivalence of the netlists with 2.0's
+RTL, coverage and mutants run on 2.0. A mutant that widens an enable opens
+its gate in more cycles than the group loads. Where the group keeps its
+load condition in the RTL (the supersets and the enables that are an OR of
+several loads), such a mutant changes power and not function and cannot be
+seen at the ports, so a survivor of that kind is argued in the record.
+Where the gate alone holds the registers, a widened enable loads them in
+extra cycles and changes function, so a survivor there is a gap in the bench
+and gets a test.

@@ -212,6 +212,18 @@ power-cts: $(R2_CTS_DEF)
 	  --units func_typical --netlist $(R2_POWER_CTS)/4_cts.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
 	  --out $(R2_POWER_CTS) | tee $(R2_POWER_CTS)/power_summary.txt
 
+# Every test of the bench on 2.0's RTL in the four-state simulator, so that no
+# register that a gate holds stays unknown where 1.1's had clock edges
+bench-4state-2.0: $(R2_DESIGN)
+	@mkdir -p $(R2_DIR)/bench_4state
+	status=0; for plusarg in $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	    $(R2_DESIGN)); do \
+	  test=$${plusarg#+test=}; \
+	  ( cd $(R2_TREE) && $(MAKE) -s -f $(CURDIR)/tools/sim.mk bench-4state TEST=$$test SIM_DIR=build/sim_$$test ) \
+	    > $(R2_DIR)/bench_4state/$$test.log 2>&1 && grep -q "^BENCH PASS" $(R2_DIR)/bench_4state/$$test.log \
+	    && echo "pass    $$plusarg" || { echo "FAIL    $$plusarg (see $(R2_DIR)/bench_4state/$$test.log)"; status=1; }; \
+	done; exit $$status
+
 # Release 2.0 against release 1.1 at every output port in every cycle of every
 # testbench run, and two copies whose gates miss a load, which the comparison
 # must catch: the carrier frequency integrator's (a load every bit) and the
@@ -222,4 +234,4 @@ compare-ports-fault: $(LOCK_TREE_DESIGN) $(R2_DESIGN)
 	tests/compare_ports.sh fault carrier --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports_fault
 	tests/compare_ports.sh fault axi --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports_fault_axi
 
-.PHONY: power-cts check-placed-2.0 paths-2.0 check-2.0 check-fault-2.0 outline-2.0-fault signoff-early-2.0 equivalence-2.0 compare-ports compare-ports-fault tree-2.0 synth-2.0 floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 finish-2.0 eco-2.0 gds-2.0
+.PHONY: bench-4state-2.0 power-cts check-placed-2.0 paths-2.0 check-2.0 check-fault-2.0 outline-2.0-fault signoff-early-2.0 equivalence-2.0 compare-ports compare-ports-fault tree-2.0 synth-2.0 floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 finish-2.0 eco-2.0 gds-2.0
