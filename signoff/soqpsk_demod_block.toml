@@ -64,9 +64,11 @@ scheme = "synchroniser"
 from = ["u_adc_fifo.wr_gray", "u_adc_fifo.rd_gray", "u_adc_fifo.overflow_toggle", "u_adc_fifo.overflow_ack"]
 reason = "the FIFO's Gray-coded pointers, and the overflow toggle with its acknowledge, each cross through bit_sync"
 
+# The stitching by place ends the adc_dclk chain on a FIFO entry in 1.x and on
+# the read pointer's synchronized copy (its second stage) in 2.0.
 [[crossing]]
 scheme = "other"
-from = ["u_adc_fifo.entry"]
+from = ["u_adc_fifo.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the adc_dclk chain ends on scan_out[0], which the chip leaves unread outside shift mode, where the chain runs on scan_clk"
