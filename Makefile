@@ -568,13 +568,17 @@ SIGNOFF_OUT_1_1 = build/signoff-full-1.1
 SIGNOFF_OUT_1_2 = build/signoff-full-1.2
 SIGNOFF_OUT_1_3 = build/signoff-full-1.3
 SIGNOFF_OUT = build/signoff-full
+# The release runs 'make signoff SIGNOFF_RECORD=--record', so that 2.0's whole
+# run also writes the block's record (runs/signoff.csv); other runs leave the
+# record as it is. 2.0 runs first, then 1.3 back to 1.0.
+SIGNOFF_RECORD ?=
 signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(SPARE_FILL_GDS) $(RELEASE_GDS) $(LOCK_TREE_DESIGN) $(R2_DESIGN)
 	status=0; \
-	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_0) | tee $(RUN_DIR)/signoff_1.0.txt || status=1; \
-	signoff run signoff/release_1.1/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_1) | tee $(RUN_DIR)/signoff_1.1.txt || status=1; \
-	signoff run signoff/release_1.2/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_2) | tee $(RUN_DIR)/signoff_1.2.txt || status=1; \
+	signoff run signoff/soqpsk_demod_power.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
 	signoff run signoff/release_1.3/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_3) | tee $(RUN_DIR)/signoff_1.3.txt || status=1; \
-	signoff run signoff/soqpsk_demod_power.toml --out $(SIGNOFF_OUT) | tee $(RUN_DIR)/signoff.txt || status=1; \
+	signoff run signoff/release_1.2/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_2) | tee $(RUN_DIR)/signoff_1.2.txt || status=1; \
+	signoff run signoff/release_1.1/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_1) | tee $(RUN_DIR)/signoff_1.1.txt || status=1; \
+	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_0) | tee $(RUN_DIR)/signoff_1.0.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power power-faults || status=1; \
 	$(MAKE) compare-ports compare-ports-fault bench-4state-2.0 outline-2.0-fault gate-enable-slack-fault || status=1; \
