@@ -102,7 +102,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: gate-enable-slack-fault spare-map-1.3 spare-fill-wiring-1.3 handoff-1.3 power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+.PHONY: port-signatures port-signature port-signature-fault gate-enable-slack-fault spare-map-1.3 spare-fill-wiring-1.3 handoff-1.3 power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
   lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault fill-extra-rules \
   gds-1.0 gds-1.1 gds-1.2 gds-1.3 spare fill fill-wiring fill-wiring-fault fill-fault fill-tie fill-bound fill-capacitance fill-capacitance-fault picture-fill gds-repeat gds-repeat-fault lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
@@ -489,6 +489,18 @@ bench-sram: $(R2_DESIGN)
 bench-sram-fault: $(R2_DESIGN)
 	$(R2_TREE)/tests/run_sram_pins.sh fault
 
+# Sign-off's second build of the testbench compares a signature of every
+# output port in every cycle with release 1.1's. port-signatures writes that
+# table from release 1.1; port-signature checks 2.0 against it, and its fault
+# case (the carrier gate without its phase error load) must differ on the
+# workload.
+port-signatures: $(LOCK_TREE_DESIGN)
+	tests/signature/signatures.sh make
+port-signature: $(R2_DESIGN)
+	tests/signature/signatures.sh check
+port-signature-fault: $(R2_DESIGN)
+	tests/signature/signatures.sh check fault
+
 # the lock cases one by one, and their fault case on the tree's own lock
 # detector (release 1.0's), which must miss the locked blocks at 8 and 10 dB
 bench-lock: $(LOCK_TREE_DESIGN)
@@ -534,7 +546,7 @@ ci:
 	$(MAKE) lock-tree tree-2.0
 	signoff run signoff/soqpsk_demod_power.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault \
-	  lock-tree-fault unit-lock-fault compare-ports compare-ports-fault
+	  lock-tree-fault unit-lock-fault compare-ports compare-ports-fault port-signature-fault
 	$(MAKE) place-2.0
 	$(MAKE) check-placed-2.0 paths-2.0 equivalence-2.0 signoff-early-2.0 check-fault-2.0 outline-2.0-fault check-2.0 \
 	  reset-domain reset-domain-fault
@@ -581,7 +593,8 @@ signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(SPARE_FILL_GDS) $(RELEASE_GDS) $(L
 	signoff run signoff/soqpsk_demod.toml --out $(SIGNOFF_OUT_1_0) | tee $(RUN_DIR)/signoff_1.0.txt || status=1; \
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power power-faults || status=1; \
-	$(MAKE) compare-ports compare-ports-fault bench-4state-2.0 outline-2.0-fault gate-enable-slack-fault || status=1; \
+	$(MAKE) compare-ports compare-ports-fault port-signature-fault bench-4state-2.0 outline-2.0-fault \
+	  gate-enable-slack-fault || status=1; \
 	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
 	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault || status=1; \
 	$(MAKE) spare-map spare-map-fault spare-fill-wiring spare-map-1.3 spare-fill-wiring-1.3 sram-layers \
@@ -684,14 +697,16 @@ power: $(RELEASE_DEF)
 	  $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) --out $(POWER_DIR) | tee $(POWER_DIR)/power_summary.txt
 	python3 scripts/gating_candidates.py $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
 	  --sdc constraints/soqpsk_demod_func.sdc --activity $(POWER_FROM)/activity/activity.tcl \
-	  --power $(POWER_DIR)/instances_func_typical.tsv --out $(POWER_DIR) | tee $(POWER_DIR)/gating_candidates.txt
+	  --power $(POWER_DIR)/instances_func_typical.tsv --reasons doc/clock_gates_left.csv --out $(POWER_DIR) \
+	  | tee $(POWER_DIR)/gating_candidates.txt
 	$(GRID_CURRENT) --current VDD:$(POWER_FROM)/ir/VDD.current.csv --current VSS:$(POWER_FROM)/ir/VSS.current.csv \
 	  --out $(POWER_DIR)/grid_current.csv | tee $(POWER_DIR)/grid_current.txt
 
 # Each of the power scripts that judges must fail on a bad input: the grid
 # check on segment currents with one rail segment at 1 mA, the summary on a
 # report whose activity reaches too few pins, the gating search on an activity
-# table without the registers, and the shift bench on a chain list that is one
+# table without the registers and on a reasons list without the converter FIFO
+# row, and the shift bench on a chain list that is one
 # flop short and on release 1.3, whose SRAMs follow the chains in shift.
 POWER_FAULT = $(POWER_DIR)/fault
 power-faults: $(RELEASE_DEF) $(SPARE_FILL_DEF)
@@ -713,6 +728,11 @@ power-faults: $(RELEASE_DEF) $(SPARE_FILL_DEF)
 	  --power $(POWER_DIR)/instances_func_typical.tsv > $(POWER_FAULT)/gating_candidates.txt || status=$$?; \
 	  test "$$status" = 2
 	grep "^gating_candidates: FAIL (cannot run): 0 of" $(POWER_FAULT)/gating_candidates.txt
+	! python3 scripts/gating_candidates.py $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
+	  --sdc constraints/soqpsk_demod_func.sdc --activity $(POWER_FROM)/activity/activity.tcl \
+	  --power $(POWER_DIR)/instances_func_typical.tsv --reasons tests/cases/clock_gates_left_missing.csv \
+	  --out $(POWER_FAULT)/reasons > $(POWER_FAULT)/gating_reasons.txt
+	grep "^gating_candidates: FAIL, [0-9]* remaining candidates with no reason" $(POWER_FAULT)/gating_reasons.txt
 	awk '$$1 == 0 {NF = NF - 1} 1' $(RELEASE_RESULTS)/scan_chains.txt > $(POWER_FAULT)/scan_chains.txt
 	! scripts/scan_shift_activity $(RELEASE_RESULTS)/6_final.v $(POWER_FAULT)/scan_chains.txt --cycles 20 \
 	  --out $(POWER_FAULT)/shift > $(POWER_FAULT)/shift_activity.txt

@@ -1027,6 +1027,127 @@ def estimate_groups(plan, context):
             writer.writerows(member_rows)
 
 
+# reasons for the candidates left ungated
+
+REASON_COLUMNS = ["pattern", "reason"]
+NO_REASON = "no reason"
+
+
+def read_reasons(path):
+    try:
+        with open(path, newline="") as source:
+            rows = list(csv.reader(source))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        raise CheckError(f"cannot read the reasons file {path}: {error}")
+    if not rows or rows[0] != REASON_COLUMNS:
+        raise CheckError(f"{path}: header is not {','.join(REASON_COLUMNS)}")
+    reasons = []
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) != len(REASON_COLUMNS):
+            raise CheckError(f"{path}:{number}: {len(row)} columns, not {len(REASON_COLUMNS)}")
+        pattern, reason = (field.strip() for field in row)
+        if not pattern or not reason:
+            raise CheckError(f"{path}:{number}: empty pattern or reason")
+        if reason == NO_REASON:
+            raise CheckError(f"{path}:{number}: '{NO_REASON}' is what the report calls a candidate without one")
+        if any(other["text"] == pattern for other in reasons):
+            raise CheckError(f"{path}:{number}: pattern {pattern} is given twice")
+        try:
+            compiled = re.compile(pattern)
+        except re.error as error:
+            raise CheckError(f"{path}:{number}: {error}")
+        reasons.append({"line": number, "text": pattern, "pattern": compiled, "reason": reason})
+    if not reasons:
+        raise CheckError(f"{path}: no reasons")
+    return reasons
+
+
+def load_expression(conditions):
+    """The load condition of a hold on one or two nets, as an expression of the nets."""
+    return " | ".join(net if value == 0 else f"!{net}" for net, value in conditions)
+
+
+def report_reasons(reasons, context):
+    """Each remaining candidate with the reason of the first pattern that matches it. Returns the
+    verdict line, a FAIL on a candidate without a reason or a row that takes no candidate."""
+    candidates = sorted(context["candidates"])
+    enables = context["enables"]
+    clock_of = context["clock_of"]
+    saving = context["saving"]
+    functional = context["functional"]
+    gated_by = context["gated_by"]
+
+    row_of = {}
+    for name in candidates:
+        row_of[name] = next((entry for entry in reasons if entry["pattern"].search(name)), None)
+    reason_of = {name: entry["reason"] if entry else NO_REASON for name, entry in row_of.items()}
+
+    # rows that take nothing
+    taken = collections.Counter(entry["line"] for entry in row_of.values() if entry)
+    idle = []
+    for entry in reasons:
+        if taken[entry["line"]]:
+            continue
+        earlier = sorted({row_of[name]["line"] for name in candidates if entry["pattern"].search(name)})
+        if earlier:
+            idle.append(f"line {entry['line']}: {entry['text']} matches only candidates that line "
+                        f"{', '.join(str(line) for line in earlier)} takes first")
+        else:
+            idle.append(f"line {entry['line']}: {entry['text']} matches no remaining candidate")
+
+    gated = [name for name in functional if gated_by.get(name)]
+    gate_count = len({gated_by[name] for name in gated})
+    per_clock = collections.Counter(clock_of[name] for name in candidates)
+    print(f"  remaining candidates by reason ({context['path']})")
+    print(f"    registers behind clock gates: {len(gated)} of {len(functional)} functional, on {gate_count} gates")
+    print(f"    remaining candidates: {len(candidates)} ("
+          + ", ".join(f"{clock} {count}" for clock, count in sorted(per_clock.items())) + ")")
+    rows = []
+    for reason in dict.fromkeys([entry["reason"] for entry in reasons] + [NO_REASON]):
+        members = [name for name in candidates if reason_of[name] == reason]
+        if members:
+            groups = {(clock_of[name], enables[name][0]) for name in members}
+            clocks = ",".join(sorted({clock_of[name] for name in members}))
+            rows.append((len(members), len(groups), microwatts(sum(saving[name] for name in members)), clocks, reason))
+    width = max([len("clocks")] + [len(row[3]) for row in rows]) + 2
+    print(f"    {'regs':>6}{'groups':>8}{'saved uW':>10}  {'clocks':<{width}}reason")
+    for count, groups, saved, clocks, reason in rows:
+        print(f"    {count:>6}{groups:>8}{saved:>10}  {clocks:<{width}}{reason}")
+    print("    saved: flop clock pins in the cycles a gate per enable group would be closed, before the gates' cost")
+
+    # candidates without a reason, by register word
+    missing = [name for name in candidates if reason_of[name] == NO_REASON]
+    words = collections.Counter(re.sub(r"\[\d+\]$", "", register_name(name)) for name in missing)
+    for word, count in sorted(words.items())[:20]:
+        print(f"    no reason: {word} ({count})")
+    if len(words) > 20:
+        print(f"    no reason: {len(words) - 20} more register words")
+    for line in idle:
+        print(f"    unused row, {line}")
+
+    if context["out"]:
+        os.makedirs(context["out"], exist_ok=True)
+        with open(os.path.join(context["out"], "gating_remaining.csv"), "w", newline="") as target:
+            writer = csv.writer(target)
+            writer.writerow(["register", "unit", "clock", "enable", "load_fraction", "saving_uw", "reason"])
+            for name in candidates:
+                conditions, load, _ = enables[name]
+                writer.writerow([name, unit_of(name), clock_of[name], load_expression(conditions), f"{load:.4f}",
+                                 microwatts(saving[name]), reason_of[name]])
+
+    if missing or idle:
+        faults = []
+        if missing:
+            faults.append(f"{len(missing)} remaining candidates with no reason")
+        if idle:
+            faults.append(f"{len(idle)} reason rows that take no candidate")
+        return "gating_candidates: FAIL, " + " and ".join(faults)
+    return (f"gating_candidates: PASS, all {len(candidates)} remaining candidates have a reason, "
+            f"and each of the {len(reasons)} reason rows takes some")
+
+
 def run(args):
     started = time.time()
     for path in [args.netlist, args.sdc, args.activity, args.power] + args.liberty:
@@ -1034,6 +1155,7 @@ def run(args):
             raise CheckError(f"missing file {path}")
 
     plan = read_groups(args.groups) if args.groups else None
+    reasons = read_reasons(args.reasons) if args.reasons else None
     cells = read_liberty(args.liberty)
     clock_ports, case_values = read_sdc(args.sdc)
     design = Design(Netlist(args.netlist), cells, clock_ports, case_values)
@@ -1278,6 +1400,11 @@ def run(args):
                                  " & ".join(str(value) for _, value in conditions), f"{load:.4f}",
                                  microwatts(power[name][1]), microwatts(clock_pin[name]), microwatts(saving[name]),
                                  len(by_group[key])])
+    verdict = None
+    if reasons:
+        verdict = report_reasons(reasons, {
+            "candidates": candidates, "enables": enables, "clock_of": clock_of, "saving": saving,
+            "functional": functional, "gated_by": gated_by, "path": args.reasons, "out": args.out})
     if plan:
         estimate_groups(plan, {
             "design": design, "cells": cells, "groups": groups, "activity": activity, "power": power,
@@ -1287,6 +1414,9 @@ def run(args):
             "gate_cell": gate_cell, "gate_group": gate_group, "block_power": block_power,
             "groups_path": args.groups, "members": planned, "out": args.out, "cone_depth": args.cone_depth})
     print(f"  run time {time.time() - started:.0f} s")
+    if verdict:
+        print(verdict)
+        return 1 if verdict.startswith("gating_candidates: FAIL") else 0
     return 0
 
 
@@ -1307,7 +1437,12 @@ def main():
     parser.add_argument("--groups", help="planned clock gates (group,unit,clock,gates,registers,enable) to estimate")
     parser.add_argument("--cone-depth", type=int, default=64,
                         help="logic levels searched behind D when an enable is tried on a planned group's member")
+    parser.add_argument("--reasons", help="why each candidate left stays ungated (pattern,reason; the first "
+                                          "pattern that matches the register name wins); writes "
+                                          "gating_remaining.csv into --out")
     args = parser.parse_args()
+    if args.reasons and not args.out:
+        parser.error("--reasons needs --out")
     try:
         status = run(args)
     except (CheckError, OSError, ValueError, KeyError) as error:

@@ -25,3 +25,15 @@ max = 46.0
 [decks]
 density = true
 extra_rules = false
+
+# Release 2.0 must equal release 1.1 at every output port in every cycle. A
+# second build of the same testbench folds the ports into a signature at each
+# cycle and compares it with release 1.1's on the same run, so that a mutant
+# that moves any output in any cycle fails, where the testbench's own checks
+# judge bit errors and flags with margins. The table is written from release
+# 1.1 by tests/signature/signatures.sh make.
+[[extra_bench]]
+top = "soqpsk_demod_tb"
+files = ["build/eco/release_2.0/tb/soqpsk_demod_tb.sv", "tests/signature/port_signature.sv"]
+plusargs = ["+test=workload", "+test=sps4", "+test=sps2", "+test=resets", "+test=mmse", "+test=capture",
+            "+test=backpressure", "+test=fifo_overflow", "+test=axi", "+test=clean_long", "+test=lock"]
