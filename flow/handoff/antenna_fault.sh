@@ -14,10 +14,15 @@ done
 
 # one pin without its gate area, another with a smaller one
 sed '/^  PIN s_axi_wdata\[0\]$/,/^  END s_axi_wdata\[0\]$/{/ANTENNAGATEAREA/d}' "$abstract" > "$out/no_gate.lef"
-sed '/^  PIN scan_en$/,/^  END scan_en$/s/ANTENNAGATEAREA 1.389700/ANTENNAGATEAREA 1.208900/' "$abstract" \
-  > "$out/gate_changed.lef"
-! cmp -s "$abstract" "$out/no_gate.lef"
-! cmp -s "$abstract" "$out/gate_changed.lef"
+awk '/^  PIN scan_en$/ {pin = 1} /^  END scan_en$/ {pin = 0}
+     pin && !done && $1 == "ANTENNAGATEAREA" {$2 = sprintf("%.6f", $2 * 0.87); done = 1; print "    " $0; next} 1' \
+  "$abstract" > "$out/gate_changed.lef"
+for copy in no_gate gate_changed; do
+  if cmp -s "$abstract" "$out/$copy.lef"; then
+    echo "antenna_fault: FAIL $copy.lef is the abstract unchanged"
+    exit 1
+  fi
+done
 
 for copy in no_gate gate_changed; do
   if python3 flow/handoff/antenna_figures.py --def "$def" "${lefs[@]}" --abstract "$out/$copy.lef" > "$out/$copy.txt"; then
@@ -27,8 +32,9 @@ for copy in no_gate gate_changed; do
 done
 grep -h "^FAIL\|^antenna_figures" "$out/no_gate.txt" "$out/gate_changed.txt"
 grep -qx "FAIL  s_axi_wdata\[0\]: gate area missing from the abstract" "$out/no_gate.txt"
-# The layer from which the gate is reached follows the routing (Metal5 up in
-# 1.2, Metal4 up once scan_en's net took its diode in 1.3), so any layer is
-# taken; the figures must be the changed ones.
-grep -q "^FAIL  scan_en: gate area from [A-Za-z0-9]* up: 1.389700 in the database, 1.208900 in the abstract" \
+# The layer from which the gate is reached follows the routing, so any layer
+# is taken; the figures must be the abstract's and the changed one.
+original=$(awk '/^  PIN scan_en$/ {pin = 1} pin && $1 == "ANTENNAGATEAREA" {print $2; exit}' "$abstract")
+changed=$(awk '/^  PIN scan_en$/ {pin = 1} pin && $1 == "ANTENNAGATEAREA" {print $2; exit}' "$out/gate_changed.lef")
+grep -q "^FAIL  scan_en: gate area from [A-Za-z0-9]* up: $original in the database, $changed in the abstract" \
   "$out/gate_changed.txt"
