@@ -359,3 +359,31 @@ says what they are.
        change is stated as a floorplan rule that 2.0 changes, with its
        reason; no target changes.
      - ``make floorplan-2.0``; ``make outline-2.0-fault``
+   * - R2-10
+     - The first whole sign-off of 2.0 caught 23 of 30 drawn mutants, not
+       26. Three survivors move outputs: bit 6 of a CMA error queue entry
+       read inverted, the clock of one tap's correction accumulator gate
+       stuck, and the timing block total loaded at the carrier block's end.
+       The testbench judges bit errors and lock flags with margins, so a
+       small change in the taps or the margin passes it.
+     - serious
+     - A second build of the same testbench folds every output port in
+       every cycle into a signature and compares it with release 1.1's on
+       the same run (``tests/signature``). The four survivors left are those
+       of 1.1 (two registers without a reset that start at zero in the
+       simulator, and two SRAM reads in write cycles that no output uses).
+     - sign-off ``mutants`` on 2.0 (26 of 30, control 19 of 20);
+       ``make port-signature-fault``. At the release bars only the locked
+       testbench counts, which catches 23 of 30, so ``--release`` fails
+       ``mutants`` (listed miss)
+   * - R2-11
+     - Sign-off's extraction of the first build's DEF lost one Metal2
+       segment of ``net6342`` (six scan-enable pins) where two collinear
+       segments met at a via together with two more, and failed
+       ``parasitics`` on it at every corner. LVS passed, and the same wire
+       written as one segment extracts whole.
+     - moderate
+     - The fill stage joins the collinear pair at every point where four
+       segment ends of a net meet (12 points), leaving every shape in
+       place.
+     - sign-off ``parasitics`` and ``lvs`` on 2.0

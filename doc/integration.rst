@@ -647,18 +647,106 @@ each gate kind within 251 um and a spare flop within 286 um (Manhattan,
 gate up to about 0.45 ns (plan, Spare cells and port diodes), and the
 group's ``buf_4`` can drive the longer leg of a fix.
 
+Release 2.0
+-----------
+
+Release 2.0 replaces 1.3 in the next revision of the chip and draws less power
+on the same workload. Its function is release 1.1's, with clock gates added
+and the SRAMs held idle in scan shift. Registers, modes, constraints and port
+budgets are those of 1.3. The block is laid out anew from its own netlist on
+the outline, pin places, macro places and grid of 1.3 (plan, Release 2.0:
+power recovery). A chip floorplan built on the 1.3 views should therefore fit
+as it is. All nets are routed again, and the parasitics, timing models and
+pin antenna figures are new.
+
+The port list of ``release_2.0/rtl/soqpsk_demod.sv`` equals that of
+``rtl/soqpsk_demod.sv``, with the same 35 ports in the same order, names,
+directions and widths, and the same ``EQ_TAPS`` default of 6. No pin is
+added, removed or renamed.
+
+The plan counts 82 new clock gates on 2,485 register bits in the RTL, beside
+the 18 of 1.x. Each is an ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, enabled in each cycle in which one of its registers can change. The
+gates stand inside the block's clock tree, below the root muxes, and the chip
+sees the same four clock pins and no new clock. Where the registers of a gate
+lie in more than one quadrant, the layout copies the gate onto the same
+enable in each quadrant that holds eight of them or more. ``adc_dclk`` and
+the clock pins of the six SRAMs stay ungated. We left ``adc_dclk`` alone
+because the converter's input hold keeps its tree under 1.2 ns, and a gate
+would add 0.3 ns.
+
+The test enable of the gates is ``scan_en``, so they are all open while the
+chains shift, and the eight chains are those described under Test. In the
+capture cycle the gates follow their enables. The enable of each SRAM is held
+low while ``scan_en`` is high, and the macros are then neither read nor
+written in shift (in 1.3 they drew 1.154 mW there at the typical corner).
+``scan_en`` must still be held low in functional use, where a high level
+would now also stop the SRAMs.
+
+The Liberty views model the block at its ports, as for 1.3, without the paths
+between the block's registers. Most enables start at registers, and their
+setup and hold at the gate are checked inside the block, by sign-off and by
+``make own-checks``. Four inputs reach an enable with no register in
+between, and they keep their budgets: ``fs_ready`` (2.9 ns, the byte FIFO) and
+``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` (7.3 ns, the AXI
+slave). The plan budgets 2.40 ns of ``core_clk`` insertion delay, with one
+gate stage of 0.30 ns in each branch. ``clock_schedule.csv`` keeps the groups
+and planned latencies of 1.3 and gives those that 2.0 achieved.
+
+The flow of 2.0 makes the spare groups after global placement and the port
+diodes after placement repair, and legalises both with the rest of the cells.
+Their mix, places, names, tie-offs and rules are those of 1.3, and Spare
+cells and Antennas above apply, but the counts and distances given there are
+those of the 1.3 build. Each spare flop, however, is joined to the root net
+of its domain's clock before the tree is built. It is then an ordinary sink
+of the ungated tree, and none sits below a gate. The block is filled as 1.3
+was.
+
+``make power`` gives the power of 2.0 by the method of Power above. The plan
+sets a target of 46.0 mW on the workload at the typical corner, and at most
+the 20.69 mW of 1.3 in scan shift. The figures of 2.0 below come from its
+release run (record "Release 2.0"), those of 1.3 from the release 1.3.1
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 2.0
+   * - clock gates after layout, quadrant copies included
+     - 18
+     - 107 (100 in the RTL, 7 quadrant copies)
+   * - registers behind a clock gate
+     - 1,039 of 4,987
+     - 3,501 of 4,987
+   * - ``core_clk`` insertion delay, slow corner, sign-off's parasitics
+       (limit 2.7 ns)
+     - 2.193 ns
+     - 2.168 ns
+   * - worst enable slack, setup at slow and hold at fast corner
+     - \-
+     - +1.408 ns setup, +0.273 ns hold
+   * - workload power, typical and fast corner
+     - 50.92 and 62.30 mW (47.2 mA)
+     - 37.11 and 45.50 mW (34.5 mA)
+   * - scan shift power, typical and fast corner
+     - 20.69 and 25.43 mW (19.3 mA)
+     - 20.11 and 24.72 mW (18.7 mA)
+
 Views
 -----
 
-``make handoff`` writes the views of the final layout into
-``build/flow/eq6/handoff_1.3/`` (the run folder of ``EQ_TAPS``). Every view
-below comes from the final database of release 1.3, and all but the GDS and
-the power figures were written by one ``make handoff`` run on its DEF. The
-column "power" says which views carry power; none of them carries the
-block's power figures, which ``make power`` writes beside them. The run
-record "Release 1.3.1" gives that run and the checksums, and "Hand-off views of r5" describes how
-each view is built. ``make handoff-1.2`` and ``make handoff-1.1`` write the
-views of the earlier releases into ``handoff_1.2/`` and ``handoff_1.1/``.
+``make handoff`` writes the views of release 2.0, from its final, filled
+database, into ``build/flow/eq6/handoff_2.0/`` (the run folder of
+``EQ_TAPS``). ``make handoff-1.3`` writes those of release 1.3 into
+``build/flow/eq6/handoff_1.3/``, and ``make handoff-1.2`` and
+``make handoff-1.1`` those of the earlier releases into ``handoff_1.2/`` and
+``handoff_1.1/``. For 1.3, all but the GDS and the power figures were written
+by one hand-off run on its final DEF, which the run record "Release 1.3.1"
+gives with the checksums. "Hand-off views of r5" describes how each view is
+built. The column "power" says which views carry power. None of them carries
+the block's power figures, which ``make power`` writes for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -740,7 +828,7 @@ views of the earlier releases into ``handoff_1.2/`` and ``handoff_1.1/``.
      - slow, typical, fast
      - both
      - the block's power by corner, mode and unit, with the grid's current
-       density (Power, above)
+       density (Power and Release 2.0, above)
      - ``make power`` (``scripts/power_report.tcl`` in openroad and the
        scripts it names), not ``make handoff``
      - glitch power; the TopMetal1 straps' own current
