@@ -686,10 +686,10 @@ would now also stop the SRAMs.
 The Liberty views model the block at its ports, as for 1.3, without the paths
 between the block's registers. Most enables start at registers, and their
 setup and hold at the gate are checked inside the block, by sign-off and by
-``make own-checks``. Four inputs reach an enable with no register in
-between, and they keep their budgets: ``fs_ready`` (2.9 ns, the byte FIFO) and
-``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_arvalid`` (7.3 ns, the AXI
-slave). The plan budgets 2.40 ns of ``core_clk`` insertion delay, with one
+``make own-checks``. Four inputs reach an enable through logic alone:
+``fs_ready`` (the byte FIFO) and ``s_axi_awvalid``, ``s_axi_wvalid`` and
+``s_axi_arvalid`` (the AXI slave). Their input budgets are those of 1.3, and
+``make port-slack`` times them on 2.0. The plan budgets 2.40 ns of ``core_clk`` insertion delay, with one
 gate stage of 0.30 ns in each branch. ``clock_schedule.csv`` keeps the groups
 and planned latencies of 1.3 and gives those that 2.0 achieved.
 

@@ -194,6 +194,20 @@ um2 of placed cells and macros.
      - 0
      - 1,042,471
      - ``release_1.3.1.rst``
+   * - release 2.0, from its own RTL
+     - 6
+     - clean clone of ``749d2c5``; 1.0 to 1.3 rebuilt as the same files,
+       2.0 from its RTL to GDS on 1.3's outline, whole sign-off of the five
+       configurations (2.0 OPEN on TM2.c, a ``tool:`` row), own checks,
+       power, the port comparison with 1.1, the fill's bound, port slack,
+       hand-off, release run
+     - +0.376 (+0.123 with fill tied to ground)
+     - 0.00
+     - +0.082
+     - 0
+     - 0
+     - 1,014,103
+     - ``release_2.0.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -268,4 +282,7 @@ final database without changing a cell or a wire (record "Release 1.2"). Release
 as a base-layer ECO, with every cell of 1.1 in place, and fills the result
 (record "Release 1.3"). Release 1.3.1 hands off 1.3's layout unchanged, with
 the block's power, the lock study's extension and the configurations
-renamed (record "Release 1.3.1").
+renamed (record "Release 1.3.1"). Release 2.0 is built from its own RTL,
+1.1's with clock gates and the SRAMs idle in shift (``release_2.0/rtl``),
+in one pass from synthesis to GDS on 1.3's outline, pins, macro places and
+grid (``flow/release_2.0``, record "Release 2.0").
