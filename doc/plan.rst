@@ -2250,4 +2250,8 @@ several loads), such a mutant changes power and not function and cannot be
 seen at the ports, so a survivor of that kind is argued in the record.
 Where the gate alone holds the registers, a widened enable loads them in
 extra cycles and changes function, so a survivor there is a gap in the bench
-and gets a test.
+and gets a test. Since the bench is locked, that test is a second build of
+the same bench for sign-off (``[[extra_bench]]``), which folds every output
+port in every cycle into a signature and compares it with release 1.1's on
+the same run (``tests/signature``). It counts in the whole run and not at a
+release.
