@@ -86,7 +86,9 @@ typical corner:
      - 12.86
      - 7.49
 
-The calibrated estimate came within 0.2 mW of the first tree, and
+The estimate was made on the plan's groups file, with 78 gates on 32
+groups; the RTL has the plan's 82 new gates, and the layout 7 quadrant
+copies more. The calibrated estimate came within 0.2 mW of the first tree, and
 the uncalibrated one 5.6 mW above it. The routed block reads 1.4 mW less than
 the first tree, about half of it in the clock network, whose wires the
 placement estimate makes longer than routing drew them.
