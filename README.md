@@ -124,7 +124,11 @@ spare checks of 1.2, 1.3 and 2.0, `fill-bound` and `port-slack`. `make
 handoff` writes 2.0's views into `build/flow/eq6/handoff_2.0/` (GDS, abstract
 LEF, netlist, SDC by mode, SPEF and Liberty by corner, the clock schedule,
 the hold-buffer table and the spare map), and `make handoff-1.3` those of
-1.3.
+1.3. Outside `make signoff`: `make lock-study` (the lock study's extension,
+about an hour), `make spare-extra-rules` (the kit's extra rules on 1.3's GDS,
+about two hours), `make kit-decks` (the stricter antenna deck), `make
+port-signatures` (writes the port signature table from release 1.1) and
+`make picture` (the layout picture).
 
 ## Documents
 
