@@ -1049,7 +1049,7 @@ fill-extra-rules: $(FILL_GDS) $(LOCK_TREE_DESIGN)
 
 # The kit's main, extra and density rules on the 1.3 GDS, through sign-off,
 # outside make signoff and CI for the same reason.
-spare-extra-rules: $(RELEASE_GDS) $(LOCK_TREE_DESIGN)
+spare-extra-rules: $(SPARE_FILL_GDS) $(LOCK_TREE_DESIGN)
 	signoff run signoff/release_1.3/extra/soqpsk_demod.toml --only drc --out build/signoff-spare-extra \
 	  | tee $(RUN_DIR)/signoff_spare_extra.txt
 
