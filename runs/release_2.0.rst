@@ -293,6 +293,11 @@ unless the row says otherwise:
      - clean
      - clean but TM2.c (open, ``tool:``)
      - sign-off
+   * - antennas, the kit's stricter deck
+     - no marker
+     - 0 markers in 31 rules (``make kit-decks`` on the release build's
+       GDS ``f9c34b5d`` after the release run, 762 s)
+     - ``make kit-decks``
    * - density, global
      - Activ and Metal1 to Metal5 35%, GatPoly 15%, TopMetal1 25%
      - Activ 35.63%, Metal1 to Metal5 37.31 to 49.50%, GatPoly 17.69%,
@@ -454,3 +459,6 @@ What was not run or stays open
   cycle by cycle, and the signature build inside sign-off.
 - 2.0's sign-off, like 1.x's, sees no fill in its extraction, and ``make
   fill-bound`` bounds the fill's effect with the fill tied to ground.
+- The kit's extra rules were not run on 2.0's GDS. Sign-off runs the kit's
+  main and density rules on it, and the extra rules ran on 1.3's GDS (``make
+  spare-extra-rules``, about two hours on one core).
