@@ -602,6 +602,10 @@ mutants that survive sign-off's general mutant draw.
   accumulator gate's clock, the timing block total's load) move outputs
   within the testbench's margins. The port signature build catches them in
   the whole run, but the testbench is locked and takes no new check.
+- The kit's extra rules ran on 1.3's GDS (``make spare-extra-rules``, about
+  two hours on one core) and not on 2.0's. 2.0's sign-off runs the kit's
+  main and density rules, and the stricter antenna deck found no marker on
+  its GDS (``make kit-decks``).
 - The port signatures are release 1.1's outputs on the same runs
   (``tests/cases/port_signatures.txt``, written by ``make
   port-signatures``). A change to 1.1's RTL, the testbench or its cases
