@@ -61,7 +61,6 @@ module soqpsk_demod #(
   logic axi_rst_n;
   logic axi_rst_core_n;
   logic fifo_wr_rst_n;
-  logic fifo_rd_rst_n;
   logic core_reset_request;
   logic core_hold;
 
@@ -150,7 +149,6 @@ module soqpsk_demod #(
     .adc_rst_sync_n     (),
     /* verilator lint_on PINCONNECTEMPTY */
     .fifo_wr_rst_n      (fifo_wr_rst_n),
-    .fifo_rd_rst_n      (fifo_rd_rst_n),
     .axi_rst_core_n     (axi_rst_core_n),
     .core_reset_request (core_reset_request)
   );
@@ -161,7 +159,8 @@ module soqpsk_demod #(
     .adc_i          (adc_i),
     .adc_q          (adc_q),
     .clk            (clk),
-    .rd_rst_n       (fifo_rd_rst_n),
+    .rd_rst_n       (rst_n),
+    .scan_en        (scan_en),
     .rd_en          (fifo_rd_en),
     .rd_data        (fifo_data),
     .empty          (fifo_empty),
