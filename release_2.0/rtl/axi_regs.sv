@@ -392,11 +392,13 @@ module axi_regs
     end
   end
 
-  // read data
+  // read data. CAPTURE_BUSY holds through the done event, which sets
+  // CAPTURE_DONE only at the next axi_clk edge, so that a read never falls
+  // between the two.
   assign status_value = {25'd0,
                          tap_pending,
                          capture_done_flag,
-                         capture_busy | arm_pending,
+                         capture_busy | capture_done_event | arm_pending,
                          output_overflow_flag,
                          fifo_overflow_flag,
                          carrier_lock,
