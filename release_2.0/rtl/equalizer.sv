@@ -162,11 +162,13 @@ module equalizer #(
   // a clear one before it.
   assign mark = cma_active && line_ontime[CURSOR-1] && !update_mark[0];
 
+  // A sample that enters in the cycle of a load or restart is multiplied by
+  // the new taps, so its mark is the one that survives the discard.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_mark <= '0;
     end else if (discard) begin
-      update_mark <= '0;
+      update_mark <= {5'd0, drot_valid && cma_active && line_ontime[CURSOR-1]};
     end else if (drot_valid) begin
       update_mark <= {update_mark[4:0], mark};
     end
