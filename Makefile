@@ -71,6 +71,8 @@ RELEASE_NETLIST = $(R2_NETLIST)
 RELEASE_RESULTS = $(R2_FILL_RESULTS)
 RELEASE_DEF = $(R2_FILL_DEF)
 RELEASE_GDS = $(R2_FILL_GDS)
+RELEASE_SDC_func = $(R2_FUNC_SDC)
+RELEASE_SDC_shift = constraints/soqpsk_demod_shift.sdc
 PICTURE = doc/layout.png
 PICTURE_FILL = doc/layout_fill.png
 
@@ -369,7 +371,8 @@ sram-layers-fault:
 # Worst slack from each group of input ports on sign-off's parasitics of 1.3
 # and 2.0, for the diodes' load on the port nets
 port_slack = DESIGN=$(1) LEFS="$(OWN_LEFS)" LIBS="$(if $(filter slow,$(3)),$(SLOW_LIBS),$(FAST_LIBS))" \
-  SDC=constraints/soqpsk_demod_func.sdc SPEF=$(2)/parasitics/$(call bound_spef_name,$(3)).spef CORNER=$(3) \
+  SDC=$(if $(filter 2.0,$(4)),$(R2_FUNC_SDC),constraints/soqpsk_demod_func.sdc) \
+  SPEF=$(2)/parasitics/$(call bound_spef_name,$(3)).spef CORNER=$(3) \
   $(TIMER) scripts/port_slack.tcl > $(RUN_DIR)/port_slack/$(4)_$(3).log 2>&1
 port-slack: $(SPARE_FILL_DEF) $(RELEASE_DEF)
 	@mkdir -p $(RUN_DIR)/port_slack
@@ -496,10 +499,10 @@ bench-sram-fault: $(R2_DESIGN)
 	$(R2_TREE)/tests/run_sram_pins.sh fault
 
 # Sign-off's second build of the testbench compares a signature of every
-# output port in every cycle with release 1.1's. port-signatures writes that
-# table from release 1.1; port-signature checks 2.0 against it, and its fault
-# case (the carrier gate without its phase error load) must differ on the
-# workload.
+# output port in every cycle with that of release 1.1 with 2.0's functional
+# mends. port-signatures writes that table; port-signature checks 2.0 against
+# it, and its fault case (the carrier gate without its phase error load) must
+# differ on the workload.
 port-signatures: $(LOCK_TREE_DESIGN)
 	tests/signature/signatures.sh make
 port-signature: $(R2_DESIGN)
@@ -558,7 +561,7 @@ ci:
 	  reset-domain reset-domain-fault
 
 # reset domains of the synthesized netlist
-RESET_DOMAIN_ARGS = $(addprefix --liberty ,$(SLOW_LIBS)) --sdc constraints/soqpsk_demod_func.sdc \
+RESET_DOMAIN_ARGS = $(addprefix --liberty ,$(SLOW_LIBS)) --sdc $(RELEASE_SDC_func) \
   --allow scripts/reset_domain_check.txt
 reset-domain: $(RELEASE_NETLIST)
 	python3 scripts/reset_domain_check.py $(RELEASE_NETLIST) $(RESET_DOMAIN_ARGS) | tee $(RUN_DIR)/reset_domain.txt
@@ -628,7 +631,7 @@ FAST_CORNER = fast_1p32V_m40C
 # read 45 ps less hold through other reference pins (tools notes, "Steps
 # kept in openroad").
 TIMER = openroad -exit -no_init
-own_env = DESIGN=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" SDC=constraints/soqpsk_demod_$(or $(2),func).sdc \
+own_env = DESIGN=$(RELEASE_DEF) LEFS="$(OWN_LEFS)" SDC=$(RELEASE_SDC_$(or $(2),func)) \
   RC_TCL=$(PLATFORM_DIR)/setRC.tcl CORNER=$(1) LIBS="$(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))" \
   SPEF=$(if $(SPEF_DIR),$(SPEF_DIR)/$(if $(filter slow,$(1)),$(SLOW_CORNER),$(FAST_CORNER)).spef)
 own-checks: $(RELEASE_DEF)
@@ -658,7 +661,7 @@ own-checks: $(RELEASE_DEF)
 # The enable check must fail with core_clk at 2 ns, which no enable meets.
 gate-enable-slack-fault: $(RELEASE_DEF)
 	@mkdir -p $(OWN_DIR)/gate_enable_fault
-	sed '/^create_clock -name core_clk/s/-period 7.27/-period 2.0/' constraints/soqpsk_demod_func.sdc \
+	sed '/^create_clock -name core_clk/s/-period 7.27/-period 2.0/' $(RELEASE_SDC_func) \
 	  > $(OWN_DIR)/gate_enable_fault/func.sdc
 	! $(call own_env,slow) SDC=$(OWN_DIR)/gate_enable_fault/func.sdc $(TIMER) scripts/gate_enable_slack.tcl \
 	  > $(OWN_DIR)/gate_enable_fault/check.txt 2>&1
@@ -682,7 +685,7 @@ POWER_SPEF_typical = typ_1p20V_25C
 POWER_SPEF_fast = $(FAST_CORNER)
 POWER_SHIFT_CYCLES = 1000
 power_run = OUT=$(POWER_DIR) TAG=$(1)_$(2) LIBS="$(HANDOFF_LIBS_$(2))" LEFS="$(OWN_LEFS)" DESIGN=$(RELEASE_DEF) \
-  SDC=constraints/soqpsk_demod_$(1).sdc SPEF=$(POWER_FROM)/parasitics/$(POWER_SPEF_$(2)).spef \
+  SDC=$(RELEASE_SDC_$(1)) SPEF=$(POWER_FROM)/parasitics/$(POWER_SPEF_$(2)).spef \
   $(if $(filter func,$(1)),ACTIVITY=$(POWER_FROM)/activity/activity.tcl,NET_ACTIVITY=$(POWER_DIR)/shift/nets.txt) \
   openroad -exit -no_init -threads 2 scripts/power_report.tcl > $(POWER_DIR)/$(1)_$(2).log 2>&1
 power_runs = $(foreach mode,func shift,$(foreach corner,$(POWER_CORNERS),\
@@ -702,7 +705,7 @@ power: $(RELEASE_DEF)
 	python3 scripts/power_summary.py $(power_runs) --units func_typical --netlist $(RELEASE_RESULTS)/6_final.v \
 	  $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) --out $(POWER_DIR) | tee $(POWER_DIR)/power_summary.txt
 	python3 scripts/gating_candidates.py $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
-	  --sdc constraints/soqpsk_demod_func.sdc --activity $(POWER_FROM)/activity/activity.tcl \
+	  --sdc $(RELEASE_SDC_func) --activity $(POWER_FROM)/activity/activity.tcl \
 	  --power $(POWER_DIR)/instances_func_typical.tsv --reasons doc/clock_gates_left.csv --out $(POWER_DIR) \
 	  | tee $(POWER_DIR)/gating_candidates.txt
 	$(GRID_CURRENT) --current VDD:$(POWER_FROM)/ir/VDD.current.csv --current VSS:$(POWER_FROM)/ir/VSS.current.csv \
@@ -730,12 +733,12 @@ power-faults: $(RELEASE_DEF) $(SPARE_FILL_DEF)
 	grep "^power_summary: FAIL, run shift_typical has activity on" $(POWER_FAULT)/power_summary.txt
 	grep -v '\\$$_[A-Z0-9_]*_\.[A-Z_]*)"' $(POWER_FROM)/activity/activity.tcl > $(POWER_FAULT)/activity.tcl
 	status=0; python3 scripts/gating_candidates.py $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
-	  --sdc constraints/soqpsk_demod_func.sdc --activity $(POWER_FAULT)/activity.tcl \
+	  --sdc $(RELEASE_SDC_func) --activity $(POWER_FAULT)/activity.tcl \
 	  --power $(POWER_DIR)/instances_func_typical.tsv > $(POWER_FAULT)/gating_candidates.txt || status=$$?; \
 	  test "$$status" = 2
 	grep "^gating_candidates: FAIL (cannot run): 0 of" $(POWER_FAULT)/gating_candidates.txt
 	! python3 scripts/gating_candidates.py $(RELEASE_RESULTS)/6_final.v $(addprefix --liberty ,$(HANDOFF_LIBS_typical)) \
-	  --sdc constraints/soqpsk_demod_func.sdc --activity $(POWER_FROM)/activity/activity.tcl \
+	  --sdc $(RELEASE_SDC_func) --activity $(POWER_FROM)/activity/activity.tcl \
 	  --power $(POWER_DIR)/instances_func_typical.tsv --reasons tests/cases/clock_gates_left_missing.csv \
 	  --out $(POWER_FAULT)/reasons > $(POWER_FAULT)/gating_reasons.txt
 	grep "^gating_candidates: FAIL, [0-9]* remaining candidates with no reason" $(POWER_FAULT)/gating_reasons.txt
@@ -783,7 +786,7 @@ HANDOFF_MODES = func shift
 HANDOFF_SCENES = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner):$(mode)))
 HANDOFF_FILES = flow/spare/spare_map.py flow/handoff/abstract.tcl flow/handoff/antenna_figures.py flow/handoff/extract.tcl flow/handoff/standalone_sdc.tcl \
   flow/handoff/timing_view.tcl flow/handoff/hold_table.py flow/handoff/check_views.tcl \
-  scripts/clock_report.tcl scripts/hold_buffer_report.tcl doc/clock_schedule.csv $(SDC_FILES)
+  scripts/clock_report.tcl scripts/hold_buffer_report.tcl doc/clock_schedule.csv $(SDC_FILES) $(R2_FUNC_SDC)
 HANDOFF_LIBS_slow = $(SLOW_LIBS)
 HANDOFF_LIBS_typical = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C.lib \
@@ -799,11 +802,13 @@ $(eval $(call stamp_rule,handoff_$(HANDOFF_RELEASE),$(HANDOFF_DEF) $(HANDOFF_GDS
 # in both tools, so they run in the layout tool.
 corners_env = CORNERS="$(1)" DEF=$(HANDOFF_DEF) LEFS="$(OWN_LEFS)" $(foreach corner,$(1),\
   LIBS_$(corner)="$(HANDOFF_LIBS_$(corner))" SPEF_$(corner)=$(HANDOFF_DIR)/soqpsk_demod_$(corner).spef)
-standalone_sdc = $(call corners_env,$(HANDOFF_CORNERS)) SDC=constraints/soqpsk_demod_$(1).sdc \
+HANDOFF_SDC_func = $(if $(filter 2.0,$(HANDOFF_RELEASE)),$(R2_FUNC_SDC),constraints/soqpsk_demod_func.sdc)
+HANDOFF_SDC_shift = constraints/soqpsk_demod_shift.sdc
+standalone_sdc = $(call corners_env,$(HANDOFF_CORNERS)) SDC=$(HANDOFF_SDC_$(1)) \
   OUT=$(HANDOFF_DIR)/soqpsk_demod_$(1).sdc DUMP=$(HANDOFF_WORK)/resolved_$(1).sdc \
   RESOLVED_BY="make handoff on $(HANDOFF_DEF)" $(TIMER) flow/handoff/standalone_sdc.tcl \
   > $(HANDOFF_WORK)/standalone_$(1).log 2>&1
-pin_check = $(call corners_env,$(1)) MODE=$(2) SDC=constraints/soqpsk_demod_$(2).sdc \
+pin_check = $(call corners_env,$(1)) MODE=$(2) SDC=$(HANDOFF_SDC_$(2)) \
   WRITTEN_SDC=$(HANDOFF_DIR)/soqpsk_demod_$(2).sdc $(TIMER) flow/handoff/standalone_sdc.tcl \
   > $(HANDOFF_WORK)/pins_$(2)_$(1).log 2>&1
 timing_view = NUM_CORES=4 ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb CORNER=$(1) MODE=$(2) \

@@ -1,7 +1,8 @@
-# The block's modes, port budgets, macros, scan, clock-domain crossings,
-# structure and workload, shared by the configurations of the releases that
-# are ECOs of the 1.0 layout (1.1, the lock detector, and 1.2, the fill).
-# Release 1.0's own configuration holds the same lines as released.
+# The block's port budgets, macros, scan, structure and workload, shared by
+# every configuration but release 1.0's, which holds the same lines as
+# released. The modes and the clock-domain crossings, which follow the FIFO
+# and reset RTL, are in soqpsk_demod_crossings_1.x.toml for releases 1.1 to
+# 1.3 and in release 2.0's own configuration.
 
 # At 59,000 cells on a 1.8 mm2 die some checks run close to their time-outs.
 patience = 2
@@ -9,14 +10,6 @@ patience = 2
 # axi_clk is core_clk divided by two outside the block, with aligned rising
 # edges, and the SDC times the two together both ways.
 related_clocks = [["axi_clk", "core_clk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/soqpsk_demod_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/soqpsk_demod_shift.sdc"]
 
 # In shift mode the tester drives and strobes every data port 8 ns from scan_clk.
 [[timing.port]]
@@ -57,57 +50,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in after the floorplan and global placement"
-
-# clock-domain crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_adc_fifo.wr_gray", "u_adc_fifo.rd_gray", "u_adc_fifo.overflow_toggle", "u_adc_fifo.overflow_ack"]
-reason = "the FIFO's Gray-coded pointers, and the overflow toggle with its acknowledge, each cross through bit_sync"
-
-# The stitching by place ends the adc_dclk chain on a FIFO entry in 1.x and on
-# the read pointer's synchronized copy (its second stage) in 2.0.
-[[crossing]]
-scheme = "other"
-from = ["u_adc_fifo.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the adc_dclk chain ends on scan_out[0], which the chip leaves unread outside shift mode, where the chain runs on scan_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_adc_fifo.entry"]
-to = ["u_timing_recovery.u_interp_i.*", "u_timing_recovery.u_interp_q.*"]
-reason = "FIFO words are read only below the write pointer as synchronized into core_clk, so an entry is still when it is read"
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n"]
-modes = ["func"]
-reason = "the core reset pin asserts asynchronously and is released through reset_sync in the core and FIFO read domains, and is seen on axi_clk through bit_sync"
-
-[[crossing]]
-scheme = "reset"
-from = ["axi_aresetn"]
-modes = ["func"]
-reason = "the AXI reset pin asserts asynchronously and is released through reset_sync on axi_clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["adc_rst_n"]
-modes = ["func"]
-reason = "the converter reset pin asserts asynchronously and is released through reset_sync on adc_dclk and on the FIFO read side"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clock_reset.u_core_sync.held"]
-modes = ["func"]
-reason = "the synchronized core reset also clears the FIFO write side, through its own reset_sync on adc_dclk"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "axi_aresetn", "adc_rst_n"]
-modes = ["shift"]
-reason = "in shift mode reset_sync passes each reset pin straight through, so the tester holds every reset from its pin"
 
 # structure
 [[allow]]

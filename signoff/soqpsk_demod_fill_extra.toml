@@ -3,7 +3,8 @@
 # fill-extra-rules runs this with --only drc). The files are those of
 # release_1.2/soqpsk_demod.toml.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
-           "signoff/soqpsk_demod_block.toml"]
+           "signoff/soqpsk_demod_block.toml",
+           "signoff/soqpsk_demod_crossings_1.x.toml"]
 # The name of release 1.2's configuration, whose record is its own.
 name = "soqpsk_demod-1.2"
 design = "build/eco/lock/design.json"

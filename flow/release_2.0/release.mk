@@ -28,25 +28,27 @@ R2_FILL_RESULTS = $(R2_DIR)/results/ihp-sg13g2/soqpsk_demod/fill
 R2_FILL_LOGS = $(R2_DIR)/logs/ihp-sg13g2/soqpsk_demod/fill
 R2_FILL_DEF = $(R2_FILL_RESULTS)/6_final.def
 R2_FILL_GDS = $(R2_FILL_RESULTS)/6_final.gds
+R2_FUNC_SDC = constraints/release_2.0/soqpsk_demod_func.sdc
+R2_SDC_FILES = $(R2_FUNC_SDC) constraints/soqpsk_demod_shift.sdc
 R2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   DESIGN_CONFIG=$(CURDIR)/flow/release_2.0/config.mk WORK_HOME=$(CURDIR)/$(R2_DIR) \
-  PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(R2_NETLIST)
-R2_FLOW_FILES = $(FLOW_FILES) flow/release_2.0/config.mk
+  PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(R2_NETLIST) SDC_FILE=$(CURDIR)/$(R2_FUNC_SDC)
+R2_FLOW_FILES = $(FLOW_FILES) flow/release_2.0/config.mk $(R2_FUNC_SDC)
 R2_PLACE_FILES = $(PLACE_FILES) flow/release_2.0/config.mk flow/release_2.0/global_place.tcl flow/release_2.0/spares.tcl \
   flow/release_2.0/port_diodes.tcl
 R2_CTS_FILES = $(CTS_FILES) flow/release_2.0/config.mk flow/release_2.0/clock_gates.tcl
 
-$(eval $(call stamp_rule,tree_2.0,$(LOCK_PATCH) scripts/eco_copy.py $(R2_SOURCES) \
+$(eval $(call stamp_rule,tree_2.0,$(LOCK_PATCH) scripts/eco_copy.py $(R2_SOURCES) $(R2_FUNC_SDC) \
   $(shell find $(LOCK_TREE_SOURCES) -type f | sort)))
 $(eval $(call stamp_rule,synth_2.0,$(R2_DESIGN) $(addprefix $(R2_TREE)/,rtl/files.f $(RTL_FILES)) \
-  tools/synth.tcl $(SDC_FILES)))
-$(eval $(call stamp_rule,floorplan_2.0,$(R2_NETLIST) $(R2_FLOW_FILES) flow/check_outline.py $(SDC_FILES)))
+  tools/synth.tcl $(R2_SDC_FILES)))
+$(eval $(call stamp_rule,floorplan_2.0,$(R2_NETLIST) $(R2_FLOW_FILES) flow/check_outline.py $(R2_SDC_FILES)))
 $(eval $(call stamp_rule,place_2.0,$(R2_FLOORPLAN_DEF) $(R2_PLACE_FILES)))
 $(eval $(call stamp_rule,cts_2.0,$(R2_PLACED_DEF) $(R2_CTS_FILES)))
 $(eval $(call stamp_rule,grt_2.0,$(R2_CTS_DEF) $(GRT_FILES) flow/release_2.0/config.mk))
 $(eval $(call stamp_rule,route_2.0,$(R2_GRT_DEF) $(ROUTE_FILES) flow/release_2.0/config.mk))
 $(eval $(call stamp_rule,finish_2.0,$(R2_ROUTED_DEF) $(FINISH_FILES) flow/release_2.0/config.mk))
-$(eval $(call stamp_rule,eco_2.0,$(R2_FINAL_DEF) $(ECO_FILES) flow/release_2.0/config.mk))
+$(eval $(call stamp_rule,eco_2.0,$(R2_FINAL_DEF) $(ECO_FILES) flow/release_2.0/config.mk $(R2_FUNC_SDC)))
 $(eval $(call stamp_rule,fill_2.0,$(R2_ECO_DEF) $(FILL_FILES) flow/release_2.0/config.mk flow/release_2.0/join_segments.py))
 $(eval $(call stamp_rule,front_fill_2.0,$(R2_FILL_DEF) flow/fill/front_fill.py))
 
@@ -55,6 +57,8 @@ tree-2.0: $(R2_DESIGN)
 $(R2_DESIGN): $(STAMPS)/tree_2.0.hash
 	python3 scripts/eco_copy.py --patch $(LOCK_PATCH) --out $(R2_TREE) $(LOCK_TREE_SOURCES)
 	cp $(R2_SOURCES) $(R2_TREE)/rtl/
+	sed -i 's|"constraints/soqpsk_demod_func.sdc"|"$(R2_FUNC_SDC)"|' $(R2_DESIGN)
+	grep -q '"$(R2_FUNC_SDC)"' $(R2_DESIGN)
 $(addprefix $(R2_TREE)/,rtl/files.f $(RTL_FILES)): $(R2_DESIGN) ;
 
 synth-2.0: $(R2_NETLIST)
@@ -62,7 +66,7 @@ $(R2_NETLIST): $(STAMPS)/synth_2.0.hash
 	rm -rf $(R2_SYNTH_DIR)
 	mkdir -p $(R2_SYNTH_DIR)/source
 	cd $(R2_TREE) && cp --parents rtl/files.f $(RTL_FILES) $(CURDIR)/$(R2_SYNTH_DIR)/source/
-	SDC_FILE=constraints/soqpsk_demod_func.sdc $(SYNTHESIS) $(R2_SYNTH_DIR) $(EQ_TAPS) $(R2_SYNTH_DIR)/source \
+	SDC_FILE=$(R2_FUNC_SDC) $(SYNTHESIS) $(R2_SYNTH_DIR) $(EQ_TAPS) $(R2_SYNTH_DIR)/source \
 	  > $(R2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R2_SYNTH_DIR)/synth.log; exit 1; }
 	python3 scripts/count_cells.py $@ --json $(R2_SYNTH_DIR)/counts.json
 
@@ -82,7 +86,7 @@ $(R2_FLOORPLAN_DEF): $(STAMPS)/floorplan_2.0.hash
 	awk -v low=$(word 1,$(R2_FILL_LIMITS)) -v high=$(word 2,$(R2_FILL_LIMITS)) $(R2_FILL_CHECK) $(R2_DIR)/outline.txt | tee $(R2_DIR)/outline_check.txt
 	@mkdir -p $(R2_RESULTS)
 	cp $(R2_NETLIST) $(R2_RESULTS)/1_2_yosys.v
-	cp constraints/soqpsk_demod_func.sdc $(R2_RESULTS)/1_2_yosys.sdc
+	cp $(R2_FUNC_SDC) $(R2_RESULTS)/1_2_yosys.sdc
 	$(R2_ORFS) do-1_synth do-floorplan
 	ODB_FILE=$(R2_RESULTS)/2_floorplan.odb DEF_FILE=$@ $(SAVE_DEF) > $(R2_LOGS)/2_def.log
 
@@ -147,7 +151,7 @@ $(R2_FILL_GDS): $(STAMPS)/front_fill_2.0.hash $(R2_FILL_DEF)
 # checks of the placed design, as for release 1.0
 R2_CHECK_LOG = $(R2_LOGS)/3_check.log
 check-placed-2.0: $(R2_PLACED_DEF)
-	ODB_FILE=$(R2_PLACED_ODB) SDC_FILE=constraints/soqpsk_demod_func.sdc \
+	ODB_FILE=$(R2_PLACED_ODB) SDC_FILE=$(R2_FUNC_SDC) \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" $(LAYOUT_TOOL) flow/check_placed.tcl > $(R2_CHECK_LOG) 2>&1
 	@! grep -E "unconstrained endpoint" $(R2_CHECK_LOG) || { echo "unconstrained endpoints"; exit 1; }
 	@! grep -iE "not found|matched? nothing|no (ports|pins|cells|nets|clocks) match" $(R2_CHECK_LOG) \
@@ -160,7 +164,7 @@ check-placed-2.0: $(R2_PLACED_DEF)
 	@echo "placed design 2.0: constraints, placement and supplies clean"
 
 paths-2.0: $(R2_PLACED_DEF)
-	ODB_FILE=$(R2_PLACED_ODB) SDC_FILE=constraints/soqpsk_demod_func.sdc LOCAL_SKEW_NS=0.2 \
+	ODB_FILE=$(R2_PLACED_ODB) SDC_FILE=$(R2_FUNC_SDC) LOCAL_SKEW_NS=0.2 \
 	  SLOW_LIB_FILES="$(SLOW_LIBS)" $(LAYOUT_TOOL) flow/report_paths.tcl > $(R2_DIR)/paths.txt 2>&1
 	@grep -A3 -E "^(worst slack|tns)" $(R2_DIR)/paths.txt | head -20
 
@@ -205,7 +209,7 @@ power-cts: $(R2_CTS_DEF)
 	  echo "write_verilog $(R2_POWER_CTS)/4_cts.v"; } > $(R2_POWER_CTS)/netlist.tcl
 	$(TIMER) $(R2_POWER_CTS)/netlist.tcl > $(R2_POWER_CTS)/netlist.log 2>&1
 	OUT=$(R2_POWER_CTS) TAG=func_typical LIBS="$(HANDOFF_LIBS_typical)" LEFS="$(OWN_LEFS)" DESIGN=$(R2_CTS_DEF) \
-	  SDC=constraints/soqpsk_demod_func.sdc SPEF=placement RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
+	  SDC=$(R2_FUNC_SDC) SPEF=placement RC_TCL=$(PLATFORM_DIR)/setRC.tcl \
 	  ACTIVITY=$(POWER_FROM)/activity/activity.tcl openroad -exit -no_init -threads 2 scripts/power_report.tcl \
 	  > $(R2_POWER_CTS)/func_typical.log 2>&1 || { grep -h "FAIL\|Error" $(R2_POWER_CTS)/func_typical.log; exit 1; }
 	python3 scripts/power_summary.py \
@@ -225,8 +229,9 @@ bench-4state-2.0: $(R2_DESIGN)
 	    && echo "pass    $$plusarg" || { echo "FAIL    $$plusarg (see $(R2_DIR)/bench_4state/$$test.log)"; status=1; }; \
 	done; exit $$status
 
-# Release 2.0 against release 1.1 at every output port in every cycle of every
-# testbench run, and two copies whose gates miss a load, which the comparison
+# Release 2.0 against release 1.1 with 2.0's functional mends
+# (tests/compare/mended_reference.sh) at every output port in every cycle of
+# every testbench run, and two copies whose gates miss a load, which the comparison
 # must catch: the carrier frequency integrator's (a load every bit) and the
 # AXI slave's write data (a load of a rare event)
 compare-ports: $(LOCK_TREE_DESIGN) $(R2_DESIGN)

@@ -2,7 +2,8 @@
 # final database. Its sources are the tree with eco/lock_detect.patch applied,
 # in the copy that make builds under build/eco/lock.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
-           "signoff/soqpsk_demod_block.toml", "signoff/soqpsk_demod_lock.except.toml"]
+           "signoff/soqpsk_demod_block.toml",
+           "signoff/soqpsk_demod_crossings_1.x.toml", "signoff/soqpsk_demod_lock.except.toml"]
 # The record of a name holds one layout's figures, and the released layout,
 # 1.3, signs off under the block's name, so this release carries the name
 # soqpsk_demod-1.1 with a record of its own in runs/signoff.csv. The file keeps

@@ -4,7 +4,8 @@
 # outside every cell (flow/fill/front_fill.py). The design is release 1.1's,
 # from the same patched copy of the sources.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
-           "signoff/soqpsk_demod_block.toml"]
+           "signoff/soqpsk_demod_block.toml",
+           "signoff/soqpsk_demod_crossings_1.x.toml"]
 # The record of a name holds one layout's figures, and the released layout,
 # 1.3, signs off under the block's name, so this release carries the name
 # soqpsk_demod-1.2 with a record of its own in runs/signoff.csv. The file keeps

@@ -2,7 +2,8 @@
 # release 1.1's final database as a base-layer ECO (flow/spare/spare.tcl), and
 # fills the result as release 1.2 filled 1.1. The design is release 1.1's.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
-           "signoff/soqpsk_demod_block.toml"]
+           "signoff/soqpsk_demod_block.toml",
+           "signoff/soqpsk_demod_crossings_1.x.toml"]
 # Release 2.0 is the layout the chip takes and signs off under the block's
 # name, so release 1.3 carries the name soqpsk_demod-1.3 and a record of its
 # own in runs/signoff.csv (its exceptions cover 224 endpoints: the diodes of

@@ -3,7 +3,8 @@
 # spare-extra-rules runs this with --only drc). The files are the spare
 # configuration's.
 include = ["signoff/soqpsk_demod.limits.toml", "signoff/soqpsk_demod_verification.toml",
-           "signoff/soqpsk_demod_block.toml"]
+           "signoff/soqpsk_demod_block.toml",
+           "signoff/soqpsk_demod_crossings_1.x.toml"]
 # release 1.3's name
 name = "soqpsk_demod-1.3"
 design = "build/eco/lock/design.json"
