@@ -1,6 +1,6 @@
 #!/bin/bash
-# Release 2.0 against release 1.1 at the ports, every testbench run:
-# compare_ports.sh [fault [carrier|axi]] [--tree DIR] [--out DIR]
+# Release 2.0 against release 1.1, with 2.0's functional mends, at the ports,
+# every testbench run: compare_ports.sh [fault [carrier|axi]] [--tree DIR] [--out DIR]
 set -eo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -22,8 +22,8 @@ while [ $# -gt 0 ]; do
 done
 mkdir -p $out
 
-reference=build/eco/lock
-[ -f $reference/design.json ] || { echo "FAIL no release 1.1 tree in $reference: run make lock-tree"; exit 1; }
+reference=$out/reference
+tests/compare/mended_reference.sh $reference > $out/reference.log || { cat $out/reference.log; exit 1; }
 
 # release 2.0 tree
 if [ -z "$tree" ]; then

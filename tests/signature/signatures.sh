@@ -1,6 +1,7 @@
 #!/bin/bash
 # Port signatures of every testbench run:
 #   signatures.sh make           writes tests/cases/port_signatures.txt from release 1.1
+#                                with release 2.0's functional mends
 #   signatures.sh check [fault]  runs release 2.0 (or its carrier fault) against that table
 set -eo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,13 +13,16 @@ out=${SIGNATURE_DIR:-build/port_signatures}/${mode}${fault:+_$fault}
 table=tests/cases/port_signatures.txt
 
 case $mode in
-  make) tree=build/eco/lock ;;
+  make) tree=$out/reference ;;
   check) tree=${SIGNATURE_TREE:-build/eco/release_2.0} ;;
   *) echo "usage: $0 make | check [fault]"; exit 2 ;;
 esac
-[ -f $tree/design.json ] || { echo "FAIL no tree in $tree: run make lock-tree tree-2.0"; exit 1; }
 rm -rf $out
 mkdir -p $out
+if [ $mode = make ]; then
+  tests/compare/mended_reference.sh $tree > $out/reference.log || { cat $out/reference.log; exit 1; }
+fi
+[ -f $tree/design.json ] || { echo "FAIL no tree in $tree: run make lock-tree tree-2.0"; exit 1; }
 
 # The carrier fault drops the phase error load from the enable of the carrier
 # frequency gate, as in the port comparison's fault case.
@@ -55,8 +59,9 @@ echo "$runs" | xargs -P 4 -I{} sh -c '
 status=0
 if [ $mode = make ]; then
   {
-    echo "# Port signatures of release 1.1 on every testbench run (run, samples, signature),"
-    echo "# written by tests/signature/signatures.sh make from the patched tree; do not edit."
+    echo "# Port signatures of release 1.1 with release 2.0's functional mends on every testbench"
+    echo "# run (run, samples, signature), written by tests/signature/signatures.sh make from the"
+    echo "# patched tree; do not edit."
     while read -r plusargs; do
       name=$(echo "$plusargs" | tr -d "+" | tr " =" ",_")
       grep -qx "BENCH PASS" $out/$name.log && ! grep -q "BENCH FAIL" $out/$name.log \
