@@ -568,7 +568,9 @@ reset-domain: $(RELEASE_NETLIST)
 
 # The check must fail on a copy in which fs_data[0] takes the core reset on its
 # clear pin. The same copy clears the FIFO's Gray write pointer bit 0 from the
-# converter reset, which must pass because it only reaches a synchronizer.
+# converter reset, which must pass because it only reaches a synchronizer. It
+# must also fail on the core_clk register nco_ready cleared from the converter
+# reset's synchronizer, and on a reset entry in the list that matches nothing.
 reset-domain-fault: $(RELEASE_NETLIST)
 	scripts/reset_domain_fault.sh $(RELEASE_NETLIST) $(RUN_DIR)/reset_domain_fault $(RESET_DOMAIN_ARGS)
 

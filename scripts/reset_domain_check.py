@@ -1,7 +1,20 @@
 #!/usr/bin/env python3
-"""Asynchronously cleared registers that reach another clock domain or an output port, allowed only into the first flop of a two-flop synchronizer (which takes a change at any time) or when listed with a reason."""
+"""Reset-domain check of a flat synthesized netlist, in two rules.
+
+Registers: an asynchronously cleared register whose output reaches another clock domain's data
+pins or an output port passes only into the first flop of a two-flop synchronizer (which takes a
+change at any time) or when it is listed with a reason.
+
+Reset pins: the asynchronous term of every input port that reaches a clear or set pin is followed
+through logic, and through the clear or set pin of each register it reaches to that register's
+output, because such a register can change at any moment. The term may clear or set registers
+only in the clock domains listed for that pin with a reason, and may reach data and clock-gate
+enable pins only in those domains or at a synchronizer's first flop. Any other clear, set, data,
+enable or clock pin it reaches fails, with its path.
+"""
 
 import argparse
+import collections
 import fnmatch
 import itertools
 import re
@@ -768,6 +781,7 @@ def read_sdc(path):
 
 def read_allowed(path):
     entries = []
+    pairs = []
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -775,14 +789,20 @@ def read_allowed(path):
         fields = line.split(None, 1)
         if len(fields) < 2:
             raise CheckError(f"{path}:{number}: entry without a reason")
+        if fields[0] == "reset":
+            fields = line.split(None, 3)
+            if len(fields) < 4:
+                raise CheckError(f"{path}:{number}: reset entry needs a pin, a clock and a reason")
+            pairs.append((fields[1], fields[2], fields[3], number))
+            continue
         entries.append((fields[0], fields[1], number))
-    return entries
+    return entries, pairs
 
 
 def check(args):
     cells = read_liberty(args.liberty)
     clock_ports, case_values = read_sdc(args.sdc)
-    allowed = read_allowed(args.allow)
+    allowed, pairs = read_allowed(args.allow)
     netlist = Netlist(args.netlist)
     design = Design(netlist, cells, clock_ports, case_values)
     domain_of = design.domains()
@@ -902,7 +922,7 @@ def check(args):
 
     # crossings
     findings = []
-    reset_crossings = set()
+    reset_crossings = []
     for instance in sorted(sources):
         domain = domain_of[instance]
         classes = set()
@@ -917,9 +937,7 @@ def check(args):
             elif kind == "data" and domain_of[target] != domain:
                 findings.append((instance, domain, domain_of[target], target, pin))
             elif kind == "async" and domain_of[target] != domain:
-                reset_crossings.add(register_name(instance))
-                print(f"  reset   {register_name(instance)}  {domain} -> {domain_of[target]} "
-                      f"{register_name(target)}/{pin}")
+                reset_crossings.append((instance, target, pin))
 
     # verdicts
     used = set()
@@ -946,10 +964,148 @@ def check(args):
     for pattern, _, number in stale:
         print(f"  FAIL    entry {pattern} (line {number}) matches no crossing register")
 
+    # reset pins
+    input_bits = {design.net(bit): bit for port, direction in netlist.ports.items() if direction == "input"
+                  and port not in clock_ports for bit in netlist.port_bits(port)}
+    reset_pins = [bit for net, bit in sorted(input_bits.items(), key=lambda item: item[1])
+                  if design.value(net) is None
+                  and any(kind == "async" for kind, *_ in endpoint_classes(net))]
+    if not reset_pins:
+        raise CheckError("no input port reaches a clear or set pin")
+    pair_line = {}
+    for pin_name, domain, _, number in pairs:
+        if pin_name not in input_bits.values():
+            raise CheckError(f"{args.allow}:{number}: {pin_name} is not an input port")
+        if domain not in clock_ports.values():
+            raise CheckError(f"{args.allow}:{number}: {domain} is not a clock of {args.sdc}")
+        if (pin_name, domain) in pair_line:
+            raise CheckError(f"{args.allow}:{number}: {pin_name} {domain} is listed twice")
+        pair_line[(pin_name, domain)] = number
+
+    # Each state is a net with the domain of the last register passed on the way, None
+    # while the term is still in logic straight from the pin.
+    def trace(pin_name):
+        start = (design.net(pin_name), None)
+        parent = {start: None}
+        queue = collections.deque([start])
+        reached = []
+        while queue:
+            state = queue.popleft()
+            net, domain = state
+            if net in design.output_ports:
+                reached.append(("port", state, net, None))
+            for load, pin in design.loads.get(net, []):
+                cell = design.instances[load]
+                if cell.kind == "logic":
+                    continue
+                kind = pin_class(cell, pin)
+                reached.append((kind, state, load, pin))
+                if kind != "async":
+                    continue
+                for output in cell.outputs():
+                    next_net = design.pins[load].get(output)
+                    next_state = (next_net, domain_of[load])
+                    if next_net is not None and next_state not in parent:
+                        parent[next_state] = state
+                        queue.append(next_state)
+            for next_net in logic_fanout(net):
+                next_state = (next_net, domain)
+                if next_state not in parent:
+                    parent[next_state] = state
+                    queue.append(next_state)
+        return reached, parent
+
+    def hops(state, parent):
+        nets = []
+        while state is not None:
+            nets.append(state[0])
+            state = parent[state]
+        nets.reverse()
+        return [input_bits[nets[0]]] + [design.driver[net][0] for net in nets[1:]]
+
+    def hop_name(instance):
+        cell = design.instances[instance]
+        return register_name(instance) if cell.kind != "logic" else f"{instance} ({cell.name})"
+
+    used_pairs = set()
+    term_failing = set()
+    cleared_by_pin = set()
+    lines = []
+    for pin_name in reset_pins:
+        reached, parent = trace(pin_name)
+        cleared = {}
+        sampling = {}
+        for kind, state, target, pin in reached:
+            net, domain = state
+            if kind == "async":
+                cleared.setdefault(domain_of[target], set()).add(target)
+                cleared_by_pin.add(target)
+            elif kind == "data" and domain is not None and domain == domain_of[target]:
+                sampling.setdefault(domain, set()).add(target)
+            if kind == "port":
+                if domain is not None:
+                    continue
+                where = f"{pin_name} -> port {target}"
+            else:
+                target_domain = domain_of[target]
+                if kind == "async" and target_domain == domain:
+                    continue
+                # Past a register, a data pin lies in that register's own domain or is a crossing
+                # of the register rule above.
+                if kind == "data" and domain is not None:
+                    continue
+                source = pin_name
+                if domain is not None:
+                    last = [hop for hop in hops(state, parent)[1:] if design.instances[hop].kind != "logic"][-1]
+                    source = f"{pin_name} via {domain} {register_name(last)}"
+                where = f"{source} -> {target_domain} {register_name(target)}/{pin}"
+                if kind == "data" and first_stage(target):
+                    lines.append(("sync", where, None))
+                    continue
+                number = pair_line.get((pin_name, target_domain))
+                if kind != "clock" and number is not None:
+                    used_pairs.add(number)
+                    if kind == "async":
+                        lines.append(("listed", where, f"  (entry at line {number})"))
+                    continue
+            term_failing.add((pin_name, where))
+            route = hops(state, parent)
+            path = ", ".join(route[:1] + [hop_name(hop) for hop in route[1:]] + [where.rsplit(" ", 1)[-1]])
+            lines.append(("FAIL", where, f"\n          path  {path}"))
+        print(f"  {pin_name} clears or sets " + ", ".join(
+            f"{len(found)} {domain}" for domain, found in sorted(cleared.items())) + " registers")
+
+        # registers in domains that the pin may not clear
+        for domain, found in sorted(cleared.items()):
+            if (pin_name, domain) in pair_line:
+                continue
+            names = sorted(register_name(instance) for instance in found)
+            gates = sum(design.instances[load].kind == "clock_gate" for load in sampling.get(domain, ()))
+            print(f"    {domain} not listed: clears " + ", ".join(names[:20]) + (", ..." if len(names) > 20 else "")
+                  + f" ({len(names)} in all), whose outputs reach data or enable pins of "
+                  f"{len(sampling.get(domain, ())) - gates} registers or macros and {gates} clock gates there")
+    for verdict, where, note in dict.fromkeys(lines):
+        print(f"  {verdict:<6}  {where}{note or ''}")
+    stale_pairs = [(pin_name, domain, number) for pin_name, domain, _, number in pairs
+                   if number not in used_pairs]
+    for pin_name, domain, number in stale_pairs:
+        print(f"  FAIL    entry reset {pin_name} {domain} (line {number}) matches no crossing")
+
+    # Clear or set pins driven from a register that no reset pin clears are outside both rules.
+    unchecked = sorted({register_name(instance) for instance, _, _ in reset_crossings
+                        if instance not in cleared_by_pin})
+    for instance, target, pin in reset_crossings:
+        if instance not in cleared_by_pin:
+            print(f"  reset   {register_name(instance)}  {domain_of[instance]} -> {domain_of[target]} "
+                  f"{register_name(target)}/{pin}  (not checked)")
+
     summary = (f"{len(sources)} registers with an asynchronous clear or set, {len(crossing)} reach another "
                f"domain or a port, {len(failing)} failing, {len(stale)} stale entries; "
-               f"{len(reset_crossings)} reach a clear or set pin in another domain (not checked)")
-    if failing or stale:
+               f"{len(reset_pins)} reset pins ({', '.join(reset_pins)}), {len(term_failing)} failing crossings, "
+               f"{len(stale_pairs)} stale reset entries; "
+               f"{len(unchecked)} registers cleared by no reset pin reach a clear or set pin in another "
+               f"domain (not checked)")
+    if failing or stale or term_failing or stale_pairs:
         print(f"reset_domain: FAIL {summary}")
         return 1
     print(f"reset_domain: PASS {summary}")
