@@ -151,12 +151,21 @@ Converter input
 ---------------
 
 A sample is taken on every rising edge of ``adc_dclk`` while the converter
-domain is out of reset. The input range is 2.0 to 4.0 samples per bit, set
+FIFO's write side is out of reset. ``adc_dclk`` may stop, and change its rate
+up to 64 MHz, at any time. The input range is 2.0 to 4.0 samples per bit, set
 through the converter clock together with the bit rate. There is no decimator,
 so a higher ratio would fold converter noise onto the detector. For best
-results the signal envelope should sit near 400 LSB. Samples enter an 8-entry
-FIFO. When the FIFO is full, the new sample is dropped and ``FIFO_OVERFLOW``
-is set.
+results the signal envelope should sit near 400 LSB.
+
+Each sample lands in one of four landing registers at its ``adc_dclk`` edge,
+whatever the FIFO holds. The FIFO's core side takes it two to three core
+cycles later. It passes the sample straight to the datapath if the 8-entry
+FIFO is empty and the datapath asks for a sample in that cycle. Otherwise it
+puts the sample into the FIFO if the FIFO has room, and an entry leaving in
+the same cycle makes room. If not, the sample is dropped and
+``FIFO_OVERFLOW`` is set a few core cycles after its converter edge, whatever
+``adc_dclk`` does next. A drop therefore depends on what the FIFO holds when
+the sample reaches the core side.
 
 Byte output
 -----------
@@ -169,12 +178,12 @@ bytes) at a time into one of two block buffers, and the bytes leave as
 ``fs_ready`` allows. A frame synchronizer that accepts one byte every 32
 cycles on average keeps up at 34.4 Mbit/s. If a decode pass starts while
 both block buffers still hold unread bits, the new block is dropped and
-``OUTPUT_OVERFLOW`` is set. A dropped block still counts in ``BIT_COUNT``,
-which always equals the stream index of the last delivered bit plus one.
-Each block is decoded on its own, so the blocks around a dropped one are
-unaffected.
+``OUTPUT_OVERFLOW`` is set. Each block is decoded on its own, so the blocks
+around a dropped one are unaffected.
 
-The bit counter (``BIT_COUNT``) counts decoded bits in detection order. Bit
+``BIT_COUNT`` is the stream index of the last bit that the byte packer has
+taken, plus one, so a dropped block is counted when the first bit of a later
+block is taken. Bit
 ``n`` of the stream is the bit whose on-time sample has capture-point index
 ``2 * (n - DETECTOR_DELAY)``, where ``DETECTOR_DELAY`` is 2, so the first two
 bits after a core reset carry no data. Firmware uses this to program a capture at a known
@@ -188,9 +197,10 @@ may arrive in either order or together. No output depends combinationally on
 an input; every ready and valid comes from a register. Byte strobes apply to
 every writable register. Accesses to addresses that hold no register read zero
 and ignore writes, both with OKAY. A read of the capture window goes through
-the core domain and its SRAM, so its data come later than a register's:
-``s_axi_rvalid`` rises at the sixth rising edge of ``axi_clk`` after the edge
-that takes the read address, whichever core slot the request meets.
+the core domain and its SRAM, so its data come later than a register's.
+``s_axi_rvalid`` is high from the fifth rising edge of ``axi_clk`` after the
+edge that takes the read address, so the master takes the data at the sixth
+at the earliest, whichever core slot the request meets.
 
 Registers
 ~~~~~~~~~
@@ -230,7 +240,9 @@ Registers
      - RW
      - 0x780000
      - bits 23:0, interpolants per input sample, unsigned with 23 fraction bits
-       (two per bit: 0x780000 is 0.9375 for 30 Mbit/s at 64 MHz)
+       (two per bit: 0x780000 is 0.9375 for 30 Mbit/s at 64 MHz). 0x400000 to
+       0x800000 (4.0 to 2.0 samples per bit) are supported, and larger values
+       are not
    * - 0x014
      - ``TIMING_STEP_INV``
      - RW
@@ -293,8 +305,19 @@ Registers
 ``TAP[k]`` reads return the shadow value as written. Tap addresses at or above
 ``EQ_TAPS`` read zero and ignore writes.
 
+A setting (``CONTROL`` and the registers from ``TIMING_STEP`` to
+``CAPTURE_START``) acts in the datapath from the first sample slot that
+begins three or more core cycles after the write is taken, that is, after the
+``axi_clk`` edge that takes the later of its address and data. A slot that
+begins one or two cycles after that edge may use the old value or the new
+one.
+
 The two lock flags are updated at the end of every block of 256 on-time
-samples. ``CARRIER_LOCK`` is set when the mean eye opening ``c`` exceeds the
+samples. ``fs_timing_lock`` changes six core cycles after the block's last
+on-time sample reaches the capture point, and ``fs_carrier_lock`` two cycles
+before it, so for two cycles the pair shows the new carrier flag beside the
+old timing flag. In ``STATUS`` each flag changes one core cycle before its
+port. ``CARRIER_LOCK`` is set when the mean eye opening ``c`` exceeds the
 carrier threshold. ``TIMING_LOCK`` is set when the timing margin ``2c -
 4|g|`` exceeds the timing threshold, where ``g`` is the mean signed Gardner
 error of the block (the plan's ``lock_detect``). The timing threshold is
@@ -315,9 +338,11 @@ mode the adaptation continues from the loaded taps.
 ``CAPTURE_ARM`` starts a capture of 512 consecutive samples at the equalizer
 input. The capture starts with the first sample whose index is at or after
 ``CAPTURE_START`` (modulo 2^32, within half the range), so an index already
-passed starts it at once. ``CAPTURE_BUSY`` is high from the command until the
-last sample is written, and ``CAPTURE_DONE`` is set then. ``CAPTURE_ARM``
-while ``CAPTURE_BUSY`` is high is ignored.
+passed starts it at once. A start exactly 2^31 ahead waits.
+``CAPTURE_BUSY`` is high from the command until ``CAPTURE_DONE`` is set,
+after the last sample is written, so a read at the end of a capture always
+sees one of the two. ``CAPTURE_ARM`` while ``CAPTURE_BUSY`` is high is
+ignored.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -330,8 +355,10 @@ Requests that meet
   in its copy cycle, which always follows the write response of the
   ``TAP_LOAD`` write. Firmware that writes taps while ``TAP_LOAD_BUSY`` is
   high gets either value for those taps.
-* A tap load against a CMA update in the same cycle: the load wins, and the
-  pending update is discarded.
+* A tap load against CMA updates: ``TAP_LOAD``, and the switch from MMSE to
+  CMA, discard every CMA update in flight. The first on-time output formed
+  with the new taps gives the first update.
+* A ``CAPTURE_START`` write while an armed capture waits moves its start.
 * Capture writes against AXI reads of the capture window: the capture writes
   in the first cycle of each two-cycle sample slot and AXI reads use the
   second, so neither waits. A read of a word that the running capture has not
@@ -341,11 +368,17 @@ Requests that meet
 Resets
 ------
 
-Each domain has its own active-low reset. Each is asserted asynchronously at
-its pin and released through two flops of its own clock. Registers that feed
-another clock domain or an output port are cleared through their data input
-from the registered reset, so their change is a timed path. With ``scan_mode``
-high the synchronizers are bypassed.
+Each domain has its own active-low reset, asserted asynchronously and
+released through two flops of its own clock. ``adc_rst_n`` and
+``axi_aresetn`` act at their pins, and the core reset goes through the AXI
+side (below). The converter FIFO's write side is released through two more
+``adc_dclk`` flops. The converter FIFO takes its first sample at the fifth
+rising edge of ``adc_dclk`` after ``adc_rst_n`` rises. After a core reset the
+converter FIFO takes samples from the third rising edge of ``adc_dclk`` after
+the core domain leaves reset. Registers that feed another clock domain or an
+output port are cleared through their data input from the registered reset,
+so their change is a timed path. With ``scan_mode`` high the synchronizers
+are bypassed.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +387,7 @@ high the synchronizers are bypassed.
      - what it clears
      - what keeps running
    * - ``adc_rst_n``
-     - FIFO write side, and the read side through a synchronized copy
+     - FIFO write side, and the FIFO's contents (below)
      - datapath (it sees an empty FIFO and waits), AXI slave
    * - ``core_rst_n``
      - datapath, both FIFO sides, capture control, lock detectors, byte
@@ -364,6 +397,15 @@ high the synchronizers are bypassed.
      - register bank to its reset values, the AXI slave, every handshake
        between the AXI and core domains from both sides
      - datapath, on the reset values of the registers
+
+The core side of the converter FIFO sees the write side's reset only through
+a two-flop ``core_clk`` synchronizer, and ``adc_rst_n`` reaches no
+``core_clk`` register except that synchronizer's first stage. While the write
+side is in reset, the core side holds the FIFO empty and discards what it
+holds. A sample that landed before ``adc_rst_n`` fell can still be taken in
+the two to three core cycles that the synchronizer takes to show the reset,
+and none after that. So with ``adc_dclk`` stopped after a reset the datapath
+sees an empty FIFO and waits.
 
 The outputs show the following from the first edge of their clock after a
 reset pin falls, until that reset is released. ``s_axi_bresp`` and
@@ -378,7 +420,8 @@ functional use.
      - ``core_rst_n`` low
      - ``axi_aresetn`` low
    * - ``fs_valid``, ``fs_data``
-     - go on, and the bytes of samples taken before the reset still leave
+     - go on, and the bytes of samples that the datapath took before the
+       reset still leave
      - go on until the core enters reset, then 0 from the next ``core_clk``
        edge
      - go on
@@ -397,7 +440,9 @@ functional use.
        ``s_axi_rdata`` unchanged
      - low, and ``s_axi_rdata`` 0, from the first ``axi_clk`` edge
 
-A core reset is seen first by the AXI side. Within three ``axi_clk`` edges of
+``core_rst_n`` is sampled on ``axi_clk`` and must stay low for at least two
+``axi_clk`` periods. A shorter pulse may be ignored. A core reset is seen
+first by the AXI side. Within three ``axi_clk`` edges of
 ``core_rst_n`` falling, the slave stops accepting transfers (ready low), two
 for the synchronizer and one for the registered readies. An
 accepted transfer into the core domain is completed first, and the core

@@ -84,10 +84,31 @@ Rounding is "add half, shift right" and saturation clips to the signed range
 of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
 
 ``adc_fifo``
-   Eight entries of ``{adc_i, adc_q}``, Gray-coded pointers through
-   ``bit_sync``, written on every ``adc_dclk`` edge. The read side shows the
-   head entry and ``empty``, and pops on ``rd_en``. A write into a full FIFO is
-   dropped and sets a sticky overflow flag, which is carried to ``core_clk``.
+   Four landing registers of ``{adc_i, adc_q}`` on ``adc_dclk`` and an
+   eight-entry FIFO on ``core_clk``. Every ``adc_dclk`` edge while the write
+   side is out of reset writes its sample into the next landing register,
+   whatever the FIFO holds, and steps a Gray-coded write pointer that
+   reaches ``core_clk`` through ``bit_sync``. The core side takes each landed
+   sample in the cycle in which the synchronized pointer shows it, two to
+   three core cycles after its edge. It hands the sample straight to
+   ``timing_recovery`` if the FIFO is empty and ``rd_en`` is high, or else
+   writes it into the FIFO if the FIFO has room (an entry popped in the same
+   cycle makes room), or else drops it and raises the overflow event for two
+   core cycles, so that ``axi_clk`` sees it. Four landing registers are
+   enough, because a landed sample is taken within three core cycles
+   (22 ns), and its register is written again only four converter edges
+   later (62.5 ns at 64 MHz). Toward ``timing_recovery`` the core side shows
+   the head entry, or the landed sample while the FIFO is empty, and
+   ``empty``, and pops on ``rd_en``.
+
+   The write side's reset reaches the core side only through a two-flop
+   ``bit_sync`` on ``core_clk``. While the core side sees that reset, it
+   holds the FIFO empty and discards what it holds, so after those two to
+   three core cycles no sample from before a converter reset is taken. The
+   write pointer and the landing registers are cleared only from the third
+   ``adc_dclk`` edge of a reset on, when the core side is already discarding.
+   The core reset clears the core side at once and the write side through
+   its own synchronizer.
 
 ``timing_recovery`` (interpolator, NCO, Gardner detector, loop filter)
    In the first cycle of a slot the unit pops one sample if the FIFO is not
@@ -153,10 +174,11 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
 ``equalizer``
    T/2-spaced complex FIR over ``EQ_TAPS`` taps on the derotated stream.
    Taps are 24-bit signed accumulators for each of the real and imaginary
-   parts; the FIR uses their top 12 bits (``w[23:12]``, 1.0 is 1,024). The
-   output is ``y_n = sat12(round(sum_j w_j x_(n-j) >>> 10))``. The cursor
-   index is ``CURSOR = 2 * (EQ_TAPS / 4)`` (integer division), which is 2
-   for the six taps of the delivered design. Since it is even, ``ontime``
+   parts; the FIR uses their top 12 bits (``w[23:12]``, 1.0 is 1,024). Taps
+   saturate at their 24-bit limits. The output is
+   ``y_n = sat12(round(sum_j w_j x_(n-j) >>> 10))``. The cursor index is
+   ``CURSOR = 2 * (EQ_TAPS / 4)`` (integer division), which is 2 for the six
+   taps of the delivered design. Since it is even, ``ontime``
    and ``rail`` travel unchanged from ``x_(n-CURSOR)`` to ``y_n``. The flags
    are delayed by ``CURSOR`` samples through a line that starts cleared, so
    the first ``CURSOR`` outputs after a core reset are mid samples and
@@ -169,17 +191,23 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    tap is updated by ``w_j -= (e conj(x_(n-j))) >>> MU`` with ``MU`` the step
    shift. The cursor tap's imaginary part stays zero, so the equalizer
    cannot rotate the constellation. The update computed from output ``n``
-   takes effect for output ``n + 6`` onwards. Each tap has three
-   multipliers, 12 by 12: two compute its FIR product, each used twice in a
-   slot, and one computes its four update products once per bit.
+   takes effect for output ``n + 6`` onwards. An update in flight when
+   ``EQ_CONFIG`` changes (by a write or an AXI reset) may use the old or the
+   new value of each field, and each part on its own. Freeze CMA for a clean
+   change. Each tap has three multipliers, 12 by 12: two compute its FIR
+   product, each used twice in a slot, and one computes its four update
+   products once per bit.
 
    ``TAP_LOAD`` copies the shadow taps (12-bit fields, placed at ``w[23:12]``,
-   low bits zero) in one cycle, and discards an update in flight. A load
-   that falls in the cycle after an input sample is taken one cycle later,
-   so no output mixes two tap sets. Switching ``EQ_MODE`` from MMSE to CMA
-   restarts CMA from the unit tap. Updates in flight are dropped whenever
-   CMA is inactive (frozen or MMSE). The output leaves five cycles after
-   its input for every ``EQ_TAPS``.
+   low bits zero) in one cycle. A load that falls in the cycle after an
+   input sample is taken one cycle later, so no output mixes two tap sets.
+   Switching ``EQ_MODE`` from MMSE to CMA restarts CMA from the unit tap.
+   ``TAP_LOAD``, and the switch from MMSE to CMA, discard every CMA update in
+   flight. The first on-time output formed with the new taps gives the first
+   update. Switching ``EQ_MODE`` from CMA to MMSE keeps the taps that CMA
+   reached until the next ``TAP_LOAD``. Updates in flight are dropped
+   whenever CMA is inactive (frozen or MMSE). The output leaves five cycles
+   after its input for every ``EQ_TAPS``.
 
    A tap costs far more cells than planned. In the equalizer length sweep
    (runs eq6 to eq12) each tap added about 3,400 placed logic cells, and
@@ -1366,7 +1394,7 @@ Clocks and modes
      - 7.27 ns
      - 0.22 ns
      - pin at the southwest corner
-     - datapath, FIFO read side, capture and survivor SRAMs
+     - datapath, converter FIFO's core side, capture and survivor SRAMs
    * - ``axi_clk``
      - 14.54 ns
      - 0.44 ns
@@ -1376,7 +1404,7 @@ Clocks and modes
      - 15.625 ns
      - 0.47 ns
      - west pin
-     - FIFO write side
+     - FIFO write side (landing registers and write pointer)
    * - ``scan_clk``
      - 40 ns
      - 1.20 ns
@@ -1388,9 +1416,10 @@ uncertainty is 50 ps. ``axi_clk`` is ``core_clk`` divided by two outside the
 block with aligned rising edges, so the two are timed against each other
 both ways and every crossing between them is an ordinary one-core-cycle
 path. ``adc_dclk`` is asynchronous to both. Its only crossings are the FIFO's
-Gray pointers and the overflow toggle, each through ``bit_sync``, and the
-reset copies through ``reset_sync``. They are bounded by a maximum delay of one
-core period.
+Gray write pointer and the write side's reset, each through ``bit_sync`` into
+``core_clk``, the landing registers, which the core side reads only once the
+pointer shows them, and the reset copies through ``reset_sync``. They are
+bounded by a maximum delay of one core period.
 
 There are two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are low and
 the three functional clocks run. In ``shift`` both are high and ``scan_clk``

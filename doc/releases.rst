@@ -711,3 +711,22 @@ mutants that survive sign-off's general mutant draw.
   held wire over it. The diode joins the net inside the block, so it
   protects the gate all the same (plan).
 - The SRAMs are black boxes to DRC and LVS.
+- Releases 1.0 to 1.3: after a core or converter reset with ``adc_dclk``
+  stopped, or at power-up before the converter runs, the converter FIFO's
+  read side takes stale entries, and ``SAMPLE_COUNT`` moves with no
+  converter edge (corrected in 2.0).
+- Releases 1.0 to 1.3: after a pause of ``adc_dclk`` the first writes judge
+  the FIFO's fullness from the read pointer as it stood before the pause, so
+  a sample can be dropped into an empty FIFO and ``FIFO_OVERFLOW`` set
+  (corrected in 2.0).
+- Releases 1.0 to 1.3: ``FIFO_OVERFLOW`` is raised only at a later
+  ``adc_dclk`` edge after the drop, so it waits while the clock is stopped,
+  and a converter reset before that edge loses it (corrected in 2.0).
+- Releases 1.0 to 1.3: ``adc_rst_n`` clears ``core_clk`` registers of the
+  FIFO's read side asynchronously, so their outputs change between
+  ``core_clk`` edges while the datapath runs (corrected in 2.0).
+- Releases 1.0 to 1.3: a ``STATUS`` read at the end of a capture can show
+  neither ``CAPTURE_BUSY`` nor ``CAPTURE_DONE`` (corrected in 2.0).
+- Releases 1.0 to 1.3: the CMA update of the on-time output formed in the
+  cycle of a ``TAP_LOAD`` or of a switch from MMSE to CMA is lost
+  (corrected in 2.0).
