@@ -344,14 +344,8 @@ spare-map-1.3: $(SPARE_FILL_DEF)
 	  --map $(RUN_DIR)/spare_map_1.3.csv --start $(LOCK_DEF) | tee $(RUN_DIR)/spare_map_1.3.txt
 spare-map-fault: $(RELEASE_DEF)
 	flow/spare/spare_map_fault.sh $(RELEASE_DEF) $(RUN_DIR)/spare_map_fault $(OWN_LEFS)
-# The fill stage of 2.0 also joins collinear wire segments at four-way points
-# (flow/release_2.0/join_segments.py), so the routed DEF is compared after the
-# same join.
 spare-fill-wiring: $(RELEASE_DEF)
-	cp $(R2_ECO_DEF) $(RUN_DIR)/spare_fill_wiring_start.def
-	python3 flow/release_2.0/join_segments.py $(RUN_DIR)/spare_fill_wiring_start.def > $(RUN_DIR)/spare_fill_wiring_join.txt
-	python3 flow/fill/same_wiring.py $(RUN_DIR)/spare_fill_wiring_start.def $(RELEASE_DEF) | tee $(RUN_DIR)/spare_fill_wiring.txt
-	rm $(RUN_DIR)/spare_fill_wiring_start.def
+	python3 flow/fill/same_wiring.py $(R2_ECO_DEF) $(RELEASE_DEF) | tee $(RUN_DIR)/spare_fill_wiring.txt
 spare-fill-wiring-1.3: $(SPARE_FILL_DEF)
 	python3 flow/fill/same_wiring.py $(SPARE_DEF) $(SPARE_FILL_DEF) | tee $(RUN_DIR)/spare_fill_wiring_1.3.txt
 

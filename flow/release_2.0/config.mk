@@ -16,3 +16,5 @@ export SPARE_CONTROL_CENTRES = 430 160 610 170 450 330 650 330 800 290 900 370 9
 # A clock gate whose registers lie in more than one quadrant is copied into
 # each of them before the trunk is built.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/release_2.0/clock_gates.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/release_2.0/schedule.tcl
+export CTS_SDC_FILE = $(PROJECT_DIR)/constraints/release_2.0/soqpsk_demod_func.sdc

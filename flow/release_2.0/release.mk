@@ -36,7 +36,7 @@ R2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
 R2_FLOW_FILES = $(FLOW_FILES) flow/release_2.0/config.mk $(R2_FUNC_SDC)
 R2_PLACE_FILES = $(PLACE_FILES) flow/release_2.0/config.mk flow/release_2.0/global_place.tcl flow/release_2.0/spares.tcl \
   flow/release_2.0/port_diodes.tcl
-R2_CTS_FILES = $(CTS_FILES) flow/release_2.0/config.mk flow/release_2.0/clock_gates.tcl
+R2_CTS_FILES = $(CTS_FILES) flow/release_2.0/config.mk flow/release_2.0/clock_gates.tcl flow/release_2.0/schedule.tcl
 
 $(eval $(call stamp_rule,tree_2.0,$(LOCK_PATCH) scripts/eco_copy.py $(R2_SOURCES) $(R2_FUNC_SDC) \
   $(shell find $(LOCK_TREE_SOURCES) -type f | sort)))
@@ -49,7 +49,7 @@ $(eval $(call stamp_rule,grt_2.0,$(R2_CTS_DEF) $(GRT_FILES) flow/release_2.0/con
 $(eval $(call stamp_rule,route_2.0,$(R2_GRT_DEF) $(ROUTE_FILES) flow/release_2.0/config.mk))
 $(eval $(call stamp_rule,finish_2.0,$(R2_ROUTED_DEF) $(FINISH_FILES) flow/release_2.0/config.mk))
 $(eval $(call stamp_rule,eco_2.0,$(R2_FINAL_DEF) $(ECO_FILES) flow/release_2.0/config.mk $(R2_FUNC_SDC)))
-$(eval $(call stamp_rule,fill_2.0,$(R2_ECO_DEF) $(FILL_FILES) flow/release_2.0/config.mk flow/release_2.0/join_segments.py))
+$(eval $(call stamp_rule,fill_2.0,$(R2_ECO_DEF) $(FILL_FILES) flow/release_2.0/config.mk))
 $(eval $(call stamp_rule,front_fill_2.0,$(R2_FILL_DEF) flow/fill/front_fill.py))
 
 # the 2.0 tree: the 1.1 copy with 2.0's modules over it
@@ -141,7 +141,6 @@ $(R2_FILL_DEF): $(STAMPS)/fill_2.0.hash
 	  RUN_LOG_NAME_STEM=6_fill run
 	$(R2_ORFS) FLOW_VARIANT=fill do-6_report
 	ODB_FILE=$(R2_FILL_RESULTS)/6_final.odb DEF_FILE=$@ $(SAVE_DEF) > $(R2_FILL_LOGS)/6_def.log
-	python3 flow/release_2.0/join_segments.py $@ | tee $(R2_FILL_LOGS)/6_join.log
 	cp $(R2_ECO_RESULTS)/scan_chains.txt $(R2_FILL_RESULTS)/scan_chains.txt
 $(R2_FILL_GDS): $(STAMPS)/front_fill_2.0.hash $(R2_FILL_DEF)
 	$(R2_ORFS) FLOW_VARIANT=fill do-klayout_tech do-klayout do-klayout_wrap do-gds-merged
