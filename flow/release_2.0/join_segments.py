@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Join collinear wire segments that meet where four segment ends of a net meet.
 
-The extractor that reads the final DEF lost one segment of net6342 in release
-2.0's first build, where two collinear Metal2 segments met at a via together
-with two more segments (runs/release_2.0.rst, "Parasitics"). The same wire,
-written as one segment, extracts whole. This rewrites the DEF in place, and at
-each such point of a net joins one pair of collinear segments of the same
-layer and width into one. Every shape stays where it was.
+The extractor that reads the final DEF lost one segment of net6342 in the
+first layout of release 2.0, where two collinear Metal2 segments met at a via
+together with two more segments, and the fill stage of that layout (commit
+749d2c5) ran this script. It rewrites the DEF in place, and at each such point
+of a net joins one pair of collinear segments of the same layer and width into
+one, so every shape stays where it was. The present layout extracts whole
+without it, and a join can leave the other pair's ends on the middle of the
+joined segment, which the same extractor does not connect, so the build no
+longer runs it.
 """
 
 import argparse
