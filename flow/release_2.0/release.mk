@@ -233,10 +233,23 @@ bench-4state-2.0: $(R2_DESIGN)
 # every testbench run, and two copies whose gates miss a load, which the comparison
 # must catch: the carrier frequency integrator's (a load every bit) and the
 # AXI slave's write data (a load of a rare event)
+# The regression tests of 2.0's RTL mends on its tree: the converter FIFO
+# across resets and pauses of adc_dclk and STATUS around a capture, at the
+# ports (tests/fixes), and the equalizer's restart and tap load in every cycle
+# of a slot. Their fault case runs them where the defects are still in the
+# RTL (release 1.1), and each must fail.
+test-fixes: $(R2_DESIGN)
+	@mkdir -p $(R2_DIR)
+	status=0; tests/fixes/run.sh $(R2_TREE) || status=1; \
+	tests/unit/equalizer/restart.sh $(R2_TREE) 6 12 > $(R2_DIR)/restart.txt || status=1; \
+	grep "^FAIL" $(R2_DIR)/restart.txt; tail -n 1 $(R2_DIR)/restart.txt; exit $$status
+test-fixes-fault: $(R2_DESIGN) $(LOCK_TREE_DESIGN)
+	tests/fixes/fault.sh $(R2_TREE) $(LOCK_TREE)
+
 compare-ports: $(LOCK_TREE_DESIGN) $(R2_DESIGN)
 	tests/compare_ports.sh --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports
 compare-ports-fault: $(LOCK_TREE_DESIGN) $(R2_DESIGN)
 	tests/compare_ports.sh fault carrier --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports_fault
 	tests/compare_ports.sh fault axi --tree $(R2_TREE) --out $(RUN_DIR)/compare_ports_fault_axi
 
-.PHONY: bench-4state-2.0 power-cts check-placed-2.0 paths-2.0 check-2.0 check-fault-2.0 outline-2.0-fault signoff-early-2.0 equivalence-2.0 compare-ports compare-ports-fault tree-2.0 synth-2.0 floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 finish-2.0 eco-2.0 gds-2.0
+.PHONY: test-fixes test-fixes-fault bench-4state-2.0 power-cts check-placed-2.0 paths-2.0 check-2.0 check-fault-2.0 outline-2.0-fault signoff-early-2.0 equivalence-2.0 compare-ports compare-ports-fault tree-2.0 synth-2.0 floorplan-2.0 place-2.0 cts-2.0 grt-2.0 route-2.0 finish-2.0 eco-2.0 gds-2.0
