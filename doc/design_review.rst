@@ -222,6 +222,76 @@ review, and are kept in the same form.
        times the mean signed Gardner error, as an ECO on the 1.0 layout.
      - ``lock`` run (eight cases), model lock tests, lock detector unit
        test, each seen failing on 1.0's lock detector
+   * - F-7
+     - The converter FIFO's write side cleared its Gray pointer and entries
+       only at ``adc_dclk`` edges, while the read side was cleared and
+       released on ``core_clk``. After a core or converter reset with
+       ``adc_dclk`` stopped, or at power-up, the read side took the old
+       pointer's distance as unread entries (``SAMPLE_COUNT`` 1 to 14 with
+       no converter edge).
+     - serious
+     - The read side sees the write side's reset through a ``bit_sync`` and,
+       while it shows a reset, holds the FIFO empty and takes the write
+       pointer as it stands. The pointer is kept in Gray code alone and is
+       cleared only from the third edge of a reset, when the read side is
+       already flushing.
+     - ``core_reset_stopped``, ``converter_reset_stopped`` and
+       ``power_up_stopped`` in ``make test-fixes``, each failing on 1.1 in
+       ``make test-fixes-fault``; FIFO unit test
+   * - F-8
+     - The write side judged fullness from the read pointer after two
+       ``adc_dclk`` flops, which stand still while the clock pauses, so the
+       first writes after a pause could be dropped into an empty FIFO and
+       raise ``FIFO_OVERFLOW``.
+     - serious
+     - Every sample lands in one of four landing registers, and the core
+       side decides in ``core_clk``, when it sees the sample, whether it
+       goes to the datapath, into the eight-entry queue or is dropped.
+     - ``pause_after_overflow`` in ``make test-fixes`` (fails on 1.1);
+       FIFO unit test
+   * - F-9
+     - A drop only set ``overflow_pending``, and the toggle that carried it
+       to ``core_clk`` flipped at a later ``adc_dclk`` edge, so
+       ``FIFO_OVERFLOW`` waited while the clock was stopped, and a converter
+       reset before that edge lost it.
+     - serious
+     - The drop is decided in ``core_clk`` (F-8) and raises the overflow
+       event there at once. No handshake is left on ``adc_dclk``.
+     - ``overflow_stopped``, ``overflow_reset_stopped`` and
+       ``overflow_reset_running`` in ``make test-fixes`` (fail on 1.1)
+   * - F-10
+     - The raw ``adc_rst_n`` entered the FIFO read side's reset
+       synchronizer on ``core_clk``, which asserted at once and cleared
+       running core registers between edges. ``empty``, ``pop`` and the read
+       data fed ``timing_recovery`` registers that no converter reset clears
+       and the enables of three clock gates. The reset-domain check (F-5)
+       skipped crossings between two resets on one clock.
+     - serious
+     - ``adc_rst_n`` reaches only the converter domain's reset
+       synchronizers, and ``core_clk`` sees it only as the write side's
+       reset through a ``bit_sync`` (F-7). 2.0's SDC times ``adc_rst_n``
+       from ``adc_dclk``, and its sign-off crossing entry says so.
+     - ``make reset-domain``, which traces each reset pin's asynchronous
+       term into every domain and fails on 1.1's and 2.0's first netlists;
+       ``make reset-domain-fault``; sign-off ``crossings``
+   * - F-11
+     - ``capture_busy`` fell at the edge that started the done event, and
+       the AXI side set ``CAPTURE_DONE`` one ``axi_clk`` edge later, so a
+       ``STATUS`` read between them showed neither bit.
+     - moderate
+     - The busy bit holds through the done event.
+     - ``capture_status_end`` in ``make test-fixes`` (fails on 1.1), and
+       ``capture_status_start`` for the start of a capture
+   * - F-12
+     - A ``TAP_LOAD`` or a switch from MMSE to CMA cleared every CMA update
+       mark, also that of the sample entering in the same cycle, whose
+       products are already formed with the new taps, so the first output
+       formed with them gave no update.
+     - moderate
+     - The discard keeps that sample's mark and drops every older one.
+     - equalizer restart test (``make test-fixes``, 54 placements of the
+       event on 6, 8 and 12 taps), failing on 1.1 in its entry-cycle
+       placements; equalizer unit test
 
 Release 2.0
 -----------
@@ -383,7 +453,24 @@ says what they are.
        ``parasitics`` on it at every corner. LVS passed, and the same wire
        written as one segment extracts whole.
      - moderate
-     - The fill stage joins the collinear pair at every point where four
-       segment ends of a net meet (12 points), leaving every shape in
-       place.
+     - The fill stage of that layout (``749d2c5``) joined the collinear
+       pair at every point where four segment ends of a net meet (12
+       points), leaving every shape in place. In the layout of the mended
+       RTL such a join left one pair's ends on the middle of the joined
+       segment, which the extractor does not connect, while the DEF without
+       it extracts whole, so the fill stage no longer joins
+       (``flow/release_2.0/join_segments.py`` stays as the script of that
+       layout).
      - sign-off ``parasitics`` and ``lvs`` on 2.0
+   * - R2-12
+     - In the first layout of the mended RTL, scan_clk reached a converter
+       landing register in shift mode 1.202 ns before the mean of the port
+       registers, over sign-off's 1.2 ns, because the ``adc_dclk`` tree is
+       kept short for input hold.
+     - moderate
+     - After the schedule, the clock tree stage delays the ``adc_dclk``
+       branch drivers until the converter registers sit at most 1.0 ns
+       below the core's unscheduled registers. The converter inputs give up
+       the same in hold, from about 0.8 ns.
+     - sign-off ``clocks`` (port skew in shift mode) and ``slack`` on 2.0;
+       ``make own-checks`` (``adc_dclk`` insertion at most 1.2 ns)
