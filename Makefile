@@ -541,15 +541,16 @@ test-model-fault:
 	! MODEL_FAULT=lock10 python3 -m pytest -q model/test_model.py -k lock > build/model_fault_lock10.txt 2>&1
 	grep "FAILED .*test_timing_lock_locked_blocks\[awgn-8dB\]" build/model_fault_lock10.txt
 
-# CI judges release 2.0: its design, bench, coverage and mutants, its flow
-# through global placement and the checks of the placed design. The unit
-# tests and the lock cases run on release 1.1's tree, which 2.0's function
-# equals port for port (compare-ports).
+# CI judges release 2.0: its design, bench, coverage and mutants, the
+# regression tests of its RTL mends, its flow through global placement and
+# the checks of the placed design. The lock cases run on release 1.1's tree,
+# which 2.0's function equals port for port once 2.0's mends are applied to
+# it (compare-ports).
 ci:
 	$(MAKE) lock-tree tree-2.0
 	signoff run signoff/soqpsk_demod_power.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault \
-	  lock-tree-fault unit-lock-fault compare-ports compare-ports-fault port-signature-fault
+	  lock-tree-fault unit-lock-fault compare-ports compare-ports-fault port-signature-fault test-fixes
 	$(MAKE) place-2.0
 	$(MAKE) check-placed-2.0 paths-2.0 equivalence-2.0 signoff-early-2.0 check-fault-2.0 outline-2.0-fault check-2.0 \
 	  reset-domain reset-domain-fault
@@ -599,7 +600,7 @@ signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(SPARE_FILL_GDS) $(RELEASE_GDS) $(L
 	$(MAKE) own-checks SPEF_DIR=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) power power-faults || status=1; \
 	$(MAKE) compare-ports compare-ports-fault port-signature-fault bench-4state-2.0 outline-2.0-fault \
-	  gate-enable-slack-fault || status=1; \
+	  gate-enable-slack-fault test-fixes test-fixes-fault || status=1; \
 	$(MAKE) reset-domain lock-plan-fault lock-except lock-except-fault lock-tree-fault || status=1; \
 	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault || status=1; \
 	$(MAKE) spare-map spare-map-fault spare-fill-wiring spare-map-1.3 spare-fill-wiring-1.3 sram-layers \
