@@ -232,9 +232,10 @@ review, and are kept in the same form.
      - serious
      - The read side sees the write side's reset through a ``bit_sync`` and,
        while it shows a reset, holds the FIFO empty and takes the write
-       pointer as it stands. The pointer is kept in Gray code alone and is
-       cleared only from the third edge of a reset, when the read side is
-       already flushing.
+       pointer as it stands. The pointer is kept in Gray code alone, and
+       only the converter reset clears it, from its third edge on, when the
+       read side is already flushing and before the write side can be
+       released.
      - ``core_reset_stopped``, ``converter_reset_stopped`` and
        ``power_up_stopped`` in ``make test-fixes``, each failing on 1.1 in
        ``make test-fixes-fault``; FIFO unit test

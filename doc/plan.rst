@@ -104,11 +104,12 @@ of the stated width, unless said otherwise. ``>>>`` is an arithmetic shift.
    The write side's reset reaches the core side only through a two-flop
    ``bit_sync`` on ``core_clk``. While the core side sees that reset, it
    holds the FIFO empty and discards what it holds, so after those two to
-   three core cycles no sample from before a converter reset is taken. The
-   write pointer and the landing registers are cleared only from the third
-   ``adc_dclk`` edge of a reset on, when the core side is already discarding.
-   The core reset clears the core side at once and the write side through
-   its own synchronizer.
+   three core cycles no sample from before a converter reset is taken. Only
+   the converter reset clears the write pointer and the landing registers,
+   from its third ``adc_dclk`` edge on, when the core side is already
+   discarding and at least two edges before the write side is released. A
+   core reset stops the write side through its synchronizer and clears the
+   core side at once, which then takes the write pointer as it stands.
 
 ``timing_recovery`` (interpolator, NCO, Gardner detector, loop filter)
    In the first cycle of a slot the unit pops one sample if the FIFO is not

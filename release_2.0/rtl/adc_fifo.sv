@@ -9,6 +9,7 @@
 module adc_fifo (
   input  logic        adc_clk,
   input  logic        wr_rst_n,
+  input  logic        converter_rst_n,
   input  logic [9:0]  adc_i,
   input  logic [9:0]  adc_q,
   input  logic        clk,
@@ -56,17 +57,20 @@ module adc_fifo (
   assign wr_binary = {wr_gray[2], wr_gray[2] ^ wr_gray[1], ^wr_gray};
   assign wr_binary_next = wr_binary + 3'd1;
 
-  // The pointer and the landing registers are cleared only from the third
-  // edge of a reset on. By then the core side has seen the reset and is
-  // flushing, so it never reads them while they change.
+  // Only the converter's own reset clears the pointer and the landing
+  // registers, from its third edge on. By then the core side has seen the
+  // reset and is flushing, and the write side is released two edges after
+  // the converter reset at the earliest, so the core side never reads them
+  // while they change. After a core reset they stand as they were, and the
+  // core side takes the pointer as it stands.
   always_ff @(posedge adc_clk) begin
-    if (wr_rst_n)
+    if (converter_rst_n)
       reset_age <= 2'b00;
     else
       reset_age <= {reset_age[0], 1'b1};
   end
 
-  assign wr_clear = ~wr_rst_n & reset_age[1];
+  assign wr_clear = ~converter_rst_n & reset_age[1];
 
   always_ff @(posedge adc_clk) begin
     if (wr_clear) begin

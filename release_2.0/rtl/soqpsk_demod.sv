@@ -61,6 +61,7 @@ module soqpsk_demod #(
   logic axi_rst_n;
   logic axi_rst_core_n;
   logic fifo_wr_rst_n;
+  logic adc_rst_n_sync;
   logic core_reset_request;
   logic core_hold;
 
@@ -145,9 +146,7 @@ module soqpsk_demod #(
     .clk_adc            (clk_adc),
     .core_rst_sync_n    (rst_n),
     .axi_rst_sync_n     (axi_rst_n),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .adc_rst_sync_n     (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .adc_rst_sync_n     (adc_rst_n_sync),
     .fifo_wr_rst_n      (fifo_wr_rst_n),
     .axi_rst_core_n     (axi_rst_core_n),
     .core_reset_request (core_reset_request)
@@ -156,6 +155,7 @@ module soqpsk_demod #(
   adc_fifo u_adc_fifo (
     .adc_clk        (clk_adc),
     .wr_rst_n       (fifo_wr_rst_n),
+    .converter_rst_n (adc_rst_n_sync),
     .adc_i          (adc_i),
     .adc_q          (adc_q),
     .clk            (clk),
