@@ -476,10 +476,9 @@ signoff-early: $(PLACED_DEF)
 test-model:
 	python3 -m pytest -q model/test_model.py
 
-# Units, bench runs and their faults run on the patched copy, which holds
-# the 1.1 tests.
-test-units: $(LOCK_TREE_DESIGN)
-	$(LOCK_TREE)/tests/run_units.sh
+# the unit testbenches, in the 2.0 tree on release 2.0's RTL
+test-units: $(R2_DESIGN)
+	$(R2_TREE)/tests/run_units.sh
 
 # Every run of the top-level testbench on release 2.0 with the SRAM pin checks
 # bound to the macros. Sign-off's testbench may not reach inside the design,

@@ -31,6 +31,7 @@ done
 for taps in 6 8 12; do
   check equalizer_$taps tests/unit/equalizer/run.sh $taps
 done
+check equalizer_restart tests/unit/equalizer/restart.sh "$root" 6 8 12
 check frontend tests/unit/frontend/run.sh
 check detector tests/unit/traceback/all.sh
 

@@ -97,7 +97,6 @@ module tb_axi_regs;
     .axi_rst_sync_n     (axi_rst_n),
     .adc_rst_sync_n     (),
     .fifo_wr_rst_n      (),
-    .fifo_rd_rst_n      (),
     .axi_rst_core_n     (axi_rst_core_n),
     .core_reset_request (core_reset_request)
   );

@@ -5,6 +5,7 @@ module tb_byte_output;
 
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
+  logic       scan_en = 1'b0;
   logic       bit_valid = 1'b0;
   logic       bit_data = 1'b0;
   logic       bit_ready;
@@ -87,18 +88,20 @@ module tb_byte_output;
     last_rst_n = rst_n;
   end
 
-  // bit source, first bit in time goes to bit 7
+  // Bit source, first bit in time goes to bit 7. The stimulus changes at the
+  // falling edge. Driven at the rising edge, the simulator shows it to plain
+  // flops at that edge but to clock gates only at the next one.
   task automatic send_bits(int count);
     for (int n = 0; n < count; n++) begin
       bit value;
       value = $urandom_range(1);
       while ($urandom_range(3) == 0) begin
-        @(posedge clk);
+        @(negedge clk);
       end
       bit_valid <= 1'b1;
       bit_data <= (sent == break_bit) ? !value : value;
       do begin
-        @(posedge clk);
+        @(negedge clk);
       end while (!bit_ready);
       bit_valid <= 1'b0;
       packing = {packing[6:0], value};
@@ -113,14 +116,14 @@ module tb_byte_output;
 
   initial begin
     void'($value$plusargs("break_bit=%d", break_bit));
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
     send_bits(BITS / 4);
 
     // Reset in mid-traffic with three bits of a byte packed, which are lost.
     send_bits(3);
     rst_n <= 1'b0;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
     expected.delete();
     packed_bits = 0;
     rst_n <= 1'b1;
@@ -130,7 +133,7 @@ module tb_byte_output;
     send_bits(BITS / 4);
     phase = 2;
     send_bits(BITS / 4);
-    repeat (100) @(posedge clk);
+    repeat (100) @(negedge clk);
 
     if (expected.size() != 0) begin
       $display("ERROR: %0d bytes missing", expected.size());

@@ -42,6 +42,7 @@ module tb_carrier_recovery;
   carrier_recovery dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .interp_valid  (interp_valid),
     .interp_i      (interp_i),
     .interp_q      (interp_q),

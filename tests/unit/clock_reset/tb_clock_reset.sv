@@ -30,7 +30,6 @@ module tb_clock_reset;
   logic axi_rst_sync_n;
   logic adc_rst_sync_n;
   logic fifo_wr_rst_n;
-  logic fifo_rd_rst_n;
   logic axi_rst_core_n;
   logic core_reset_request;
 
@@ -51,7 +50,6 @@ module tb_clock_reset;
     .axi_rst_sync_n     (axi_rst_sync_n),
     .adc_rst_sync_n     (adc_rst_sync_n),
     .fifo_wr_rst_n      (fifo_wr_rst_n),
-    .fifo_rd_rst_n      (fifo_rd_rst_n),
     .axi_rst_core_n     (axi_rst_core_n),
     .core_reset_request (core_reset_request)
   );
@@ -69,9 +67,9 @@ module tb_clock_reset;
     #200;
   endtask
 
-  // outputs as {core, axi, adc, fifo write, fifo read, axi in core}
-  function automatic logic [5:0] resets();
-    return {core_rst_sync_n, axi_rst_sync_n, adc_rst_sync_n, fifo_wr_rst_n, fifo_rd_rst_n, axi_rst_core_n};
+  // outputs as {core, axi, adc, fifo write, axi in core}
+  function automatic logic [4:0] resets();
+    return {core_rst_sync_n, axi_rst_sync_n, adc_rst_sync_n, fifo_wr_rst_n, axi_rst_core_n};
   endfunction
 
   // the core holding signal follows the request as the register bank would
@@ -81,17 +79,17 @@ module tb_clock_reset;
   initial begin
     // power-up with every reset low, then each released alone
     settle();
-    check(resets() == 6'b000000, "a reset output released while every pin is low");
+    check(resets() == 5'b00000, "a reset output released while every pin is low");
     check(core_reset_request, "no core reset request while the core pin is low");
     axi_aresetn = 1'b1;
     settle();
-    check(resets() == 6'b010001, $sformatf("AXI release alone gives %b", resets()));
+    check(resets() == 5'b01001, $sformatf("AXI release alone gives %b", resets()));
     adc_rst_n = 1'b1;
     settle();
-    check(resets() == 6'b011001, $sformatf("converter release gives %b", resets()));
+    check(resets() == 5'b01101, $sformatf("converter release gives %b", resets()));
     core_rst_n = 1'b1;
     settle();
-    check(resets() == 6'b111111, $sformatf("all released gives %b", resets()));
+    check(resets() == 5'b11111, $sformatf("all released gives %b", resets()));
     check(!core_reset_request, "core reset request left high");
 
     // the core reset comes from core_hold while the AXI side runs
@@ -99,35 +97,35 @@ module tb_clock_reset;
     #1;
     check(core_rst_sync_n, "core reset bypassed the AXI handshake");
     settle();
-    check(resets() == 6'b011001, $sformatf("core reset gives %b", resets()));
+    check(resets() == 5'b01101, $sformatf("core reset gives %b", resets()));
     core_rst_n = 1'b1;
     settle();
-    check(resets() == 6'b111111, $sformatf("core release gives %b", resets()));
+    check(resets() == 5'b11111, $sformatf("core release gives %b", resets()));
 
-    // converter reset clears both FIFO sides and nothing else
+    // converter reset clears the FIFO write side and nothing else
     adc_rst_n = 1'b0;
     #1;
-    check(!fifo_rd_rst_n && !adc_rst_sync_n, "converter reset not asserted at once");
+    check(!fifo_wr_rst_n && !adc_rst_sync_n, "converter reset not asserted at once");
     settle();
-    check(resets() == 6'b110001, $sformatf("converter reset gives %b", resets()));
+    check(resets() == 5'b11001, $sformatf("converter reset gives %b", resets()));
     adc_rst_n = 1'b1;
     settle();
-    check(resets() == 6'b111111, "converter release");
+    check(resets() == 5'b11111, "converter release");
 
     // AXI reset clears the AXI side and the link into the core, and the core follows its pin meanwhile
     axi_aresetn = 1'b0;
     settle();
-    check(resets() == 6'b101110, $sformatf("AXI reset gives %b", resets()));
+    check(resets() == 5'b10110, $sformatf("AXI reset gives %b", resets()));
     core_rst_n = 1'b0;
     #1;
-    check(!core_rst_sync_n && !fifo_rd_rst_n, "core reset does not follow its pin during the AXI reset");
+    check(!core_rst_sync_n && !fifo_wr_rst_n, "core reset does not follow its pin during the AXI reset");
     settle();
     core_rst_n = 1'b1;
     settle();
-    check(core_rst_sync_n && fifo_wr_rst_n && fifo_rd_rst_n, "core not released by its pin during the AXI reset");
+    check(core_rst_sync_n && fifo_wr_rst_n, "core not released by its pin during the AXI reset");
     axi_aresetn = 1'b1;
     settle();
-    check(resets() == 6'b111111, "AXI release");
+    check(resets() == 5'b11111, "AXI release");
 
     // scan mode: every root clock is scan_clk and every reset follows its pin
     scan_mode = 1'b1;
@@ -139,7 +137,7 @@ module tb_clock_reset;
     end
     core_rst_n = 1'b0;
     #1;
-    check(!core_rst_sync_n && !fifo_rd_rst_n && !fifo_wr_rst_n && core_reset_request, "core pin not bypassed in scan mode");
+    check(!core_rst_sync_n && !fifo_wr_rst_n && core_reset_request, "core pin not bypassed in scan mode");
     core_rst_n = 1'b1;
     axi_aresetn = 1'b0;
     #1;
@@ -147,10 +145,10 @@ module tb_clock_reset;
     axi_aresetn = 1'b1;
     adc_rst_n = 1'b0;
     #1;
-    check(!adc_rst_sync_n && !fifo_wr_rst_n && !fifo_rd_rst_n, "converter pin not bypassed in scan mode");
+    check(!adc_rst_sync_n && !fifo_wr_rst_n && core_rst_sync_n, "converter pin not bypassed in scan mode");
     adc_rst_n = 1'b1;
     #1;
-    check(resets() == 6'b111111, "resets not released at once in scan mode");
+    check(resets() == 5'b11111, "resets not released at once in scan mode");
     scan_mode = 1'b0;
     for (int n = 0; n < 20; n++) begin
       #3;

@@ -134,7 +134,7 @@ module tb_equalizer;
   endfunction
 
   function automatic void ref_step(int xi, int xq, bit ontime, bit rail, bit cma_active,
-                                   bit suppress_mark, int mu, int modulus, longint cycle);
+                                   int mu, int modulus, longint cycle);
     longint acc_real;
     longint acc_imag;
     longint y_i;
@@ -182,7 +182,7 @@ module tb_equalizer;
     y_i = sat(round_shift(acc_real, 10), 12);
     y_q = sat(round_shift(acc_imag, 10), 12);
 
-    mark = out_ontime && cma_active && !suppress_mark && !ref_last_mark;
+    mark = out_ontime && cma_active && !ref_last_mark;
     ref_last_mark = mark;
     if (mark) begin
       d = sat((y_i * y_i + y_q * y_q - longint'(modulus) * modulus) >>> 12, 12);
@@ -228,26 +228,22 @@ module tb_equalizer;
   task automatic drive(bit valid, int xi = 0, int xq = 0, bit ontime = 0, bit rail = 0,
                        bit load = 0);
     longint now;
-    bit     suppress;
     @(negedge clk);
     now = cycle + 1;
     if (load) begin
       load_waiting = 1;
       load_cycle = previous_valid ? now + 1 : now;
     end
-    suppress = 0;
     if (valid) begin
       if (restart_waiting && restart_cycle <= now) begin
         ref_unit();
-        suppress = suppress || (restart_cycle == now);
         restart_waiting = 0;
       end
       if (load_waiting && load_cycle <= now) begin
         ref_load(shadow_taps);
-        suppress = suppress || (load_cycle == now);
         load_waiting = 0;
       end
-      ref_step(xi, xq, ontime, rail, !eq_mode && !eq_freeze, suppress, mu_shift, cma_modulus, now - 1);
+      ref_step(xi, xq, ontime, rail, !eq_mode && !eq_freeze, mu_shift, cma_modulus, now - 1);
     end
     drot_valid = valid;
     drot_i = 12'(xi);

@@ -49,6 +49,7 @@ module tb_frontend;
   timing_recovery u_timing_recovery (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .slot_first         (slot_first),
     .fifo_data          (fifo_data),
     .fifo_empty         (fifo_empty),
@@ -73,6 +74,7 @@ module tb_frontend;
   carrier_recovery u_carrier_recovery (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .interp_valid  (interp_valid),
     .interp_i      (interp_i),
     .interp_q      (interp_q),
@@ -90,6 +92,7 @@ module tb_frontend;
   lock_detect u_lock_detect (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .drot_valid         (drot_valid),
     .drot_i             (drot_i),
     .drot_q             (drot_q),
@@ -124,10 +127,12 @@ module tb_frontend;
   adc_fifo u_adc_fifo (
     .adc_clk        (adc_clk),
     .wr_rst_n       (adc_rst_n),
+    .converter_rst_n (adc_rst_n),
     .adc_i          (adc_word[19:10]),
     .adc_q          (adc_word[9:0]),
     .clk            (clk),
     .rd_rst_n       (rst_n),
+    .scan_en        (1'b0),
     .rd_en          (fifo_rd_en & through_fifo),
     .rd_data        (fifo_rd_data),
     .empty          (fifo_rd_empty),
@@ -195,7 +200,11 @@ module tb_frontend;
       adc[1000] = adc[1000] ^ 20'h00401;
     end
     out = $fopen(out_path, "w");
-    repeat (5) @(posedge clk);
+
+    // Both resets are released at a falling edge. Released at a rising edge,
+    // a clock gate opened by the reset would pass that edge to flops that
+    // already see the reset released.
+    repeat (5) @(negedge clk);
     rst_n = 1'b1;
     adc_rst_n = 1'b1;
     wait (popped == count || (through_fifo && written == count && fifo_rd_empty));

@@ -20,10 +20,19 @@ module tb_lock_detect;
 
   bit                 broken = 1'b0;
   int                 errors = 0;
+  logic               scan_en = 1'b0;
+  logic               unit_rst_n;
+
+  // The unit's reset follows 1 ns after the bench's, which is released at a
+  // rising edge, so that no clock gate opened by the reset passes that edge
+  // to flops that already see the reset released. scan_en goes by name,
+  // because only the clock-gated unit has it.
+  assign #1 unit_rst_n = rst_n;
 
   lock_detect dut (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (unit_rst_n),
+    .*,
     .drot_valid         (drot_valid),
     .drot_i             (drot_i),
     .drot_q             (drot_q),

@@ -7,6 +7,7 @@ module tb_matched_filter;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               scan_en = 1'b0;
   logic               eq_valid = 1'b0;
   logic signed [11:0] eq_i = '0;
   logic signed [11:0] eq_q = '0;
@@ -82,6 +83,9 @@ module tb_matched_filter;
     end
   end
 
+  // The stimulus changes at the falling edge. Driven at the rising edge, the
+  // simulator shows it to plain flops at that edge but to clock gates only at
+  // the next one.
   initial begin
     int gap;
     bit rail = 1'b0;
@@ -92,9 +96,9 @@ module tb_matched_filter;
       line_rail[n] = 0;
     end
     void'($value$plusargs("break_sample=%d", break_sample));
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     // Four leading mid samples as after an equalizer reset, then on-time
     // and mid in turn with the rail toggling on every on-time sample.
@@ -122,12 +126,12 @@ module tb_matched_filter;
       if (ontime) begin
         rail = !rail;
       end
-      @(posedge clk);
+      @(negedge clk);
       eq_valid <= 1'b0;
       gap = $urandom_range(3, 1);
-      repeat (gap) @(posedge clk);
+      repeat (gap) @(negedge clk);
     end
-    repeat (10) @(posedge clk);
+    repeat (10) @(negedge clk);
 
     if (expected.size() != 0) begin
       $display("ERROR: %0d results missing", expected.size());

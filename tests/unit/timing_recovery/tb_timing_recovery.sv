@@ -56,6 +56,7 @@ module tb_timing_recovery;
   timing_recovery dut (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .slot_first         (slot_first),
     .fifo_data          (fifo_data),
     .fifo_empty         (fifo_empty),

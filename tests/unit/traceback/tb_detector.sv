@@ -3,6 +3,7 @@ module tb_detector;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               scan_en = 1'b0;
   logic               eq_valid = 1'b0;
   logic signed [11:0] eq_i = '0;
   logic signed [11:0] eq_q = '0;
@@ -30,6 +31,7 @@ module tb_detector;
   byte_output u_byte_output (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .bit_valid       (bit_valid),
     .bit_data        (bit_data),
     .bit_ready       (bit_ready),
@@ -154,6 +156,9 @@ module tb_detector;
     end
   end
 
+  // The stimulus changes at the falling edge. Driven at the rising edge, the
+  // simulator shows it to plain flops at that edge but to clock gates only at
+  // the next one.
   initial begin
     void'($value$plusargs("break_sample=%d", break_sample));
     void'($value$plusargs("hold=%d", hold_start));
@@ -163,9 +168,9 @@ module tb_detector;
     $readmemh("tests/cases/detector_model.z.hex", z_model);
     $readmemh("tests/cases/detector_model.words.hex", word_model);
     $readmemh("tests/cases/detector_model.bits.hex", bit_model);
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     // one sample per two-cycle slot, which is one bit per four cycles
     for (int n = 0; n < 4206; n++) begin
@@ -174,11 +179,11 @@ module tb_detector;
       eq_q <= (n == break_sample) ? -stream[n][15:4] : stream[n][15:4];
       eq_ontime <= stream[n][1];
       eq_rail <= stream[n][0];
-      @(posedge clk);
+      @(negedge clk);
       eq_valid <= 1'b0;
-      @(posedge clk);
+      @(negedge clk);
     end
-    repeat (3000) @(posedge clk);
+    repeat (3000) @(negedge clk);
 
     if (results != 2100 || words != 2100 || bytes != 224 - 32 * expected_drops) begin
       $display("ERROR: %0d filter outputs, %0d words, %0d bytes, expected 2100, 2100, %0d",

@@ -7,6 +7,7 @@ module tb_traceback;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        mf_valid = 1'b0;
   logic [63:0] mf_z = '0;
   logic        dec_valid;
@@ -146,6 +147,9 @@ module tb_traceback;
     end
   end
 
+  // The stimulus changes at the falling edge. Driven at the rising edge, the
+  // simulator shows it to plain flops at that edge but to clock gates only at
+  // the next one.
   initial begin
     int file;
     int blocks;
@@ -170,9 +174,9 @@ module tb_traceback;
     steps = symbol.size();
     blocks = steps / 256 - 1;
 
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     // Optional reset in mid-traffic, after which the whole sequence starts
     // over with a filter output in the first cycle out of reset. Everything
@@ -181,12 +185,12 @@ module tb_traceback;
       for (int k = 0; k < reset_step; k++) begin
         mf_valid <= 1'b1;
         mf_z <= filter_outputs(k, 1'b0);
-        @(posedge clk);
+        @(negedge clk);
         mf_valid <= 1'b0;
-        repeat (gap - 1) @(posedge clk);
+        repeat (gap - 1) @(negedge clk);
       end
       rst_n <= 1'b0;
-      repeat (2) @(posedge clk);
+      repeat (2) @(negedge clk);
       rst_n <= 1'b1;
       if (bit_valid || overflow_event || bit_count != 32'd0) begin
         $display("ERROR: outputs not cleared by the reset");
@@ -202,11 +206,11 @@ module tb_traceback;
     for (int k = 0; k < steps; k++) begin
       mf_valid <= 1'b1;
       mf_z <= filter_outputs(k, k == break_symbol);
-      @(posedge clk);
+      @(negedge clk);
       mf_valid <= 1'b0;
-      repeat (gap - 1) @(posedge clk);
+      repeat (gap - 1) @(negedge clk);
     end
-    repeat (1200 + 256 * ready_period * 2) @(posedge clk);
+    repeat (1200 + 256 * ready_period * 2) @(negedge clk);
 
     // every bit of every block must have come out or have been dropped whole
     for (int n = 0; n < 256 * blocks; n++) begin

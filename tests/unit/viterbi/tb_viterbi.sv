@@ -6,6 +6,7 @@ module tb_viterbi;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        mf_valid = 1'b0;
   logic [63:0] mf_z = '0;
   logic        dec_valid;
@@ -86,14 +87,17 @@ module tb_viterbi;
     end
   end
 
+  // The stimulus changes at the falling edge. Driven at the rising edge, the
+  // simulator shows it to plain flops at that edge but to clock gates only at
+  // the next one.
   initial begin
     void'($value$plusargs("break_step=%d", break_step));
     for (int state = 0; state < 16; state++) begin
       metric[state] = 16'd0;
     end
-    repeat (3) @(posedge clk);
+    repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) @(negedge clk);
 
     // Full-range filter outputs, then outputs equal to the bias so that
     // half the states see ties, then small values near the bias.
@@ -112,9 +116,9 @@ module tb_viterbi;
       end
       // Reset between the phases, so the tie steps start from equal metrics.
       if (step == STEPS / 2) begin
-        repeat (4) @(posedge clk);
+        repeat (4) @(negedge clk);
         rst_n <= 1'b0;
-        @(posedge clk);
+        @(negedge clk);
         rst_n <= 1'b1;
         for (int state = 0; state < 16; state++) begin
           metric[state] = 16'd0;
@@ -126,12 +130,12 @@ module tb_viterbi;
       end
       mf_valid <= 1'b1;
       mf_z <= z;
-      @(posedge clk);
+      @(negedge clk);
       mf_valid <= 1'b0;
       mf_z <= 64'hx;
-      repeat ($urandom_range(6, 3)) @(posedge clk);
+      repeat ($urandom_range(6, 3)) @(negedge clk);
     end
-    repeat (5) @(posedge clk);
+    repeat (5) @(negedge clk);
 
     if (expected.size() != 0) begin
       $display("ERROR: %0d words missing", expected.size());
