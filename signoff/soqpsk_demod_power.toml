@@ -39,6 +39,16 @@ files = ["build/eco/release_2.0/tb/soqpsk_demod_tb.sv", "tests/signature/port_si
 plusargs = ["+test=workload", "+test=sps4", "+test=sps2", "+test=resets", "+test=mmse", "+test=capture",
             "+test=backpressure", "+test=fifo_overflow", "+test=axi", "+test=clean_long", "+test=lock"]
 
+# A second bench of the same top applies 24 core resets at every phase of the
+# datapath's slots and of the traceback's block writes, and some converter
+# resets, with the converter input streaming, and checks the outputs and
+# counters around each reset. Its ports are folded and compared in the same
+# way.
+[[extra_bench]]
+top = "reset_phases_tb"
+files = ["tests/signature/reset_phases_tb.sv", "tests/signature/port_signature.sv"]
+plusargs = ["+test=reset_phases +seed=1", "+test=reset_phases +seed=2"]
+
 # modes
 [[mode]]
 name = "func"

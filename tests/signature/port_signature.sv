@@ -5,8 +5,9 @@
 // a bijection of the running value for a fixed sample, so two runs whose
 // samples first differ in some cycle keep different signatures to the end,
 // unless a later difference happens to cancel it. At $finish the signature
-// and the number of samples are compared with those of release 1.1 on the same
-// run (tests/cases/port_signatures.txt), and a difference fails the run with a
+// and the number of samples are compared with those of the reference, release
+// 1.1 with release 2.0's functional mends, on the same run
+// (tests/cases/port_signatures.txt), and a difference fails the run with a
 // BENCH FAIL line after the testbench's own verdict. With +signature_out=FILE
 // the run writes its line to FILE instead, which is how that table is made.
 module port_signature (
@@ -109,7 +110,7 @@ module port_signature (
         if (!found)
           $display("BENCH FAIL port signature: no line for %s in %s", key, path);
         else if (expected_samples != samples || expected != signature)
-          $display("BENCH FAIL port signature of %s: %0d samples, %016h, against %0d, %016h in release 1.1",
+          $display("BENCH FAIL port signature of %s: %0d samples, %016h, against %0d, %016h in the reference",
                    key, samples, signature, expected_samples, expected);
       end
     end
