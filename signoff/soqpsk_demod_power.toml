@@ -64,11 +64,11 @@ scheme = "synchroniser"
 from = ["u_adc_fifo.wr_gray", "u_clock_reset.u_fifo_wr_sync.held"]
 reason = "the FIFO's Gray write pointer and the write side's reset each cross into core_clk through bit_sync"
 
-# The stitching by place ends the adc_dclk chain on the converter reset's
-# synchronizer.
+# The stitching by place ends the adc_dclk chain on one of the FIFO's landing
+# registers.
 [[crossing]]
 scheme = "other"
-from = ["u_clock_reset.u_adc_sync.held"]
+from = ["u_adc_fifo.entry"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the adc_dclk chain ends on scan_out[0], which the chip leaves unread outside shift mode, where the chain runs on scan_clk"
