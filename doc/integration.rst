@@ -651,13 +651,29 @@ Release 2.0
 -----------
 
 Release 2.0 replaces 1.3 in the next revision of the chip and draws less power
-on the same workload. Its function is release 1.1's, with clock gates added
-and the SRAMs held idle in scan shift. Registers, modes, constraints and port
-budgets are those of 1.3. The block is laid out anew from its own netlist on
+on the same workload. Its function is release 1.1's, with clock gates added,
+the SRAMs held idle in scan shift, and six mends that the chip sees at its
+ports (below). Registers, modes and port budgets are those of 1.3. The block is laid out anew from its own netlist on
 the outline, pin places, macro places and grid of 1.3 (plan, Release 2.0:
 power recovery). A chip floorplan built on the 1.3 views should therefore fit
 as it is. All nets are routed again, and the parasitics, timing models and
 pin antenna figures are new.
+
+The mends are those of the known limitations of 1.0 to 1.3 (Release
+history). For the chip they mean the following. ``adc_dclk`` may stop, and
+change its rate up to 64 MHz, at any time, also through any reset, and no
+sample from before a reset is taken once the core side has seen it. The
+converter FIFO decides a drop in ``core_clk`` when the sample reaches it, so
+``FIFO_OVERFLOW`` follows a loss within a few core cycles and survives a
+converter reset. Besides the eight FIFO entries, up to three landed samples
+are in flight, and fullness is judged without the old pointer's delay, so a
+burst that outruns the datapath runs longer than in 1.3 before it loses a
+sample (79 against 47 samples at 64 MHz in one case of the FIFO tests). ``adc_rst_n`` reaches only the converter domain's reset
+synchronizers. It stays an asynchronous pin with the bound of one core
+period, and 2.0's own functional SDC (``constraints/release_2.0``) starts
+that bound from ``adc_dclk``. ``STATUS`` shows ``CAPTURE_BUSY`` until
+``CAPTURE_DONE`` is set, and the first CMA output after a ``TAP_LOAD`` or a
+switch to CMA gives its update. Firmware written for 1.3 needs no change.
 
 The port list of ``release_2.0/rtl/soqpsk_demod.sv`` equals that of
 ``rtl/soqpsk_demod.sv``, with the same 35 ports in the same order, names,
