@@ -242,7 +242,7 @@ test-fixes: $(R2_DESIGN)
 	@mkdir -p $(R2_DIR)
 	status=0; tests/fixes/run.sh $(R2_TREE) || status=1; \
 	tests/unit/equalizer/restart.sh $(R2_TREE) 6 12 > $(R2_DIR)/restart.txt || status=1; \
-	grep "^FAIL" $(R2_DIR)/restart.txt; tail -n 1 $(R2_DIR)/restart.txt; exit $$status
+	grep "^FAIL" $(R2_DIR)/restart.txt || true; tail -n 1 $(R2_DIR)/restart.txt; exit $$status
 test-fixes-fault: $(R2_DESIGN) $(LOCK_TREE_DESIGN)
 	tests/fixes/fault.sh $(R2_TREE) $(LOCK_TREE)
 
