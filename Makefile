@@ -104,7 +104,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=8 \
   PROJECT_DIR=$(CURDIR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST)
 SAVE_DEF = $(LAYOUT_TOOL) flow/write_def.tcl
 
-.PHONY: port-signatures port-signature port-signature-fault gate-enable-slack-fault spare-map-1.3 spare-fill-wiring-1.3 handoff-1.3 power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
+.PHONY: handoff-antenna port-signatures port-signature port-signature-fault gate-enable-slack-fault spare-map-1.3 spare-fill-wiring-1.3 handoff-1.3 power power-faults lock-study port-slack sram-layers sram-layers-fault handoff-1.2 spare-map spare-map-fault spare-fill-wiring spare-extra-rules picture-spare test-model test-model-fault test-units bench-sram bench-sram-fault bench-lock bench-lock-fault handoff-1.1 handoff-compare handoff-compare-fault all synth synth-1.1 floorplan place cts grt route finish eco \
   lock-tree lock-tree-fault lock-except lock-except-update lock-except-fault antenna-figures-fault unit-lock-fault kit-decks kit-decks-fault fill-extra-rules \
   gds-1.0 gds-1.1 gds-1.2 gds-1.3 spare fill fill-wiring fill-wiring-fault fill-fault fill-tie fill-bound fill-capacitance fill-capacitance-fault picture-fill gds-repeat gds-repeat-fault lock-plan lock-plan-fault lock-eco gds handoff handoff-fault handoff-slack signoff signoff-timing own-checks \
   picture check check-fault check-outline-fault reset-domain reset-domain-fault check-placed equivalence paths \
@@ -604,6 +604,7 @@ signoff: $(ECO_GDS) $(LOCK_GDS) $(FILL_GDS) $(SPARE_FILL_GDS) $(RELEASE_GDS) $(L
 	$(MAKE) fill-wiring fill-wiring-fault fill-fault fill-capacitance fill-capacitance-fault || status=1; \
 	$(MAKE) spare-map spare-map-fault spare-fill-wiring spare-map-1.3 spare-fill-wiring-1.3 sram-layers \
 	  sram-layers-fault gds-repeat gds-repeat-fault fill-bound port-slack || status=1; \
+	$(MAKE) handoff-antenna || status=1; \
 	exit $$status
 
 signoff-timing: $(RELEASE_GDS) $(R2_DESIGN)
@@ -828,7 +829,14 @@ await = status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$sta
 # reads for our pins, so each is recomputed from the final DEF.
 ANTENNA_FIGURES = python3 flow/handoff/antenna_figures.py --def $(HANDOFF_DEF) $(addprefix --lef ,$(OWN_LEFS))
 
-handoff: $(HANDOFF_CHECK)
+handoff: $(HANDOFF_CHECK) handoff-antenna
+
+# The abstract's antenna figures against our own from the final DEF. It runs
+# once every view is written, so that a difference leaves the views in place.
+handoff-antenna: $(HANDOFF_CHECK)
+	$(ANTENNA_FIGURES) --abstract $(HANDOFF_DIR)/soqpsk_demod.lef > $(HANDOFF_WORK)/antenna_figures.txt \
+	  || { grep "^FAIL" $(HANDOFF_WORK)/antenna_figures.txt; exit 1; }
+	tail -1 $(HANDOFF_WORK)/antenna_figures.txt
 $(HANDOFF_CHECK): $(STAMPS)/handoff_$(HANDOFF_RELEASE).hash
 	rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -842,10 +850,6 @@ $(HANDOFF_CHECK): $(STAMPS)/handoff_$(HANDOFF_RELEASE).hash
 	  CAPACITANCE_FACTORS="$(HANDOFF_CAPACITANCE)" SPEF_OUT=$(HANDOFF_DIR)/soqpsk_demod_CORNER.spef \
 	  $(TIMER) flow/handoff/extract.tcl > $(HANDOFF_WORK)/extract.log 2>&1 & pids="$$pids $$!"; \
 	$(await) || { tail -3 $(HANDOFF_WORK)/abstract.log $(HANDOFF_WORK)/extract.log; exit 1; }
-	@echo "antenna figures"
-	$(ANTENNA_FIGURES) --abstract $(HANDOFF_DIR)/soqpsk_demod.lef > $(HANDOFF_WORK)/antenna_figures.txt \
-	  || { grep "^FAIL" $(HANDOFF_WORK)/antenna_figures.txt; exit 1; }
-	tail -1 $(HANDOFF_WORK)/antenna_figures.txt
 	$(if $(filter 1.3 2.0,$(HANDOFF_RELEASE)),python3 flow/spare/spare_map.py $(HANDOFF_DEF) $(addprefix --lef ,$(OWN_LEFS)) \
 	  --map $(HANDOFF_DIR)/soqpsk_demod_spares.csv > $(HANDOFF_WORK)/spare_map.txt \
 	  || { tail -3 $(HANDOFF_WORK)/spare_map.txt; exit 1; })
