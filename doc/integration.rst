@@ -681,7 +681,7 @@ directions and widths, and the same ``EQ_TAPS`` default of 6. No pin is
 added, removed or renamed.
 
 The plan counts 82 new clock gates on 2,485 register bits in the RTL, beside
-the 18 of 1.x. Each is an ``sg13g2_slgcp_1`` behind the ``clock_gate``
+the 18 of 1.x, and 2.0.1's converter FIFO adds eight on its queue words. Each is an ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper, enabled in each cycle in which one of its registers can change. The
 gates stand inside the block's clock tree, below the root muxes, and the chip
 sees the same four clock pins and no new clock. Where the registers of a gate
@@ -720,8 +720,8 @@ was.
 
 ``make power`` gives the power of 2.0 by the method of Power above. The plan
 sets a target of 46.0 mW on the workload at the typical corner, and at most
-the 20.69 mW of 1.3 in scan shift. The figures of 2.0 below come from its
-release run (record "Release 2.0"), those of 1.3 from the release 1.3.1
+the 20.69 mW of 1.3 in scan shift. The figures of 2.0.1 below come from its
+release run (record "Release 2.0.1"), those of 1.3 from the release 1.3.1
 run.
 
 .. list-table::
@@ -729,31 +729,31 @@ run.
 
    * - figure
      - release 1.3
-     - release 2.0
+     - release 2.0.1
    * - clock gates after layout, quadrant copies included
      - 18
-     - 107 (100 in the RTL, 7 quadrant copies)
+     - 127 (108 in the RTL, 19 quadrant copies)
    * - registers behind a clock gate
      - 1,039 of 4,987
-     - 3,501 of 4,987
+     - 3,661 of 5,051
    * - ``core_clk`` insertion delay, slow corner, sign-off's parasitics
        (limit 2.7 ns)
      - 2.193 ns
-     - 2.168 ns
+     - 2.180 ns
    * - worst enable slack, setup at slow and hold at fast corner
      - \-
-     - +1.408 ns setup, +0.273 ns hold
+     - +1.732 ns setup, +0.291 ns hold
    * - workload power, typical and fast corner
      - 50.92 and 62.30 mW (47.2 mA)
-     - 37.11 and 45.50 mW (34.5 mA)
+     - 37.21 and 45.63 mW (34.6 mA)
    * - scan shift power, typical and fast corner
      - 20.69 and 25.43 mW (19.3 mA)
-     - 20.11 and 24.72 mW (18.7 mA)
+     - 20.33 and 25.00 mW (18.9 mA)
 
 Views
 -----
 
-``make handoff`` writes the views of release 2.0, from its final, filled
+``make handoff`` writes the views of release 2.0.1, from its final, filled
 database, into ``build/flow/eq6/handoff_2.0/`` (the run folder of
 ``EQ_TAPS``). ``make handoff-1.3`` writes those of release 1.3 into
 ``build/flow/eq6/handoff_1.3/``, and ``make handoff-1.2`` and
@@ -762,7 +762,7 @@ database, into ``build/flow/eq6/handoff_2.0/`` (the run folder of
 by one hand-off run on its final DEF, which the run record "Release 1.3.1"
 gives with the checksums. "Hand-off views of r5" describes how each view is
 built. The column "power" says which views carry power. None of them carries
-the block's power figures, which ``make power`` writes for release 2.0.
+the block's power figures, which ``make power`` writes for release 2.0.1.
 
 .. list-table::
    :header-rows: 1

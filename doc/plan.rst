@@ -2016,7 +2016,10 @@ out. A register that shares a block with one that loads every cycle moves to
 a block of its own.
 
 *Groups.* The gates are those of the table below, 82 new ones on 2,485
-register bits (counted in the RTL), beside 1.x's 18. Each group's enable
+register bits (counted in the RTL), beside 1.x's 18. Release 2.0.1 adds
+eight more with the converter FIFO's core-side queue, one for each 20-bit
+word, open only in the cycle in which a landed sample is written into it.
+Each group's enable
 is written as its load condition in the RTL. Every enable is also true
 while the core reset is held (``!rst_n``, or the AXI reset on ``axi_clk``),
 as 1.x's capture gates already are, except those of the block buffer words

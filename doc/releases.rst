@@ -4,9 +4,67 @@ Release history
 Release 1.0 is the six-tap layout r5, the first signed-off release. Releases
 1.1, 1.2 and 1.3 are each an ECO on an earlier release's database, and 1.3.1
 hands off 1.3's layout unchanged. Release 2.0, the derivative for the chip's
-next revision, is laid out anew from its own RTL on 1.3's outline. The table
-of releases in the `README <../README.md>`_ gives the commit of each and how
-to build it.
+next revision, is laid out anew from its own RTL on 1.3's outline, and
+2.0.1 is 2.0 with six RTL mends, laid out anew in the same way. The table of
+releases in the `README <../README.md>`_ gives the commit of each and how to
+build it.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 mends six defects of the RTL that releases 1.0 to 2.0 carry
+(Known limitations): the converter FIFO now takes no stale entry after a
+reset, decides a drop when the sample reaches the core side, flags it at
+once, and sees the converter reset only through a synchronizer;
+``CAPTURE_BUSY`` holds until ``CAPTURE_DONE`` is set; and the first CMA
+output after a tap load or restart gives its update. Everything else is
+2.0's, and the layout is made by 2.0's flow on the same outline, with the
+``adc_dclk`` tree held at most 1.0 ns below the core's registers for
+shift-mode port skew and without the segment join in the fill stage. It
+equals release 1.1 with the same mends at every port in every cycle of all
+11 testbench runs. The record "Release 2.0.1" gives the mends, their tests
+and the runs, and the integration notes say what changed for the chip.
+
+Sign-off of release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_RECORD=--record`` ran the whole sign-off of every
+configuration, 2.0.1 first, and wrote the block's record from 2.0.1's run::
+
+    SIGNOFF OPEN soqpsk_demod (not signed off): 27 passed; open: mutants, drc; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN soqpsk_demod-1.3 (not signed off): 30 passed; open: drc; not applicable: rebuilt, levels, faults
+    SIGNOFF OPEN soqpsk_demod-1.2 (not signed off): 29 passed; open: drc, goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS soqpsk_demod-1.1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS soqpsk_demod-1.0: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every lock line read "3 of 3 items passed". Releases 1.0 and 1.1 are signed
+off. Releases 1.2, 1.3 and 2.0.1 are OPEN, not signed off, and nothing in
+them fails. 2.0.1's open items are TM2.c, under the same ``tool:`` row as
+2.0's, and the mutant bar: the draw of the mended RTL is caught at 25 of 30
+(83.3%) with both extra benches, and its row in ``signoff/pending`` gives
+the cause of each of the five survivors. ``signoff run
+signoff/soqpsk_demod_power.toml --release``, where nothing may be open and
+only the design's own testbench counts, reads::
+
+    SIGNOFF FAIL soqpsk_demod (not signed off): 28 passed; failed: mutants, drc; not applicable: frozen, rebuilt, levels, faults
+
+It fails on TM2.c and on ``mutants``, where the locked testbench alone
+catches 23 of 30 (76.7%). This is a listed miss, as for 2.0.
+
+Closed in release 2.0.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The six defects, each with a test that fails on 1.1 and passes on 2.0.1
+  (``make test-fixes``, ``make test-fixes-fault``, ``make reset-domain``).
+- The reset-domain check traces each reset pin's asynchronous term into
+  every clock domain, so it checks crossings between two resets on one
+  clock, and fails on 1.1 and on 2.0.
+- The unit testbenches run on 2.0.1's RTL, with a new bench of the
+  converter FIFO.
+- The interface and the plan state the rules that a reader had to guess,
+  and two statements that were false of the design are corrected (the
+  first converter sample after each reset, the width of a core reset
+  pulse).
 
 Release 2.0
 -----------
@@ -590,31 +648,43 @@ Known limitations
 -----------------
 
 These items are still open, for the reasons below: the ``tool:`` rows of 1.2,
-1.3 and 2.0 (TM2.c, sections "Sign-off of release 2.0" and "Sign-off of
+1.3 and 2.0.1 (TM2.c, sections "Sign-off of release 2.0.1" and "Sign-off of
 release 1.3.1"), the 1.2 row on nets rerouted (same sections), the mutant
-bar at 2.0's release run, the coupling of fill to the SRAMs' array, the lock
-study's sample, which falls short of the size its rule aimed for, and four
-mutants that survive sign-off's general mutant draw.
+bar of 2.0.1, the antenna figures of one pin in 2.0.1's abstract, the coupling of fill to the SRAMs' array, the lock study's
+sample, which falls short of the size its rule aimed for, four mutants that
+survive sign-off's general mutant draw in 1.x, and six defects of the RTL
+of releases 1.0 to 2.0 that 2.0.1 mends.
 
-- At 2.0's release bars only the design's own testbench counts for
-  ``mutants``, and it catches 23 of 30 (76.7%, against 85%). The three
-  survivors that 1.1's draw did not hold (a CMA error queue bit, one tap
-  accumulator gate's clock, the timing block total's load) move outputs
-  within the testbench's margins. The port signature build catches them in
-  the whole run, but the testbench is locked and takes no new check.
+- The mutant draw of 2.0.1's RTL catches 25 of 30 with both extra benches
+  (83.3%, against 85%), and the design's own testbench, which alone counts
+  at the release bars, 23 (76.7%). The five survivors are two registers
+  without a reset that change no output, since the same reset clears their
+  inputs before any use (the reset-phase bench shows this), two SRAM read
+  enables on in write cycles, whose words no output uses, and the timing
+  block total loaded two cycles early, which moves the margin by less than
+  the lock runs resolve. The row stands in ``signoff/pending``, and the
+  testbench is locked and takes no new check.
 - The kit's extra rules ran on 1.3's GDS (``make spare-extra-rules``, about
-  two hours on one core) and not on 2.0's. 2.0's sign-off runs the kit's
-  main and density rules, and the stricter antenna deck found no marker on
-  its GDS (``make kit-decks``).
-- The port signatures are release 1.1's outputs on the same runs
-  (``tests/cases/port_signatures.txt``, written by ``make
-  port-signatures``). A change to 1.1's RTL, the testbench or its cases
-  needs the table written again.
-- The fill stage of 2.0 rewrites the final DEF where two collinear segments
-  of a net meet at a point with two more (12 points), since sign-off's
-  extraction lost one such segment. The shapes are unchanged and LVS reads
-  the same nets, but a DEF from the router alone would fail ``parasitics``
-  again on that net.
+  two hours on one core) and not on 2.0.1's. 2.0.1's sign-off runs the
+  kit's main and density rules, and the stricter antenna deck found no
+  marker on its GDS (``make kit-decks``).
+- The hand-off's antenna figure check (``make handoff-antenna``) finds the
+  abstract's ratios for ``scan_mode`` of 2.0.1 below our own model's from
+  the final DEF (Metal3 CAR 10.44 against 12.23), on a net with gates at
+  three levels, so ``make handoff`` fails there after writing every view.
+  Which model the chip's router follows was not settled. Both stay far
+  under the limit, and sign-off's antenna check and the stricter deck
+  pass.
+- The port signatures and the port comparison take release 1.1 with
+  2.0.1's functional mends as their reference (``tests/compare``, table
+  written by ``make port-signatures``). A change to 1.1's RTL, to the mends,
+  the testbench or its cases needs the table written again.
+- Sign-off's extraction loses a wire segment where four segment ends of a
+  net meet in some DEFs, and an end on the middle of another segment in
+  others. 2.0's first layout needed its collinear pairs joined
+  (``flow/release_2.0/join_segments.py``, at ``749d2c5``), and 2.0.1's
+  extracts whole only without that join. A new layout must pass
+  ``parasitics`` on the router's DEF as it stands.
 
 - The lock flags are judged on blocks that the model classes by their
   sampling phase. The bench reads the ports only, so its block classes come
@@ -638,10 +708,13 @@ mutants that survive sign-off's general mutant draw.
   corner alone picks a register up to 5.6 ps away.
 - The reset-domain check passes with two reset synchronizer outputs listed
   with their reasons, because they gate the AXI readies only while the
-  readies are already held low. Only functional mode is checked, on the
-  synthesized netlist.
-- Four of the 30 mutants of sign-off's general draw survive, and three of
-  the 20 in control logic (the bars allow four and six). Two of the four
+  readies are already held low, and with six (reset pin, clock) pairs whose
+  asynchronous term may reach a domain, each with its reason. A pair
+  covers the whole domain, and a register cleared by one reset pin that
+  feeds one cleared only by another on the same clock is not judged. Only
+  functional mode is checked, on the synthesized netlist.
+- In 1.x, four of the 30 mutants of sign-off's general draw survive, and
+  three of the 20 in control logic (the bars allow four and six). Two of the four
   turn an SRAM read enable on during writes, which no port shows. The SRAM
   pin checks of ``make bench-sram`` catch them, but sign-off's bench may not
   reach inside the design. The other two (``decoded_store``,
@@ -711,22 +784,22 @@ mutants that survive sign-off's general mutant draw.
   held wire over it. The diode joins the net inside the block, so it
   protects the gate all the same (plan).
 - The SRAMs are black boxes to DRC and LVS.
-- Releases 1.0 to 1.3: after a core or converter reset with ``adc_dclk``
+- Releases 1.0 to 2.0: after a core or converter reset with ``adc_dclk``
   stopped, or at power-up before the converter runs, the converter FIFO's
   read side takes stale entries, and ``SAMPLE_COUNT`` moves with no
-  converter edge (corrected in 2.0).
-- Releases 1.0 to 1.3: after a pause of ``adc_dclk`` the first writes judge
+  converter edge (corrected in 2.0.1).
+- Releases 1.0 to 2.0: after a pause of ``adc_dclk`` the first writes judge
   the FIFO's fullness from the read pointer as it stood before the pause, so
   a sample can be dropped into an empty FIFO and ``FIFO_OVERFLOW`` set
-  (corrected in 2.0).
-- Releases 1.0 to 1.3: ``FIFO_OVERFLOW`` is raised only at a later
+  (corrected in 2.0.1).
+- Releases 1.0 to 2.0: ``FIFO_OVERFLOW`` is raised only at a later
   ``adc_dclk`` edge after the drop, so it waits while the clock is stopped,
-  and a converter reset before that edge loses it (corrected in 2.0).
-- Releases 1.0 to 1.3: ``adc_rst_n`` clears ``core_clk`` registers of the
+  and a converter reset before that edge loses it (corrected in 2.0.1).
+- Releases 1.0 to 2.0: ``adc_rst_n`` clears ``core_clk`` registers of the
   FIFO's read side asynchronously, so their outputs change between
-  ``core_clk`` edges while the datapath runs (corrected in 2.0).
-- Releases 1.0 to 1.3: a ``STATUS`` read at the end of a capture can show
-  neither ``CAPTURE_BUSY`` nor ``CAPTURE_DONE`` (corrected in 2.0).
-- Releases 1.0 to 1.3: the CMA update of the on-time output formed in the
+  ``core_clk`` edges while the datapath runs (corrected in 2.0.1).
+- Releases 1.0 to 2.0: a ``STATUS`` read at the end of a capture can show
+  neither ``CAPTURE_BUSY`` nor ``CAPTURE_DONE`` (corrected in 2.0.1).
+- Releases 1.0 to 2.0: the CMA update of the on-time output formed in the
   cycle of a ``TAP_LOAD`` or of a switch from MMSE to CMA is lost
-  (corrected in 2.0).
+  (corrected in 2.0.1).

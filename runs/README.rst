@@ -208,6 +208,30 @@ um2 of placed cells and macros.
      - 0
      - 1,014,103
      - ``release_2.0.rst``
+   * - release 2.0.1, first layout of the mended RTL
+     - 6
+     - working build, from RTL to GDS; whole sign-off FAIL on crossings,
+       parasitics, shift-mode port skew and mutants
+     - +0.287
+     - 0.00
+     - +0.089
+     - 0
+     - 0
+     - not read
+     - ``release_2.0.1.rst``
+   * - release 2.0.1
+     - 6
+     - clean clone of ``fe3233e``, moved to ``1a6c1e2``; 1.0 to 1.3 rebuilt
+       as the same files, 2.0.1 from its RTL to GDS, whole sign-off of the
+       five configurations (2.0.1 OPEN on TM2.c and the mutant bar), own
+       checks, power, the port comparison, the mends' tests, release run
+     - +0.473
+     - 0.00
+     - +0.075
+     - 0
+     - 0
+     - 1,019,508
+     - ``release_2.0.1.rst``
    * - eq8
      - 8
      - detailed placement with repair
@@ -285,4 +309,6 @@ the block's power, the lock study's extension and the configurations
 renamed (record "Release 1.3.1"). Release 2.0 is built from its own RTL,
 1.1's with clock gates and the SRAMs idle in shift (``release_2.0/rtl``),
 in one pass from synthesis to GDS on 1.3's outline, pins, macro places and
-grid (``flow/release_2.0``, record "Release 2.0").
+grid (``flow/release_2.0``, record "Release 2.0"). Release 2.0.1 mends six
+defects of that RTL and is laid out anew by the same flow (record "Release
+2.0.1").

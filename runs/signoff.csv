@@ -1,19 +1,19 @@
 name,figure,value
 soqpsk_demod,bench_bit_rate_mbps,30.002
-soqpsk_demod,cell_area_um2,802618
+soqpsk_demod,cell_area_um2,808023
 soqpsk_demod,core_area_um2,1.72525e+06
 soqpsk_demod,die_area_um2,1.78605e+06
 soqpsk_demod,die_aspect,2
-soqpsk_demod,excepted_endpoints,226
+soqpsk_demod,excepted_endpoints,520
 soqpsk_demod,exceptions,10
-soqpsk_demod,hold_slack_ns,0.08228
+soqpsk_demod,hold_slack_ns,0.075375
 soqpsk_demod,max_delays_ns,7.27
 soqpsk_demod,period_ns,7.27
-soqpsk_demod,power_mw,37.1238
-soqpsk_demod,setup_slack_ns,0.37596
-soqpsk_demod,synth_cells,48503
-soqpsk_demod,timed_endpoints,27454
-soqpsk_demod,wire_length_um,2.03721e+06
+soqpsk_demod,power_mw,37.2212
+soqpsk_demod,setup_slack_ns,0.47297
+soqpsk_demod,synth_cells,48544
+soqpsk_demod,timed_endpoints,27729
+soqpsk_demod,wire_length_um,2.02563e+06
 soqpsk_demod-1.0,bench_bit_rate_mbps,30.002
 soqpsk_demod-1.0,cell_area_um2,820562
 soqpsk_demod-1.0,core_area_um2,1.72525e+06
