@@ -140,6 +140,9 @@ signoff`: `make lock-study` (the lock study's extension, about an hour),
 `make spare-extra-rules` (the kit's extra rules on 1.3's GDS, about two
 hours), `make kit-decks` (the stricter antenna deck), `make port-signatures`
 (writes the port signature table) and `make picture` (the layout picture).
+`flow/release_2.0/join_segments.py`, which the fill stage of 2.0's layout
+ran at `749d2c5`, stays in the tree outside the build and CI, since 2.0.1's
+DEF extracts whole without it.
 
 ## Documents
 
